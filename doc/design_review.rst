@@ -1,0 +1,164 @@
+Tomtit-TICAL design review
+==========================
+
+Before design work began, the plan was checked against the requirements by working concrete cases
+through it: area and pins against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Only faults that could be shown with a failing
+case are kept. Findings 1 to 11 came from that check and 12 to 15 from a second reading of the plan.
+The plan (Tomtit-TICAL design plan) and the specification (Tomtit-TICAL interface) carry the fixes
+below.
+
+The last column gives the result of the covering run and reads "not run yet" until that run has
+landed.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 32 8 30 16 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - 1
+     - R0's enable register sits behind R0's own gate. If it powers up at 0, nothing clocks it
+       again and ``rst_n`` cannot set it. A reset during a load closes R5 after one edge. The region
+       then misses its synchronous reset, and the loader later resumes at word 6 of a new set.
+     - high
+     - Each gate's enable is its register ORed with the core reset, which asserts without a clock.
+       The enable registers reset to R0 open and the rest closed. R0 closes only in standby, which
+       only ``rst_n`` ends.
+     - four-state reset simulation, ``reset_core``
+     - not run yet
+   * - 2
+     - ``rst_n`` alone clears the core's acknowledge while the request toggle is set, and the last
+       transfer is replayed. ``presetn`` alone clears the request while the acknowledge is set, and
+       a phantom access to address 0 runs. A long ``rst_n`` holds ``pready`` low throughout.
+     - high
+     - Each reset is seen in the other domain. While the core is in reset or standby, core-side
+       accesses end with ``pslverr`` at once. Both toggles restart equal after either release.
+     - ``reset_core``, ``reset_apb``
+     - not run yet
+   * - 3
+     - ``x = 2047``, ``offset = -3``, ``gain = 2048``. The difference 2050 needs 13 bits and wraps
+       to -2046 in a 12x12 multiply, and a signed 12-bit gain reads unity as -2048. Truncation in
+       one place and rounding in another give 1 LSB mismatches against the model.
+     - high
+     - The 13-bit difference is multiplied by the zero-extended gain as a 13x13 signed product,
+       then 1024 is added, the sum shifted right by 11 and saturated. Model and RTL use this one
+       rule.
+     - ``trim``
+     - not run yet
+   * - 4
+     - With RVT clock cells the path to R0's north-east sinks is about 370 ps at SS (trunk 100,
+       gate 41 to 51, two 80 um M5 segments 120, branch 47, leaf 67), over the 350 ps limit.
+     - high
+     - Trunk, gates and tree buffers are LVT (about 310 ps on that path), the clock routes on M5
+       and M6, and every tree is balanced to a common target near 300 ps.
+     - routed clock report
+     - not run yet
+   * - 5
+     - Stop with the write pointer at 10 and stay idle for 1,000 cycles. At restart the
+       synchronized pointer still reads 10, the read side starts about 40 entries behind and the
+       latency passes 40 cycles. After 1,022 idle cycles the read overtakes the write. Near the
+       synchronizer's capture window the distance alternates between ``D`` and ``D+1``, and a
+       window of ``D`` alone flags a slip in a quiet run.
+     - medium
+     - The write-pointer synchronizers and the slip monitor sit in R0, which stays clocked while
+       the channel is stopped. A slip is flagged only outside ``D-1`` to ``D+1``.
+     - ``startstop``, ``phase``
+     - not run yet
+   * - 6
+     - At ``TAPS`` 4, with ``V`` the first vector trimmed with a new set, output ``V`` lane 1 uses
+       lane 7 of ``V-1`` (old trim), and output ``V-1`` lanes 6 and 7 use lanes 0 and 1 of ``V``
+       (new trim) under old taps. A model that swaps all at once differs by about 2 LSB. Offset
+       and gain used a cycle apart also straddle a single copy.
+     - medium
+     - The swap is defined per sample. Each value is copied at the stage that uses it, outputs
+       ``V-1`` and ``V`` are named as transitional, and the model follows the same rule.
+     - ``swap``
+     - not run yet
+   * - 7
+     - Firmware arms capture, capture is done after 512 cycles, firmware clears the arm and reads.
+       R4 is closed and the reads are never clocked. Arming while stopped fills all 512 entries
+       with one frozen vector.
+     - medium
+     - R4 stays open while capture is armed and not done, or while an APB capture access is in
+       flight. Capture writes only valid aligned vectors.
+     - ``capture``
+     - not run yet
+   * - 8
+     - Output ``k`` needs lanes 0 and 1 of vector ``k+1``, which in that cycle exist only in the
+       trim output register. A register on the forward buses would add a cycle to every lane and
+       take the worst latency past 15 at the offset cap.
+     - medium
+     - One look-ahead cycle is kept. The forward buses are budgeted inside the first multiply
+       stage (about 200 ps of some 800 ps), and the backward taps come from a copy registered in
+       the receiving band.
+     - placed timing run record, wrap-bus paths at SS
+     - not run yet
+   * - 9
+     - 10,000 busy cycles and 5,000 idle cycles at the 15% limit average to 72% of full load, so a
+       true static drop of 3.5% reads as about 2.5%.
+     - medium
+     - The workload marks its busy window with FIGURE lines. Power and IR at sign-off use that
+       window, and the idle ratio keeps its own.
+     - ``workload``, sign-off IR on the busy window, idle-power ratio script
+     - not run yet
+   * - 10
+     - The FIFOs block M1 to M4 over 28 um of the west edge each, and M5 and M7 run vertically.
+       A default M4 pin in front of a FIFO lands on its obstruction, and only M6 can run east over
+       it.
+     - low
+     - ADC pins go on M4 where the edge is free and on M6 in front of a FIFO.
+     - floorplan rule check in CI, global route overflow at the west edge
+     - not run yet
+   * - 11
+     - If 4 taps synthesize to 26,000 instances and 5 taps to 32,500, the count rule picks 5 and
+       the taps drop from Q0.15 to Q0.11.
+     - medium
+     - None as proposed. Fixing ``TAPS`` at 4 was not taken, because the requirements accept 3 to
+       5 taps and set the matrix size, which leaves the choice to the count. The Q0.11 trade at
+       ``TAPS`` 5 is stated in the specification, and model, bench and documents take ``TAPS`` as
+       a parameter.
+     - first synthesis run record (count and ``TAPS``), every bench run at the chosen ``TAPS``
+     - not run yet
+   * - 12
+     - The channel starts after half-bank A's marker of a frame has been read but before B's. With
+       the earlier half-bank held until the markers coincided, A waited for the next frame and the
+       half-banks were paired a full marker period apart.
+     - high
+     - Both sides run while the markers are compared. A marker is paired only with a marker on
+       the other side within one cycle and is otherwise discarded. The marker period is at least
+       4 vectors.
+     - ``phase``
+     - not run yet
+   * - 13
+     - The first valid output's lane 1 needs lane 7 of the vector before it, and the last valid
+       output's lanes 6 and 7 need lanes 0 and 1 of the vector after it. Neither vector was
+       defined, and model and RTL could disagree at every start and stop.
+     - high
+     - The alignment vector before the first valid vector and the vectors after the last are real
+       samples, used only as tap inputs.
+     - ``startstop``
+     - not run yet
+   * - 14
+     - An ``rst_n`` pulse shorter than a ``pclk`` period clears the core side of the handshake but
+       is never seen in ``pclk``. A waiting access gets no answer and ``pready`` stays low.
+     - high
+     - ``rst_n`` is captured asynchronously in ``pclk``. A waiting access ends with ``pslverr``,
+       and core registers answer ``pslverr`` until the ``pclk`` side has seen the core out of
+       reset.
+     - ``reset_core``
+     - not run yet
+   * - 15
+     - ``CONFIG`` was held in ``pclk`` and treated as static in ``core_clk``. A ``presetn`` or a
+       write close to a start changes ``READ_OFFSET`` while the core samples it, and the two read
+       sides can take different offsets.
+     - medium
+     - ``CONFIG`` is held in core registers, written through the handshake and only while the
+       channel is stopped. ``READ_OFFSET`` is copied at the start, and ``presetn`` cannot disturb
+       a running channel.
+     - ``apb``, ``reset_apb``
+     - not run yet
