@@ -9,7 +9,8 @@ and registers, so that a testbench can be written from it.
 
 A *vector* is the eight samples of one core cycle, lane 0 first in time. Half-bank A carries lanes
 0 to 3 and half-bank B lanes 4 to 7. Samples are 12-bit two's complement. The parameter ``TAPS``
-(3 to 5, default 4) sets the number of skew-correction taps per lane.
+(3 to 5, default 3, chosen from the first synthesis as the plan describes) sets the number of
+skew-correction taps per lane.
 
 Ports
 -----
@@ -103,8 +104,9 @@ offsets ``d = (-1, +1, -2, +2, -3)``, of which the first ``TAPS`` are used::
 
 ``F`` is 15 for ``TAPS`` up to 4 (coefficients signed Q0.15, 16 bits) and 11 for ``TAPS`` 5
 (signed Q0.11, 12 bits, so that seven lanes of five taps still fit one 64-bit word each). An index
-``8k+m+d`` outside vector ``k`` reaches into vector ``k-1`` or ``k+1``. At ``TAPS`` 4 output lane 1
-uses lane 7 of the previous vector, and output lanes 6 and 7 use lanes 0 and 1 of the next one.
+``8k+m+d`` outside vector ``k`` reaches into vector ``k-1`` or ``k+1``. At ``TAPS`` 3 output lane 1
+uses lane 7 of the previous vector and output lane 7 uses lane 0 of the next one. At ``TAPS`` 4
+output lane 6 also uses lane 0 of the next vector and lane 7 also lane 1.
 
 Latency
 ~~~~~~~
