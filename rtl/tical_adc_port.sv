@@ -23,19 +23,23 @@ module tical_adc_port (
   assign write_data = {frame, data};
 
   // Write pointer
-  // The Gray copy changes on the edge that writes the entry it counts, so the
-  // core never sees an entry before it is written.
+  // The pointer is kept in Gray code alone and the binary address is decoded
+  // from it. A binary copy would share its top bit with the Gray register,
+  // synthesis would merge the two, and the synchronizer would then sample a
+  // register that also drives the write address. The Gray register changes on
+  // the edge that writes the entry it counts, so the core never sees an entry
+  // before it is written.
+  for (genvar i = 0; i < 6; i++) begin : gray_decode
+    assign write_pointer[i] = ^write_pointer_gray[5:i];
+  end
+
   assign write_pointer_next = write_pointer + 6'd1;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pointer <= '0;
+    if (reset)
       write_pointer_gray <= '0;
-    end
-    else begin
-      write_pointer <= write_pointer_next;
+    else
       write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
-    end
   end
 
   assign write_address = write_pointer;
