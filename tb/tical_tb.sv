@@ -500,6 +500,16 @@ module tical_tb;
   realtime last_start_edge = 0.0;
 
   bit suspend_data = 1'b0;
+
+  // A swap vector whose outcome the output decides. Outputs V-1 and V are compared with the swap at V
+  // and without it. With swap_required set, the pending bank was full before V, so a valid V must swap.
+  int boundary_vector = -1;
+  bit swap_required = 1'b0;
+  bit boundary_seen = 1'b0;
+  bit boundary_with = 1'b0;
+  bit boundary_without = 1'b0;
+  int boundary_outcome = -1;
+
   int valid_count = 0;
   int worst_latency = 0;
   int latency_samples = 0;
@@ -551,15 +561,69 @@ module tical_tb;
     return text;
   endfunction
 
+  function automatic logic [95:0] expected_without_last(int index);
+    int first = epoch_first.pop_back();
+    int value = epoch_set.pop_back();
+    logic [95:0] result = expected_output(index);
+    epoch_first.push_back(first);
+    epoch_set.push_back(value);
+    return result;
+  endfunction
+
+  function automatic void check_boundary(int index);
+    bit with_swap;
+    bit without_swap;
+    if (epoch_first[epoch_first.size() - 1] != boundary_vector)
+      fail("bench: the last epoch is not the boundary swap vector");
+    with_swap = (out_data === expected_output(index));
+    without_swap = (out_data === expected_without_last(index));
+    if (index == boundary_vector - 1) begin
+      if (!with_swap && !without_swap)
+        fail($sformatf("output of vector %0d matches neither a swap at vector %0d nor no swap (with%s, without%s, got%s)", index, boundary_vector,
+                       lanes_text(expected_output(index)), lanes_text(expected_without_last(index)), lanes_text(out_data)));
+      boundary_seen = 1'b1;
+      boundary_with = with_swap;
+      boundary_without = without_swap;
+      return;
+    end
+    with_swap = with_swap && (boundary_with || !boundary_seen);
+    without_swap = without_swap && (boundary_without || !boundary_seen) && !swap_required;
+    if (with_swap) begin
+      boundary_outcome = 1;
+    end else if (without_swap) begin
+      boundary_outcome = 0;
+      void'(epoch_first.pop_back());
+      void'(epoch_set.pop_back());
+    end else begin
+      fail($sformatf("outputs of vectors %0d and %0d do not show a whole swap at vector %0d%s (got%s)", index - 1, index, index,
+                     swap_required ? "" : " or no swap", lanes_text(out_data)));
+    end
+    boundary_vector = -1;
+  endfunction
+
+  // A stop before V leaves the swap to the next run, and output V-1 must then show no swap.
+  function automatic void close_boundary();
+    if (boundary_vector < 0 || stream_next > boundary_vector)
+      return;
+    if (boundary_seen && !boundary_without)
+      fail($sformatf("vector %0d was not valid, yet output %0d shows a swap at it", boundary_vector, boundary_vector - 1));
+    boundary_outcome = 0;
+    boundary_vector = -1;
+  endfunction
+
   function automatic void check_vector(int index, realtime launch);
     logic [95:0] wanted;
     int latency;
     int low = LATENCY_MIN + stream_offset;
 
-    if (!suspend_data) begin
+    if (!suspend_data && boundary_vector >= 0 && (index == boundary_vector - 1 || index == boundary_vector)) begin
+      check_boundary(index);
+    end else if (!suspend_data) begin
       wanted = expected_output(index);
       if (out_data !== wanted)
         fail($sformatf("output of vector %0d launched at %0.3f ns: expected%s, got%s", index, launch, lanes_text(wanted), lanes_text(out_data)));
+    end
+    if (!suspend_data) begin
       if (file_expect.exists(index)) begin
         if (out_data !== file_expect[index])
           fail($sformatf("output of vector %0d against tests/cases: expected%s, got%s", index, lanes_text(file_expect[index]), lanes_text(out_data)));
@@ -672,6 +736,7 @@ module tical_tb;
           fail("out_valid is unknown");
         if (!suspend_data && (!stream_stopped || launch <= stream_stop_edge + 0.001))
           fail($sformatf("out_valid fell after vector %0d while the channel runs", stream_next - 1));
+        close_boundary();
         streaming = 1'b0;
       end
     end else if (out_valid === 1'b1) begin
@@ -1037,6 +1102,72 @@ module tical_tb;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
 
+  // Swap marker on the next vector but one, none after it
+  task automatic place_swap_marker(bit required);
+    swap_vector = -1;
+    swap_waiting = 1'b1;
+    next_marker = made + 1;
+    marker_quiet = 1'b0;
+    wait (swap_vector >= 0);
+    marker_quiet = 1'b1;
+    swap_required = required;
+    boundary_seen = 1'b0;
+    boundary_outcome = -1;
+    boundary_vector = swap_vector;
+  endtask
+
+  // The stop follows the capture of the swap vector by `delay` cycles, which can leave its swap flag
+  // in the pipeline when acq_run is sampled low.
+  task automatic swap_then_stop(int slot, int delay);
+    load_running(slot, 1'b0);
+    place_swap_marker(1'b1);
+    wait (edges_a > swap_vector && edges_b > swap_vector);
+    repeat (delay) @(posedge core_clk);
+    stop_run();
+    wait_status(32'(slot) << 8, LOAD_BUSY | SET_FIELD, 4);
+    if (boundary_vector >= 0)
+      fail("bench: the swap vector was neither checked nor dropped at the stop");
+    start_run();
+    wait_valid(30);
+  endtask
+
+  // A stop leaves a swap pending, and the next run sees no marker after its alignment marker until
+  // one comes `delay` cycles into a LOAD write. Across the calls that marker falls before, during and
+  // after the reading of the ten words, and it may swap only once the bank is full.
+  task automatic swap_during_load(int pending_slot, int load_slot, int delay);
+    load_running(pending_slot, 1'b0);
+    stop_run();
+    wait_status(32'(pending_slot) << 8, LOAD_BUSY | SET_FIELD, 4);
+    add_epoch(made, swap_set);
+    expected_active = pending_slot;
+
+    marker_period = 1 << 20;
+    start_run();
+    wait_valid(8);
+    swap_set = set_from_mirror(10 * load_slot);
+    swap_slot = load_slot;
+    @(posedge pclk);
+    fork
+      reg_write(ADDR_COMMAND, CMD_LOAD | (32'(load_slot) << 8));
+      begin
+        repeat (delay) @(posedge core_clk);
+        place_swap_marker(1'b0);
+      end
+    join
+    wait (boundary_vector < 0);
+    if (boundary_outcome == 0) begin
+      swap_vector = -1;
+      swap_waiting = 1'b1;
+      next_marker = made + 2;
+      marker_quiet = 1'b0;
+      wait (swap_vector >= 0);
+    end
+    marker_period = 16;
+    marker_quiet = 1'b0;
+    wait_valid(30);
+    status_expect(RUNNING | LOCKED | (32'(load_slot) << 8), RUNNING | LOCKED | LOAD_BUSY | SET_FIELD);
+  endtask
+
   task automatic test_swap();
     int first_set;
     int second_set;
@@ -1100,6 +1231,14 @@ module tical_tb;
     marker_quiet = 1'b0;
     wait_valid(80);
     status_expect(RUNNING | LOCKED | (32'd17 << 8), RUNNING | LOCKED | LOAD_BUSY | SET_FIELD);
+
+    // stop with the swap vector at each place near the end of the run
+    for (int delay = 0; delay < 8; delay++)
+      swap_then_stop(delay % 2 == 0 ? 3 : 17, delay);
+
+    // a marker at each point of a LOAD write, in the first run after a stop left a swap pending
+    for (int delay = 0; delay < 100; delay += 4)
+      swap_during_load(3, 17, delay);
     stop_run();
   endtask
 
@@ -1146,6 +1285,17 @@ module tical_tb;
     end
     reg_expect(ADDR_CAP_ADDR, 32'h0);
     note("1536 capture words read back");
+
+    // ARM then DISARM while stopped, at three spacings
+    for (int gap = 0; gap < 3; gap++) begin
+      reg_write(ADDR_COMMAND, CMD_ARM);
+      repeat (gap) @(posedge pclk);
+      reg_write(ADDR_COMMAND, CMD_DISARM);
+      status_expect(32'h0, CAP_ARMED | CAP_DONE);
+      reg_write(ADDR_CAP_ADDR, 32'h0001_0005 + 32'(gap));
+      reg_expect(ADDR_CAP_DATA, raw_vector[valid_log[first + 5 + gap] & INDEX_MASK][63:32]);
+      reg_expect(ADDR_CAP_ADDR, 32'h0002_0005 + 32'(gap));
+    end
   endtask
 
   task automatic test_startstop();
@@ -1187,14 +1337,18 @@ module tical_tb;
     stop_run();
 
     // starts at every position of an 8-vector frame, half-banks 0.5 ns apart
+    // In the last two arrangements a core_clk edge falls between the half-banks. One side's marker
+    // then reaches the read side a cycle early, and some starts see it alone.
     marker_period = 8;
     marker_quiet = 1'b0;
     chosen_later = later_frame_starts;
-    for (int arrangement = 0; arrangement < 2; arrangement++) begin
-      if (arrangement == 0)
-        set_adc_phases(0.2, 0.7, 0, 0);
-      else
-        set_adc_phases(0.7, 0.2, 0, 0);
+    for (int arrangement = 0; arrangement < 4; arrangement++) begin
+      case (arrangement)
+        0: set_adc_phases(0.2, 0.7, 0, 0);
+        1: set_adc_phases(0.7, 0.2, 0, 0);
+        2: set_adc_phases(0.7, 1.2, 0, 0);
+        default: set_adc_phases(1.2, 0.7, 0, 0);
+      endcase
       for (int position = 0; position < 8; position++) begin
         wait (made - last_marker == position + 1);
         start_run(1'b0);
@@ -1202,7 +1356,7 @@ module tical_tb;
         stop_run();
       end
     end
-    note($sformatf("%0d of 16 starts paired a later frame than the first possible one", later_frame_starts - chosen_later));
+    note($sformatf("%0d of 32 starts paired a later frame than the first possible one", later_frame_starts - chosen_later));
   endtask
 
   // A core write met by rst_n may or may not have reached the macro, but it must never run twice.
@@ -1572,9 +1726,11 @@ module tical_tb;
   endtask
 
   task automatic test_phase();
-    real phase_pairs [10][2] = '{'{0.25, 0.25}, '{0.25, 0.75}, '{0.75, 0.25}, '{0.999, 1.3}, '{0.001, 0.5},
-                                 '{0.5, 0.999}, '{0.999, 0.499}, '{0.0, 0.0}, '{0.999, 1.499}, '{0.501, 0.001}};
-    int offsets [10] = '{0, 0, 0, 0, 0, 0, 0, 0, 2, 2};
+    // In the last two, adc_clk_b comes just before a core_clk edge and adc_clk_a just after it, and B's marker is seen first.
+    real phase_pairs [12][2] = '{'{0.25, 0.25}, '{0.25, 0.75}, '{0.75, 0.25}, '{0.999, 1.3}, '{0.001, 0.5},
+                                 '{0.5, 0.999}, '{0.999, 0.499}, '{0.0, 0.0}, '{0.999, 1.499}, '{0.501, 0.001},
+                                 '{1.3, 0.999}, '{1.499, 0.999}};
+    int offsets [12] = '{0, 0, 0, 0, 0, 0, 0, 0, 2, 2, 0, 1};
 
     watchdog_limit = 60_000.0;
     bring_up();
