@@ -7,8 +7,10 @@
     "rtl/tical_apb.sv",
     "rtl/tical_apb_core.sv",
     "rtl/tical_apb_pclk.sv",
+    "rtl/tical_booth_product.sv",
     "rtl/tical_capture.sv",
     "rtl/tical_capture_mem.sv",
+    "rtl/tical_carry_save.sv",
     "rtl/tical_clock_gate.sv",
     "rtl/tical_coef.sv",
     "rtl/tical_coef_mem.sv",

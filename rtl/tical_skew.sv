@@ -22,7 +22,6 @@ module tical_skew #(
   output logic         swap_done
 );
 
-  localparam int OFFSET [5] = '{-1, 1, -2, 2, -3};
   localparam int BACK_LANES = (TAPS == 5) ? 2 : 1;
 
   logic                      tap_load;
@@ -53,8 +52,9 @@ module tical_skew #(
   for (genvar m = 1; m < 8; m++) begin : lane
     logic [12*TAPS-1:0] tap_samples;
 
+    // Tap offsets -1, +1, -2, +2, -3 in tap order
     for (genvar j = 0; j < TAPS; j++) begin : tap
-      localparam int SOURCE = m + OFFSET[j];
+      localparam int SOURCE = (j % 2 == 1) ? m + (j + 1) / 2 : m - (j / 2 + 1);
 
       if (SOURCE > 7) begin : next
         assign tap_samples[12*j +: 12] = trim_in[12*(SOURCE-8) +: 12];

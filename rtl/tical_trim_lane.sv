@@ -1,4 +1,7 @@
-// Offset and gain trim of one lane, three register stages
+// Offset and gain trim of one lane. Stage 1 subtracts the offset, stage 2
+// multiplies by the gain into carry-save form with the rounding constant and
+// resolves the carry out of the 11 fraction bits, and stage 3 adds the integer
+// parts and saturates.
 module tical_trim_lane (
   input  logic        clk,
   input  logic [11:0] raw_in,
@@ -8,49 +11,63 @@ module tical_trim_lane (
   output logic [11:0] trim_out
 );
 
-  logic signed [11:0] sample;
-  logic signed [11:0] offset;
-  logic        [11:0] gain;
-  logic signed [12:0] difference;
-  // Bits that cannot reach the rounded result
-  // verilator lint_off UNUSEDSIGNAL
-  logic signed [18:0] product_low_next;
-  logic signed [18:0] product;
-  // verilator lint_on UNUSEDSIGNAL
-  logic signed [18:0] product_high_next;
-  logic signed [12:0] product_low;
-  logic signed [18:0] product_high;
-  logic signed [13:0] scaled;
-  logic               overflow;
+  // Rows are kept modulo 2^25, which holds every (x - offset) * gain + 1024.
+  // The constant row removes the Booth bias and adds the half-LSB.
+  localparam int WIDTH = 25;
+  localparam logic [WIDTH-1:0] BIAS = WIDTH'((64'd1 << 13) * ((64'd1 << 14) - 1) / 3);
+  localparam logic [WIDTH-1:0] ROUNDING = WIDTH'(1024) - BIAS;
 
-  // Stage 1: sample and active bank
-  // The bank loads on the same edge as the sample it first applies to, so the
-  // subtract waits for stage 2 and needs no bypass around the bank.
+  logic [11:0]       offset;
+  logic [11:0]       gain;
+  logic [11:0]       offset_used;
+  logic [12:0]       difference;
+  logic [WIDTH-1:0]  sum_next;
+  logic [WIDTH-1:0]  carry_next;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [11:0]       fraction;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [13:0]       integer_sum;
+  logic [13:0]       integer_carry;
+  logic              fraction_carry;
+  logic [13:0]       scaled;
+  logic              overflow;
+
+  // Stage 1: active bank and offset subtract
+  // The flagged vector meets the bank on the edge that loads it, so its own
+  // subtract takes the pending offset directly.
+  assign offset_used = load ? offset_pending : offset;
+
   always_ff @(posedge clk) begin
-    sample <= raw_in;
+    difference <= {raw_in[11], raw_in} - {offset_used[11], offset_used};
     if (load) begin
       offset <= offset_pending;
       gain <= gain_pending;
     end
   end
 
-  // Stage 2: difference times the two halves of the zero-extended gain
-  assign difference = {sample[11], sample} - {offset[11], offset};
-  assign product_low_next = difference * $signed({1'b0, gain[5:0]});
-  assign product_high_next = difference * $signed({1'b0, gain[11:6]});
+  // Stage 2: gain multiply
+  tical_booth_product #(
+    .MULTIPLICAND_WIDTH (13),
+    .MULTIPLIER_WIDTH   (14),
+    .WIDTH              (WIDTH),
+    .CORRECTION         (ROUNDING)
+  ) multiply (
+    .multiplicand (difference),
+    .multiplier   ({2'b00, gain}),
+    .sum          (sum_next),
+    .carry        (carry_next)
+  );
 
-  // Nothing else is added below bit 6 of the full product, so the low six
-  // bits of the low half never carry into the result and are not kept.
+  assign fraction = {1'b0, sum_next[10:0]} + {1'b0, carry_next[10:0]};
+
   always_ff @(posedge clk) begin
-    product_low <= product_low_next[18:6];
-    product_high <= product_high_next;
+    integer_sum <= sum_next[WIDTH-1:11];
+    integer_carry <= carry_next[WIDTH-1:11];
+    fraction_carry <= fraction[11];
   end
 
-  // Stage 3: combine, round half up, shift, saturate
-  // This is the full product and 1024 scaled down by 64; it stays within 19
-  // bits because |x - offset| and gain are both below 4096.
-  assign product = product_high + {{6{product_low[12]}}, product_low} + 19'sd16;
-  assign scaled = product[18:5];
+  // Stage 3: integer add and saturation
+  assign scaled = integer_sum + integer_carry + 14'(fraction_carry);
   assign overflow = (scaled[13:11] != {3{scaled[11]}});
 
   always_ff @(posedge clk) begin
