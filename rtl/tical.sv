@@ -63,7 +63,6 @@ module tical #(
   logic [48:0]  read_data_b;
   logic [95:0]  raw_data;
   logic         raw_valid;
-  logic         raw_marker;
   logic         raw_swap;
 
   // Control
@@ -312,7 +311,6 @@ module tical #(
     .locked          (align_locked),
     .raw_data        (raw_data),
     .raw_valid       (raw_valid),
-    .raw_marker      (raw_marker),
     .raw_swap        (raw_swap)
   );
 
@@ -321,13 +319,11 @@ module tical #(
     .clk          (gclk_r1),
     .raw_in       (raw_data),
     .valid_in     (raw_valid),
-    .marker_in    (raw_marker),
     .swap_in      (raw_swap),
     .load_all     (start),
     .trim_pending (trim_pending),
     .trim_out     (trim_data),
     .valid_out    (trim_valid),
-    .marker_out   (),
     .swap_out     (trim_swap)
   );
 

@@ -20,7 +20,6 @@ module tical_align (
   output logic        locked,
   output logic [95:0] raw_data,
   output logic        raw_valid,
-  output logic        raw_marker,
   output logic        raw_swap
 );
 
@@ -148,7 +147,6 @@ module tical_align (
 
   always_ff @(posedge clk) begin
     raw_data <= {aligned_b, aligned_a[47:0]};
-    raw_marker <= aligned_a[48];
   end
 
   // Valid stream and swap flag
