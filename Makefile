@@ -1,0 +1,154 @@
+# Tomtit-TICAL build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+MAKEFLAGS += --no-builtin-rules
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TMPDIR := /tmp
+
+BUILD   := build/flow
+STAMPS  := $(BUILD)/stamps
+LOGS    := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+RTL      := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/tical_func.sdc
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+# Stage timer and log: $(call run,NAME) ahead of the tool command
+run = mkdir -p $(LOGS) $(REPORTS) && /usr/bin/time -f '$(1) %e s, %M KB' -a -o $(LOGS)/times.txt env
+
+# Content keys
+# A stage runs again when its key changes. The key covers the content of its
+# own files and settings and the key of the stage before it, never file dates.
+key = $(firstword $(shell (echo '$(2)'; cat $(1)) 2>/dev/null | sha256sum))
+keep_if = $(shell mkdir -p $(STAMPS); test "`cat $(STAMPS)/$(1) 2>/dev/null`" = "$(2)" && test -f $(3) || rm -f $(STAMPS)/$(1))
+
+# Synthesis settings
+# The platform resets DONT_USE_CELLS, so the whole list goes on ORFS's command
+# line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/tical/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  NUM_CORES=$(NUM_CORES)
+
+# Slow-corner Liberty for our own stages
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := \
+  $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_*.lib*))) \
+  $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
+
+# Floorplan and placement settings
+MACRO_HALO     := 2.0
+PLACE_DENSITY  := 0.60
+SIGNAL_LAYERS  := M2-M7
+CLOCK_LAYERS   := M4-M7
+
+export BUILD_DIR := $(BUILD)
+export REPORT_DIR := $(REPORTS)
+export PLATFORM_DIR FUNC_SDC SLOW_LIBS DONT_USE_CELLS
+export MACRO_HALO PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
+export FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
+
+SYNTH_KEY     := $(call key,$(RTL) $(FUNC_SDC) flow/config.mk flow/synth_count.tcl flow/clock_source.tcl,$(FLOW_HOME) $(DONT_USE_CELLS))
+FLOORPLAN_KEY := $(call key,flow/floorplan.tcl,$(SYNTH_KEY) $(MACRO_HALO))
+SCAN_KEY      := $(call key,flow/scan_swap.tcl,$(FLOORPLAN_KEY))
+GLOBAL_KEY    := $(call key,flow/global_place.tcl flow/read_constraints.tcl $(FUNC_SDC),$(SCAN_KEY) $(PLACE_DENSITY) $(SLOW_LIBS))
+STITCH_KEY    := $(call key,flow/stitch.tcl flow/clock_source.tcl,$(GLOBAL_KEY))
+DETAIL_KEY    := $(call key,flow/detail_place.tcl flow/report_place.tcl,$(STITCH_KEY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(call keep_if,synth,$(SYNTH_KEY),$(BUILD)/1_synth.odb)
+$(call keep_if,floorplan,$(FLOORPLAN_KEY),$(BUILD)/2_floorplan.odb)
+$(call keep_if,scan,$(SCAN_KEY),$(BUILD)/3_scan.odb)
+$(call keep_if,global_place,$(GLOBAL_KEY),$(BUILD)/4_global_place.odb)
+$(call keep_if,stitch,$(STITCH_KEY),$(BUILD)/5_stitched.odb)
+$(call keep_if,detail_place,$(DETAIL_KEY),$(BUILD)/6_detail_place.odb)
+
+.PHONY: synth floorplan scan global_place stitch place ci-flow check-floorplan check-cases clean-flow
+
+synth: $(STAMPS)/synth
+floorplan: $(STAMPS)/floorplan
+scan: $(STAMPS)/scan
+global_place: $(STAMPS)/global_place
+stitch: $(STAMPS)/stitch
+place: $(STAMPS)/detail_place
+
+# Synthesis
+# ORFS's own rules go by file dates, so its synthesis results are cleared first.
+$(STAMPS)/synth:
+	$(ORFS) clean_synth
+	$(call run,synth) $(ORFS) synth
+	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	cp $(BUILD)/orfs/reports/asap7/tical/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	$(OPENROAD) flow/synth_count.tcl | tee $(LOGS)/1_synth_count.log
+	echo $(SYNTH_KEY) > $@
+
+# Floorplan, macros, pins, taps and power grid
+$(STAMPS)/floorplan: | $(STAMPS)/synth
+	$(call run,floorplan) $(OPENROAD) flow/floorplan.tcl | tee $(LOGS)/2_floorplan.log
+	echo $(FLOORPLAN_KEY) > $@
+
+# Scan flop swap
+$(STAMPS)/scan: | $(STAMPS)/floorplan
+	$(call run,scan) $(OPENROAD) flow/scan_swap.tcl | tee $(LOGS)/3_scan.log
+	echo $(SCAN_KEY) > $@
+
+# Placement
+$(STAMPS)/global_place: | $(STAMPS)/scan
+	$(call run,global_place) $(OPENROAD) flow/global_place.tcl | tee $(LOGS)/4_global_place.log
+	echo $(GLOBAL_KEY) > $@
+
+$(STAMPS)/stitch: | $(STAMPS)/global_place
+	$(call run,stitch) $(OPENROAD) flow/stitch.tcl | tee $(LOGS)/5_stitch.log
+	echo $(STITCH_KEY) > $@
+
+$(STAMPS)/detail_place: | $(STAMPS)/stitch
+	$(call run,detail_place) $(OPENROAD) flow/detail_place.tcl | tee $(LOGS)/6_detail_place.log
+	$(call run,report_place) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_place.tcl \
+	  | tee $(LOGS)/6_report_place.log
+	echo $(DETAIL_KEY) > $@
+
+# Floorplan and scan rules
+check-floorplan: $(STAMPS)/detail_place
+	PLACED_DB=$(BUILD)/6_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Damaged copies that the checks must reject
+FLOORPLAN_CASES  := moved_macro wrong_edge_pin
+CONSTRAINT_CASES := unmatched_name:FLW-0030 unconstrained_output:FLW-0031
+
+check-cases: $(STAMPS)/stitch
+	mkdir -p $(BUILD)/cases
+	for name in $(FLOORPLAN_CASES); do \
+	  CASE_DB=$(BUILD)/cases/$$name.odb $(OPENROAD) tests/cases/$$name.tcl > $(BUILD)/cases/$$name.log; \
+	  if PLACED_DB=$(BUILD)/cases/$$name.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/cases/$$name.log 2>&1; then \
+	    echo "check_floorplan passed the damaged database $$name"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(BUILD)/cases/$$name.log; \
+	done
+	for entry in $(CONSTRAINT_CASES); do \
+	  name=$${entry%%:*}; \
+	  if [ -f tests/cases/$$name.sed ]; then sed -f tests/cases/$$name.sed $(FUNC_SDC); \
+	  else cat $(FUNC_SDC) tests/cases/$$name.sdc; fi > $(BUILD)/cases/$$name.sdc; \
+	  if FUNC_SDC=$(BUILD)/cases/$$name.sdc $(OPENROAD) tests/cases/constraints_case.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	    echo "the flow accepted the damaged constraints $$name"; exit 1; \
+	  fi; \
+	  grep "$${entry##*:}" $(BUILD)/cases/$$name.log; \
+	done
+
+ci-flow: $(STAMPS)/stitch
+	PLACED_DB=$(BUILD)/5_stitched.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-cases
+
+clean-flow:
+	rm -rf $(BUILD)
