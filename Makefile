@@ -152,3 +152,35 @@ ci-flow: $(STAMPS)/stitch
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Continuous integration
+# The function checks need only the sources, so they run beside the flow.
+SIGNOFF_CONFIG := signoff/tical.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: ci ci-function ci-early ci-own docs-check
+
+ci-function:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: $(STAMPS)/stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitched.odb --out $(SIGNOFF_OUT)/ci-early
+
+ci-own: $(STAMPS)/synth
+	python3 model/tical_model.py --self-test
+	scripts/reset_sim.sh rtl
+	scripts/reset_sim.sh gate $(BUILD)/1_synth.v
+	scripts/reset_sim.sh --selftest $(BUILD)/1_synth.v
+
+docs-check:
+	for file in doc/*.rst runs/*.rst; do python3 -m docutils --report=2 --halt=2 $$file /dev/null; done
+
+ci:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
+	  flow_status=0; $(MAKE) --no-print-directory docs-check ci-flow ci-early ci-own || flow_status=$$?; \
+	  function_status=0; wait $$function_job || function_status=$$?; \
+	  cat $(SIGNOFF_OUT)/ci-function.log; \
+	  echo "function checks exit $$function_status, flow and own checks exit $$flow_status"; \
+	  test $$flow_status -eq 0 && test $$function_status -eq 0

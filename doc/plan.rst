@@ -36,7 +36,7 @@ path.
    * - FIFO residence, write edge to read edge, at offset 0
      - 64x64 two-clock register file
      - 2 or 3
-   * - FIFO read data registered
+   * - FIFO read data registered into the aligned vector
      - ``tical_align``
      - 1
    * - Alignment hold, earlier half-bank only
@@ -171,16 +171,22 @@ through wrappers.
      - FIFO read pointers, read data register, marker pairing, hold register
    * - ``tical_trim``
      - R1
-     - offset and gain banks, eight ``tical_trim_lane``
+     - valid and swap flags, eight ``tical_trim_lane``
    * - ``tical_trim_lane``
      - R1
-     - offset subtract, gain multiply, round and saturate for one lane
+     - offset and gain banks, offset subtract, gain multiply, round and saturate for one lane
    * - ``tical_skew``
      - R2 and R3
      - look-ahead register, wrap buses, reference delay, seven ``tical_skew_lane``
    * - ``tical_skew_lane``
      - R2 or R3
      - tap bank, tap multiplies, sum, round, saturate, output register
+   * - ``tical_booth_product``
+     - R1, R2 or R3
+     - radix-4 Booth partial products of one multiply, used by both lane kinds
+   * - ``tical_carry_save``
+     - R1, R2 or R3
+     - carry-save reduction of partial-product rows to a sum and carry pair
    * - ``tical_coef``
      - R5
      - coefficient macro, loader, pending bank
@@ -697,12 +703,11 @@ runs together take under 40 s.
 First synthesis
 ---------------
 
-The outline, ``TAPS`` and the chain count are fixed from the first synthesis at full size. This
-section is filled from the run record of that synthesis, and until then the measured column reads
-"not measured".
-
-``TAPS`` is chosen so that the matrix comes nearest the specification's 34,000 instances, within the
-accepted 3 to 5.
+The outline, ``TAPS`` and the chain count are fixed from the first synthesis at full size, which
+is recorded as run syn1 in the run records. ``TAPS`` is chosen so that the matrix comes nearest the
+specification's 34,000 instances, within the accepted 3 to 5. At 4 taps the matrix came to 46,395
+instances, at 3 taps to 35,055 and at 5 taps to 43,038, so ``TAPS`` is 3. The measured column below
+is from run pl3 (commit ``4a8188f``), after the multiplier rewrite that placement timing called for.
 
 .. list-table:: First synthesis against the plan
    :header-rows: 1
@@ -710,25 +715,25 @@ accepted 3 to 5.
 
    * - Quantity
      - Plan estimate
-     - Measured
+     - Measured (pl3)
    * - Standard-cell area
      - about 6,000 um2
-     - not measured
+     - 6,605 um2 at placement
    * - Instances, whole block
      - about 50,000
-     - not measured
+     - 49,498 at synthesis
    * - Instances, matrix
      - about 34,000 at ``TAPS`` 4
-     - not measured
+     - 32,239 at ``TAPS`` 3
    * - ``TAPS``
      - 4
-     - not measured
+     - 3
    * - Core outline
      - about 197 x 98 um
-     - not measured
+     - 197.64 x 98.82 um
    * - Flops per clock
      - about 60 to 150 on each adc clock, most on ``core_clk``
-     - not measured
+     - 55, 55, 84 (``pclk``), 3,947 (``core_clk``)
    * - Scan chains ``N``
      - sum of ``ceil(F / 450)`` over the clocks
-     - not measured
+     - 12 (1, 1, 1 and 9)
