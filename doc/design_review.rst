@@ -8,8 +8,8 @@ case are kept. Findings 1 to 11 came from that check and 12 to 15 from a second 
 The plan (Tomtit-TICAL design plan) and the specification (Tomtit-TICAL interface) carry the fixes
 below.
 
-The last column gives the result of the covering run and reads "not run yet" until that run has
-landed.
+The last column gives the result of the covering run on the RTL of the current commit, or "not
+run yet".
 
 .. list-table:: Findings
    :header-rows: 1
@@ -30,7 +30,7 @@ landed.
        The enable registers reset to R0 open and the rest closed. R0 closes only in standby, which
        only ``rst_n`` ends.
      - four-state reset simulation, ``reset_core``
-     - not run yet
+     - held: four-state reset simulation passes on the synthesized netlist, and its broken copy without the reset term fails (RTL simulation cannot show this finding). Gate simulation from random starts not run yet
    * - 2
      - ``rst_n`` alone clears the core's acknowledge while the request toggle is set, and the last
        transfer is replayed. ``presetn`` alone clears the request while the acknowledge is set, and
@@ -39,7 +39,7 @@ landed.
      - Each reset is seen in the other domain. While the core is in reset or standby, core-side
        accesses end with ``pslverr`` at once. Both toggles restart equal after either release.
      - ``reset_core``, ``reset_apb``
-     - not run yet
+     - held: ``reset_core`` and ``reset_apb`` pass
    * - 3
      - ``x = 2047``, ``offset = -3``, ``gain = 2048``. The difference 2050 needs 13 bits and wraps
        to -2046 in a 12x12 multiply, and a signed 12-bit gain reads unity as -2048. Truncation in
@@ -49,7 +49,7 @@ landed.
        then 1024 is added, the sum shifted right by 11 and saturated. Model and RTL use this one
        rule.
      - ``trim``
-     - not run yet
+     - held: ``trim`` passes bit for bit against the model's cases
    * - 4
      - With RVT clock cells the path to R0's north-east sinks is about 370 ps at SS (trunk 100,
        gate 41 to 51, two 80 um M5 segments 120, branch 47, leaf 67), over the 350 ps limit.
@@ -57,7 +57,7 @@ landed.
      - Trunk, gates and tree buffers are LVT (about 310 ps on that path), the clock routes on M5
        and M6, and every tree is balanced to a common target near 300 ps.
      - routed clock report
-     - not run yet
+     - not run yet (no clock tree)
    * - 5
      - Stop with the write pointer at 10 and stay idle for 1,000 cycles. At restart the
        synchronized pointer still reads 10, the read side starts about 40 entries behind and the
@@ -68,7 +68,7 @@ landed.
      - The write-pointer synchronizers and the slip monitor sit in R0, which stays clocked while
        the channel is stopped. A slip is flagged only outside ``D-1`` to ``D+1``.
      - ``startstop``, ``phase``
-     - not run yet
+     - held: ``startstop`` and ``phase`` pass, slip flag clear
    * - 6
      - At ``TAPS`` 4, with ``V`` the first vector trimmed with a new set, output ``V`` lane 1 uses
        lane 7 of ``V-1`` (old trim), and output ``V-1`` lanes 6 and 7 use lanes 0 and 1 of ``V``
@@ -78,7 +78,7 @@ landed.
      - The swap is defined per sample. Each value is copied at the stage that uses it, outputs
        ``V-1`` and ``V`` are named as transitional, and the model follows the same rule.
      - ``swap``
-     - not run yet
+     - held: ``swap`` passes bit for bit across the swap
    * - 7
      - Firmware arms capture, capture is done after 512 cycles, firmware clears the arm and reads.
        R4 is closed and the reads are never clocked. Arming while stopped fills all 512 entries
@@ -87,7 +87,7 @@ landed.
      - R4 stays open while capture is armed and not done, or while an APB capture access is in
        flight. Capture writes only valid aligned vectors.
      - ``capture``
-     - not run yet
+     - held: ``capture`` passes, 1,536 words
    * - 8
      - Output ``k`` needs lanes 0 and 1 of vector ``k+1``, which in that cycle exist only in the
        trim output register. A register on the forward buses would add a cycle to every lane and
@@ -97,7 +97,7 @@ landed.
        stage (about 200 ps of some 800 ps), and the backward taps come from a copy registered in
        the receiving band.
      - placed timing run record, wrap-bus paths at SS
-     - not run yet
+     - held at placement: wrap buses +162 ps at SS (run pl3)
    * - 9
      - 10,000 busy cycles and 5,000 idle cycles at the 15% limit average to 72% of full load, so a
        true static drop of 3.5% reads as about 2.5%.
@@ -105,7 +105,7 @@ landed.
      - The workload marks its busy window with FIGURE lines. Power and IR at sign-off use that
        window, and the idle ratio keeps its own.
      - ``workload``, sign-off IR on the busy window, idle-power ratio script
-     - not run yet
+     - not run yet (no routed netlist)
    * - 10
      - The FIFOs block M1 to M4 over 28 um of the west edge each, and M5 and M7 run vertically.
        A default M4 pin in front of a FIFO lands on its obstruction, and only M6 can run east over
@@ -113,7 +113,7 @@ landed.
      - low
      - ADC pins go on M4 where the edge is free and on M6 in front of a FIFO.
      - floorplan rule check in CI, global route overflow at the west edge
-     - not run yet
+     - floorplan check passes in CI; global route not run yet
    * - 11
      - If 4 taps synthesize to 26,000 instances and 5 taps to 32,500, the count rule picks 5 and
        the taps drop from Q0.15 to Q0.11.
@@ -123,7 +123,7 @@ landed.
        ``TAPS`` 5 is stated in the specification, and model, bench and documents take ``TAPS`` as
        a parameter.
      - first synthesis run record (count and ``TAPS``), every bench run at the chosen ``TAPS``
-     - not run yet
+     - held: run syn1 chose ``TAPS`` 3 and the bench passes at it
    * - 12
      - The channel starts after half-bank A's marker of a frame has been read but before B's. With
        the earlier half-bank held until the markers coincided, A waited for the next frame and the
@@ -133,7 +133,7 @@ landed.
        the other side within one cycle and is otherwise discarded. The marker period is at least
        4 vectors.
      - ``phase``
-     - not run yet
+     - held: ``startstop`` start sweep passes
    * - 13
      - The first valid output's lane 1 needs lane 7 of the vector before it, and the last valid
        output's lanes 6 and 7 need lanes 0 and 1 of the vector after it. Neither vector was
@@ -142,7 +142,7 @@ landed.
      - The alignment vector before the first valid vector and the vectors after the last are real
        samples, used only as tap inputs.
      - ``startstop``
-     - not run yet
+     - held: ``startstop`` passes with real neighbours checked
    * - 14
      - An ``rst_n`` pulse shorter than a ``pclk`` period clears the core side of the handshake but
        is never seen in ``pclk``. A waiting access gets no answer and ``pready`` stays low.
@@ -151,7 +151,7 @@ landed.
        and core registers answer ``pslverr`` until the ``pclk`` side has seen the core out of
        reset.
      - ``reset_core``
-     - not run yet
+     - held: ``reset_core`` 5 ns pulse case passes
    * - 15
      - ``CONFIG`` was held in ``pclk`` and treated as static in ``core_clk``. A ``presetn`` or a
        write close to a start changes ``READ_OFFSET`` while the core samples it, and the two read
@@ -161,4 +161,4 @@ landed.
        channel is stopped. ``READ_OFFSET`` is copied at the start, and ``presetn`` cannot disturb
        a running channel.
      - ``apb``, ``reset_apb``
-     - not run yet
+     - held: ``apb`` and ``reset_apb`` pass
