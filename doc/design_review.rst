@@ -161,4 +161,4 @@ run yet".
        channel is stopped. ``READ_OFFSET`` is copied at the start, and ``presetn`` cannot disturb
        a running channel.
      - ``apb``, ``reset_apb``
-     - held: ``apb`` and ``reset_apb`` pass
+     - a fault found and fixed: a ``CONFIG`` write on the very edge that started the channel was accepted while the start copied the old offset. The channel now counts as running from that edge. The ``apb`` sweep of 364 write and start timings and ``reset_apb`` pass

@@ -295,4 +295,5 @@ APB read of ``CAP_DATA`` while capture is armed            ``pslverr``, ``CAP_AD
 access in the first ``pclk`` cycle after ``presetn``       served normally
 access in the first ``pclk`` cycle after ``rst_n``         ``pslverr`` until the ``pclk`` side has seen the core out of reset
 ``acq_run`` high in the first cycle after ``rst_n``        the channel starts in the next cycle
+``CONFIG`` write in the cycle in which the channel starts   ``pslverr``, because the start has already copied ``READ_OFFSET``
 ========================================================== ==================================================

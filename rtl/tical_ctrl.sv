@@ -188,7 +188,10 @@ module tical_ctrl (
 
   assign start = (state == STARTING);
   assign accept = acq_run_sampled && (state == ALIGNING || state == LOCKED);
-  assign running = (state != STOPPED);
+  // A CONFIG write on the edge that starts the channel would be accepted while
+  // the start copies the old READ_OFFSET, so the channel counts as running from
+  // the cycle in which it decides to start.
+  assign running = (state != STOPPED) || (state_next == STARTING);
   assign locked = (state == LOCKED);
 
   // Region enables and standby

@@ -1690,6 +1690,9 @@ module tical_tb;
     reg_expect(ADDR_CAP_ADDR, 32'h0001_0003);
     reg_write(ADDR_COMMAND, CMD_DISARM);
     stop_run();
+
+    // CONFIG write against a start
+    config_start_sweep();
   endtask
 
   task automatic first_capture_check();
@@ -1723,6 +1726,115 @@ module tical_tb;
       end
     end
     note($sformatf("second ARM: capture started at the %0d-th of the %0d valid vectors during and after it", candidate - second_arm, last - second_arm));
+  endtask
+
+  // CONFIG write against a start
+
+  int reference_low [3][2];
+  int reference_high [3][2];
+
+  function automatic void latency_span(int first, int half, output int low, output int high);
+    int latency;
+    low = 1000;
+    high = 0;
+    for (int position = first; position < valid_count; position++) begin
+      latency = latency_of(valid_time[position], half == 0 ? capture_a[valid_log[position] & INDEX_MASK] : capture_b[valid_log[position] & INDEX_MASK]);
+      if (latency < low)
+        low = latency;
+      if (latency > high)
+        high = latency;
+    end
+  endfunction
+
+  task automatic reference_latency(int offset);
+    int first;
+    int low;
+    int high;
+    set_config(offset);
+    first = valid_count;
+    start_run();
+    wait_valid(40);
+    stop_run();
+    for (int half = 0; half < 2; half++) begin
+      latency_span(first, half, low, high);
+      reference_low[offset][half] = low;
+      reference_high[offset][half] = high;
+    end
+  endtask
+
+  // acq_run rises run_delay ns after psel of a CONFIG write (before it when negative). Markers are held
+  // back until the write has ended, so no vector is judged before its outcome sets the expected offset.
+  task automatic config_against_start(real run_delay, int old_offset, output bit refused);
+    int new_offset = 3 - old_offset;
+    int offset;
+    int first;
+    int low;
+    int high;
+    realtime setup;
+
+    if (config_offset != old_offset)
+      set_config(old_offset);
+    marker_quiet = 1'b1;
+    first = valid_count;
+    @(posedge pclk);
+    setup = $realtime + 4.0 * PCLK_PERIOD + APB_DRIVE;
+    fork
+      begin
+        #(setup - $realtime);
+        apb_transfer(1'b1, ADDR_CONFIG, 32'(new_offset), 1'b1);
+      end
+      begin
+        #(setup + run_delay - $realtime);
+        start_allowance = 150;
+        acq_run = 1'b1;
+      end
+    join
+    if (apb_dropped)
+      fail("bench: the CONFIG write was dropped");
+    refused = apb_error;
+    offset = refused ? old_offset : new_offset;
+    config_offset = offset;
+    start_offset = offset;
+    next_marker = made + 2;
+    marker_quiet = 1'b0;
+
+    wait_valid(16);
+    stop_run();
+    reg_expect(ADDR_CONFIG, 32'(offset));
+    for (int half = 0; half < 2; half++) begin
+      latency_span(first, half, low, high);
+      if (low != reference_low[offset][half] || high != reference_high[offset][half])
+        fail($sformatf("acq_run %0.2f ns after a CONFIG write of %0d over %0d (%s): lanes %0d to %0d took %0d to %0d cycles, expected %0d to %0d as at READ_OFFSET %0d",
+                       run_delay, new_offset, old_offset, refused ? "refused" : "accepted", 4 * half, 4 * half + 3, low, high,
+                       reference_low[offset][half], reference_high[offset][half], offset));
+    end
+  endtask
+
+  // acq_run moves in whole pclk cycles and in steps of 0.75 core periods, from two pclk cycles before
+  // psel to well after the write ends, so that every core_clk edge of the access gets a case. The
+  // 0.75 step also keeps acq_run off the core_clk edges.
+  task automatic config_start_sweep();
+    bit refused;
+    int outcomes [2][2] = '{'{0, 0}, '{0, 0}};
+
+    watchdog_limit = $realtime + 150_000.0;
+    reference_latency(1);
+    reference_latency(2);
+    for (int half = 0; half < 2; half++)
+      if (reference_low[2][half] != reference_low[1][half] + 1 || reference_high[2][half] != reference_high[1][half] + 1)
+        fail($sformatf("lanes %0d to %0d took %0d to %0d cycles at READ_OFFSET 1 and %0d to %0d at 2", 4 * half, 4 * half + 3,
+                       reference_low[1][half], reference_high[1][half], reference_low[2][half], reference_high[2][half]));
+
+    for (int cycle = -2; cycle < 12; cycle++)
+      for (int step = 0; step < 13; step++)
+        for (int old_offset = 1; old_offset <= 2; old_offset++) begin
+          config_against_start(real'(cycle) * PCLK_PERIOD + 0.75 * real'(step) * period, old_offset, refused);
+          outcomes[old_offset - 1][refused]++;
+        end
+    if (outcomes[0][0] == 0 || outcomes[0][1] == 0 || outcomes[1][0] == 0 || outcomes[1][1] == 0)
+      fail("bench: the CONFIG sweep did not see both outcomes in both directions");
+    note($sformatf("CONFIG against a start: 1 to 2 accepted %0d, refused %0d; 2 to 1 accepted %0d, refused %0d",
+                   outcomes[0][0], outcomes[0][1], outcomes[1][0], outcomes[1][1]));
   endtask
 
   task automatic test_phase();
