@@ -179,8 +179,13 @@ docs-check:
 ci:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
-	  flow_status=0; $(MAKE) --no-print-directory docs-check ci-flow ci-early ci-own || flow_status=$$?; \
-	  function_status=0; wait $$function_job || function_status=$$?; \
+	  passed=0; failed=0; \
+	  for step in docs-check ci-flow ci-early ci-own; do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	  done; \
+	  if wait $$function_job; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step ci-function failed"; fi; \
 	  cat $(SIGNOFF_OUT)/ci-function.log; \
-	  echo "function checks exit $$function_status, flow and own checks exit $$flow_status"; \
-	  test $$flow_status -eq 0 && test $$function_status -eq 0
+	  echo "ci: $$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
