@@ -3,3 +3,4 @@ syn1,before b13db69,synthesis,,,,,,11327,first synthesis at TAPS 4: 66883 cells;
 pl1,b13db69,detail placement,-136,-33224,,0,,12285,TAPS 4 two-half multiplies: 17 to 27 levels in the first multiply stage
 pl2,4a8188f,detail placement,+81,0,,0,,,Booth carry-save lanes; 8366 TIELO cells from constants held at module boundaries
 pl3,4a8188f,detail placement,+70,0,,0,,9449,SYNTH_OPT_HIER; 49498 cells at synthesis; gpl overflow 0.099; utilization 47.9%
+cts1,before 4a8188f,clock tree and repair,+54.9,0,+14.7 (FF),,,9659,core_clk insertion 314.6 ps skew 41.0 ps; gates 31 to 95 ps; placement parasitics
