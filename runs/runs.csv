@@ -4,3 +4,4 @@ pl1,b13db69,detail placement,-136,-33224,,0,,12285,TAPS 4 two-half multiplies: 1
 pl2,4a8188f,detail placement,+81,0,,0,,,Booth carry-save lanes; 8366 TIELO cells from constants held at module boundaries
 pl3,4a8188f,detail placement,+70,0,,0,,9449,SYNTH_OPT_HIER; 49498 cells at synthesis; gpl overflow 0.099; utilization 47.9%
 cts1,before 4a8188f,clock tree and repair,+54.9,0,+14.7 (FF),,,9659,core_clk insertion 314.6 ps skew 41.0 ps; gates 31 to 95 ps; placement parasitics
+route1,before 4a8188f,detailed route,+56.6,0,+7.9 (FF),0,0,,extracted at SS/FF; core_clk insertion 283.0 ps skew 48.1 ps; 0 antenna
