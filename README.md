@@ -11,24 +11,26 @@ placed instances and nine SRAM macros.
 ![Placed tical, run pl3](runs/img/placed.png)
 
 The block is **not signed off**. The design is placed at full size on its floorplan, and a first
-clock tree has been built on a placement of the same RTL (run cts1). Routing, GDS, the hand-off
+clock tree and detailed route have been built on a placement of the same RTL (runs cts1 and
+route1), with timing met at both corners by the flow's own extraction. Fill, GDS, the hand-off
 views and the full sign-off run are still to come.
 
 ## Targets
 
-Figures are from the runs named: pl3 on the RTL of commit `4a8188f`, cts1 on a placement of the
-same RTL built just before that commit, and the bench on the RTL of this commit. The run records
-are in `runs/`. Figures from cts1 use placement parasitics and are estimates.
+Figures are from the runs named: pl3 on the RTL of commit `4a8188f`, cts1 and route1 on a
+placement of the same units built just before that commit, and the bench on the RTL of this
+commit. The run records are in `runs/`. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 8 samples per cycle | 8.000 | bench `workload` |
 | ADC input to corrected output | at most 15 core cycles | at most 14 over every bench run (12 to 13 at `READ_OFFSET` 0) | bench, every run |
-| Setup at SS, `func` | slack at least 0 | +70 ps with ideal clocks, TNS 0 | pl3 (placement) |
-| Hold at SS and FF | slack at least 0 | +30.6 ps SS, +14.7 ps FF after the tree, placement parasitics (estimate) | cts1 |
-| `core_clk` insertion and skew | at most 350 ps and 80 ps | 314.6 ps and 41.0 ps, placement parasitics (estimate) | cts1 |
-| ADC clock insertion and skew | at most 350 ps and 80 ps | 81.1 / 84.1 ps and 5.6 / 5.8 ps (estimate) | cts1 |
-| Region gates from the `core_clk` pin | at most 120 ps | 31 to 95 ps (estimate) | cts1 |
+| Setup at SS, `func` | slack at least 0 | +56.6 ps after routing, extracted by the flow (not sign-off) | route1 |
+| Hold at SS and FF | slack at least 0 | +16.4 ps SS, +7.9 ps FF after routing, extracted by the flow | route1 |
+| `core_clk` insertion and skew | at most 350 ps and 80 ps | 283.0 ps and 48.1 ps after routing | route1 |
+| ADC clock insertion and skew | at most 350 ps and 80 ps | 76.9 / 78.6 ps and 5.8 / 6.4 ps after routing | route1 |
+| Region gates from the `core_clk` pin | at most 120 ps | 30 to 91 ps after routing | route1 |
 | Idle standard-cell power | at most 15% of full load | not measured (no routed netlist yet) | |
 | SLVT share | at most 25% of instances | 0% (LVT 36%) | pl3 (placement) |
 | Static IR drop | at most 3% per rail | not measured | |
@@ -45,8 +47,9 @@ Closed:
   floorplan, with placed slow-corner timing met.
 
 Open:
-- The clock tree stage has run once outside `make` (cts1). Routing, ECO, fill, GDS and the
-  hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built by `make` yet.
+- The clock tree and routing stages have run once outside `make` (cts1, route1) and are not yet
+  wired into the Makefile. ECO, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist,
+  SPEF, SDC) are not built yet.
 - The full `signoff run` in both modes has not been run, and `signoff/pending` does not exist
   yet.
 - Our own clock report, idle-power ratio and IR figures need the routed database.
