@@ -1,0 +1,89 @@
+# Clock tree, routing, ECO and final stages of tical
+
+# Fast-corner Liberty, with the macros' typical views as at the slow corner
+FAST_LIBS := \
+  $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib.gz)) \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+  $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
+
+# Clock tree settings
+TRUNK_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS  := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+GATE_BUFFER  := BUFx16f_ASAP7_75t_L
+GATE_BUFFER_SIZES := BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+LEAF_BUFFERS := BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+DELAY_BUFFER := BUFx2_ASAP7_75t_L
+SETUP_MARGIN := 10
+HOLD_MARGIN  := 15
+
+# Routing settings
+# The upper clock nets (trunk, gated roots and branches) route on M5 and M6.
+# The leaf nets, which reach the flops' M1 pins, take the signal layers.
+TREE_LAYERS      := M5-M6
+LAYER_ADJUSTMENT := 0.25
+
+# ECO and fill settings
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN  := 0
+FILL_CELLS       := $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS settings
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_SCRIPT := $(FLOW_HOME)/util/def2stream.py
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_FILES := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+export FAST_LIBS TRUNK_BUFFER CTS_BUFFERS GATE_BUFFER GATE_BUFFER_SIZES LEAF_BUFFERS DELAY_BUFFER
+export SETUP_MARGIN HOLD_MARGIN TREE_LAYERS LAYER_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
+
+CTS_KEY := $(call key,flow/cts.tcl flow/timing_report.tcl flow/read_constraints.tcl $(FUNC_SDC),$(DETAIL_KEY) \
+  $(FAST_LIBS) $(TRUNK_BUFFER) $(CTS_BUFFERS) $(GATE_BUFFER) $(GATE_BUFFER_SIZES) $(LEAF_BUFFERS) $(DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+ROUTE_KEY := $(call key,flow/route.tcl,$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
+ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+FINAL_KEY := $(call key,flow/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_KEY) $(FILL_CELLS) $(GDS_FILES))
+
+$(call keep_if,cts,$(CTS_KEY),$(BUILD)/7_cts.odb)
+$(call keep_if,route,$(ROUTE_KEY),$(BUILD)/8_route.odb)
+$(call keep_if,eco,$(ECO_KEY),$(BUILD)/9_eco.odb)
+$(call keep_if,final,$(FINAL_KEY),$(BUILD)/final.gds)
+
+.PHONY: cts route eco final
+
+cts: $(STAMPS)/cts
+route: $(STAMPS)/route
+eco: $(STAMPS)/eco
+final: $(STAMPS)/final
+
+# Clock tree and repair
+$(STAMPS)/cts: | $(STAMPS)/detail_place
+	$(call run,cts) $(OPENROAD) flow/cts.tcl | tee $(LOGS)/7_cts.log
+	echo $(CTS_KEY) > $@
+
+# Routing
+$(STAMPS)/route: | $(STAMPS)/cts
+	$(call run,route) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl | tee $(LOGS)/8_route.log
+	echo $(ROUTE_KEY) > $@
+
+# Timing ECO
+$(STAMPS)/eco: | $(STAMPS)/route
+	$(call run,eco) $(OPENROAD) flow/eco.tcl | tee $(LOGS)/9_eco.log
+	echo $(ECO_KEY) > $@
+
+# Fill and GDS
+# The KLayout technology names the LEF files relative to the DEF's folder,
+# so it is written next to final.def. A DEF streamed with LEF paths that do
+# not resolve loses its vias with only a warning.
+# The fake memories ship no layout, so their cells stay empty in the GDS.
+$(STAMPS)/final: | $(STAMPS)/eco
+	$(call run,final) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl | tee $(LOGS)/10_final.log
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD)/final.lyt --lef-files $(LEFS) --reference-dir $(BUILD)
+	$(call run,gds) GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tical -rd in_def=$(BUILD)/final.def \
+	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/final.gds \
+	  -rd tech_file=$(BUILD)/final.lyt -rm $(STREAM_SCRIPT) | tee $(LOGS)/10_gds.log
+	echo $(FINAL_KEY) > $@

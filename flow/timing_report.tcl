@@ -1,0 +1,158 @@
+# Clock tree report at the slow corner
+
+# Clock port, or region gate, that a clock pin hangs under
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set net ""
+    foreach term [$driver getITerms] {
+      if { [$term isInputSignal] } {
+        set net [$term getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Clock pins of flops and macros, as {root pin_name} pairs
+proc clock_sinks { } {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isClocked] && [$iterm getNet] != "NULL" } {
+        lappend sinks [list [clock_root $iterm] "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival { pin_name } {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# The latencies are the late rising arrivals at the slow corner with the
+# SDC's derates, so each figure is what setup timing sees.
+proc clock_report { file title } {
+  set by_root {}
+  foreach sink [clock_sinks] {
+    lassign $sink root pin_name
+    dict lappend by_root $root [latest_arrival $pin_name]
+  }
+
+  set lines [list $title "" "Region gates (arrival at CLK, ps)"]
+  set gates {}
+  foreach root [dict keys $by_root] {
+    if { [string match */icg $root] } {
+      lappend gates $root
+    }
+  }
+  foreach gate [lsort $gates] {
+    lappend lines [format "  %-14s %6.1f" $gate [latest_arrival $gate/CLK]]
+  }
+
+  lappend lines "" [format "  %-14s %6s %6s %6s %6s %6s" "Tree" sinks min mean max spread]
+  set by_clock {}
+  foreach root [lsort [dict keys $by_root]] {
+    set values [lsort -real [dict get $by_root $root]]
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    lappend lines [format "  %-14s %6d %6.1f %6.1f %6.1f %6.1f" $root [llength $values] \
+      [lindex $values 0] $mean [lindex $values end] [expr { [lindex $values end] - [lindex $values 0] }]]
+    set clock [expr { [string match */icg $root] ? "core_clk" : $root }]
+    dict lappend by_clock $clock {*}$values
+  }
+
+  lappend lines "" [format "  %-14s %6s %9s %6s" "Clock" sinks insertion skew]
+  foreach clock [lsort [dict keys $by_clock]] {
+    set values [lsort -real [dict get $by_clock $clock]]
+    lappend lines [format "  %-14s %6d %9.1f %6.1f" $clock [llength $values] [lindex $values end] \
+      [expr { [lindex $values end] - [lindex $values 0] }]]
+  }
+
+  # Registers on port paths against the mean flop arrival of their clock
+  lappend lines "" [format "  %-14s %6s %9s %9s" "Port registers" count mean "max off"]
+  foreach clock [lsort [dict keys $by_clock]] {
+    set flops {}
+    foreach sink [clock_sinks] {
+      lassign $sink root pin_name
+      set sink_clock [expr { [string match */icg $root] ? "core_clk" : $root }]
+      set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+      if { $sink_clock == $clock && ![[$inst getMaster] isBlock] } {
+        dict set flops [string map {\\ {}} [$inst getName]] [latest_arrival $pin_name]
+      }
+    }
+    set mean [expr { [tcl::mathop::+ {*}[dict values $flops]] / [dict size $flops] }]
+    set registers {}
+    foreach port [get_ports *] {
+      if { [get_full_name $port] in [concat [dict keys $by_clock] {rst_n presetn test_mode scan_en}] } {
+        continue
+      }
+      if { [get_property $port direction] == "input" } {
+        set paths [find_timing_paths -from $port -group_path_count 10000 -endpoint_path_count 1]
+        set cells [lmap path $paths { get_cells -of_objects [get_property $path endpoint] }]
+      } else {
+        set paths [find_timing_paths -to $port -group_path_count 10000 -endpoint_path_count 1]
+        set cells [lmap path $paths { get_cells -of_objects [get_property $path startpoint] }]
+      }
+      foreach cell $cells {
+        set name [get_full_name $cell]
+        if { [dict exists $flops $name] } {
+          dict set registers $name [dict get $flops $name]
+        }
+      }
+    }
+    if { [dict size $registers] == 0 } {
+      continue
+    }
+    set worst 0.0
+    foreach arrival [dict values $registers] {
+      set worst [expr { max($worst, abs($arrival - $mean)) }]
+    }
+    lappend lines [format "  %-14s %6d %9.1f %9.1f" $clock [dict size $registers] $mean $worst]
+  }
+
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+# Worst slack of each path group at each corner, the total negative slack
+# and the worst endpoints
+proc timing_report { file title } {
+  set channel [open $file w]
+  puts $channel "$title\n"
+  close $channel
+  foreach scene {slow fast} {
+    tee -file $file -append [list puts "Corner $scene"]
+    tee -file $file -append [list report_checks -scenes $scene -path_delay min_max -format slack_only]
+  }
+  tee -file $file -append { report_tns -max }
+  tee -file $file -append { report_tns -min }
+  report_checks -path_delay max -group_path_count 5 -format end >> $file
+  report_checks -path_delay min -group_path_count 5 -format end >> $file
+  report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded >> $file
+  report_checks -path_delay min -fields {slew cap fanout} -format full_clock_expanded >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
