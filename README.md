@@ -69,7 +69,9 @@ Python 3 with docutils, and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. Build
 | `bash tb/run.sh` | the bench's ten runs on the RTL |
 | `signoff run signoff/tical.toml --only lock,design,bench` | the sign-off function checks alone |
 
-A stage of the flow runs again only when the content of its inputs changes.
+A stage of the flow runs again only when the content of its inputs changes. On a clean clone of
+commit `952d205`, `.ci/run` passed in 38 minutes with an empty HOME (`ci: 5 passed, 0 failed`),
+global placement taking about 21 of them.
 
 ## Layout of the repository
 
