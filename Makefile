@@ -189,3 +189,5 @@ ci:
 	  cat $(SIGNOFF_OUT)/ci-function.log; \
 	  echo "ci: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
+include flow/backend.mk
+include flow/views.mk

@@ -19,14 +19,18 @@ SETUP_MARGIN := 10
 HOLD_MARGIN  := 15
 
 # Routing settings
-# The upper clock nets (trunk, gated roots and branches) route on M5 and M6.
-# The leaf nets, which reach the flops' M1 pins, take the signal layers.
+# The global router keeps the clock layers for clock nets that drive no flop,
+# so the trunk, the gated roots and the branches route on M5 and M6. The leaf
+# nets, which reach the flops' M1 pins, take the signal layers.
 TREE_LAYERS      := M5-M6
 LAYER_ADJUSTMENT := 0.25
 
 # ECO and fill settings
+# The repair at global route aimed at 15 ps of hold slack and came to -0.7 ps
+# once the routes were extracted, so the ECO keeps 10 ps of hold in hand.
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN  := 0
+ECO_HOLD_MARGIN  := 10
+ECO_CLOCK_SLEW   := 60
 FILL_CELLS       := $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # GDS settings
@@ -38,13 +42,13 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_FILES := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export FAST_LIBS TRUNK_BUFFER CTS_BUFFERS GATE_BUFFER GATE_BUFFER_SIZES LEAF_BUFFERS DELAY_BUFFER
-export SETUP_MARGIN HOLD_MARGIN TREE_LAYERS LAYER_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
+export SETUP_MARGIN HOLD_MARGIN TREE_LAYERS LAYER_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW FILL_CELLS
 
-CTS_KEY := $(call key,flow/cts.tcl flow/timing_report.tcl flow/read_constraints.tcl $(FUNC_SDC),$(DETAIL_KEY) \
+CTS_KEY := $(call key,flow/cts.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(DETAIL_KEY) \
   $(FAST_LIBS) $(TRUNK_BUFFER) $(CTS_BUFFERS) $(GATE_BUFFER) $(GATE_BUFFER_SIZES) $(LEAF_BUFFERS) $(DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 ROUTE_KEY := $(call key,flow/route.tcl,$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
-ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW))
 FINAL_KEY := $(call key,flow/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_KEY) $(FILL_CELLS) $(GDS_FILES))
 
 $(call keep_if,cts,$(CTS_KEY),$(BUILD)/7_cts.odb)

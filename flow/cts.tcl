@@ -1,6 +1,6 @@
 # Clock trunk, region trees and timing repair at the slow and fast corners
 
-source [file dirname [info script]]/timing_report.tcl
+source [file dirname [info script]]/stage_reports.tcl
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -88,7 +88,7 @@ detailed_placement
 # that the trunk is not buffered again. Each branch of an H-tree takes at
 # most the unbalance ratio of its sinks, and R0 has three quarters of its
 # flops in the north-east. At the default ratio of 0.6 its west branch took
-# leaves from the far east, 90 um away and 35 ps late.
+# leaves from the far east, up to 90 um away and some 45 ps late.
 set tree_nets {}
 foreach gate $gates {
   lappend tree_nets [[$gate findITerm GCLK] getNet]
@@ -270,8 +270,8 @@ foreach net $tree_nets {
 # A memory clock pin loads 25 fF, as much as forty flops, and may lie 90 um
 # from the nearest leaf of its tree. Each one gets a buffer of its own beside
 # it, and a second buffer drives the wire to that one from the branch one
-# level above the nearest leaf, so that the macro comes a little early and
-# the leaf padding below brings it to the flops.
+# level above the nearest leaf. At placement estimates that brings the macro
+# in a little early, and the leaf padding below brings it to the flops.
 set index 0
 foreach entry $macro_pins {
   lassign $entry iterm root_name
@@ -304,8 +304,8 @@ foreach net $tree_nets {
     dict set medians $leaf $median
   }
 }
-# The padding is placed on top of its leaf and spreads out in legalization,
-# which adds some wire, so a second pass corrects it either way.
+# The padding is placed on top of its leaf and moves in legalization, so a
+# second pass after legalization corrects it either way.
 foreach pass {1 2} {
   dict for {leaf median} $medians {
     pad_to [$leaf findITerm A] [list leaf_arrival $leaf] $median clock_pad
@@ -316,8 +316,9 @@ foreach pass {1 2} {
 
 # Buffer size that brings a measured arrival nearest the target
 # The sizes are tried one step at a time away from the present one, in the
-# direction that moves the arrival towards the target, while each step helps
-# and the sinks see no slew above the limit.
+# direction that moves the arrival towards the target, while each step helps.
+# Sign-off allows 60 ps of clock-pin slew at the typical corner, and here no
+# sink may pass 60 ps at the slow corner.
 proc trim_size { buffer sizes measure target } {
   set pins [clocked_pins [[$buffer findITerm Y] getNet]]
   set position [lsearch $sizes [[$buffer getMaster] getName]]
@@ -354,7 +355,7 @@ dict for {leaf median} $medians {
 estimate_parasitics -placement
 
 # Common insertion target
-# The region trees still differ by up to 50 ps. The latest one sets the
+# The region trees still differ by up to 60 ps. The latest one sets the
 # target, and each of the others gets delay buffers ahead of its gate, which
 # keeps the extra stages out of the gated branches and gives the gate enables
 # a later capture edge. The size of each gate driver then trims what is left.

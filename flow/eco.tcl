@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
 
-source [file dirname [info script]]/timing_report.tcl
+source [file dirname [info script]]/stage_reports.tcl
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -24,8 +24,43 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "Routed database: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
 
+# Clock nets with slow edges
+# A leaf buffer that lies far from its flops gives them a slow clock edge once
+# the leaf net is routed. In run full1 one leaf buffer of R4 sat some 30 um
+# from its 37 flops, which saw 98 ps at SS and 95 ps at TT, over the 60 ps
+# that sign-off allows at TT. Such a buffer moves to the middle of its loads.
+# A memory's own clock buffer drives one long wire by design and is left.
+set block [ord::get_db_block]
+set slow_leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver == "" || [llength $sinks] < 2 } {
+    continue
+  }
+  set worst 0
+  foreach iterm $sinks {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr { max($worst, $slew) }]
+  }
+  if { $worst > $::env(ECO_CLOCK_SLEW) } {
+    lappend slow_leaves [list $driver $sinks $worst]
+    puts [format "Clock net %s: %d loads, worst slew %.1f ps" [$net getName] [llength $sinks] $worst]
+  }
+}
+
 # A routed database that meets timing is passed on unchanged.
-if { $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN) } {
+if { $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN) && [llength $slow_leaves] == 0 } {
   puts "Nothing to repair"
   timing_report $::env(REPORT_DIR)/9_eco.rpt "ECO: nothing to repair, extracted parasitics of the routed database"
   write_db $::env(BUILD_DIR)/9_eco.odb
@@ -33,16 +68,32 @@ if { $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_
 }
 
 # Cells before the round
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair
-# The resizer works on the extracted parasitics of the nets it leaves alone
-# and on global-route estimates of the nets it changes.
 global_route -start_incremental
+set moved {}
+foreach leaf $slow_leaves {
+  lassign $leaf driver sinks
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set middle [expr { [llength $xs] / 2 }]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  set master [$driver getMaster]
+  $driver setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $driver setPlacementStatus PLACED
+  dict set moved [$driver getName] 1
+}
+puts "ECO: [dict size $moved] clock leaf buffers moved"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -50,7 +101,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+  if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] || [dict exists $moved $name] } {
     lappend changed $inst
   } elseif { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
@@ -64,34 +115,24 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell lose their wires and are routed
-# again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
-
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_eco_congestion.rpt
 global_connect
-detailed_route -output_drc $::env(REPORT_DIR)/9_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORT_DIR)/9_eco_antennas.rpt
+
+# Every signal wire is routed again along its guides. Rerouting only the
+# nets of the changed cells stopped the router with DRT-1231 on a pin of a
+# flop that the round had not touched.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+
+set drc_report $::env(REPORT_DIR)/9_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
 write_db $::env(BUILD_DIR)/9_eco.odb
+check_route $drc_report
+check_antennas -report_file $::env(REPORT_DIR)/9_eco_antennas.rpt
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

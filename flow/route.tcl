@@ -1,6 +1,6 @@
 # Global and detailed routing, then timing with extracted parasitics
 
-source [file dirname [info script]]/timing_report.tcl
+source [file dirname [info script]]/stage_reports.tcl
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -44,18 +44,14 @@ clock_report $::env(REPORT_DIR)/8_clock_tree_global_route.rpt "Clock tree at glo
 write_db $::env(BUILD_DIR)/8_global_route.odb
 
 # Detailed route
-# The database is written before the checks, so that a failed route can be
-# looked at.
+# The database is written before the check, so that a failed route can be
+# looked at. The kit's technology LEF has no antenna rules, so
+# check_antennas only reports.
 set drc_report $::env(REPORT_DIR)/8_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 write_db $::env(BUILD_DIR)/8_route.odb
-set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $drc_report]]]]
-if { $violations > 0 } {
-  utl::error FLW 40 "Detailed routing left $violations violations, listed in $drc_report"
-}
-if { [check_antennas -report_file $::env(REPORT_DIR)/8_antennas.rpt] > 0 } {
-  utl::error FLW 41 "Antenna violations, listed in $::env(REPORT_DIR)/8_antennas.rpt"
-}
+check_route $drc_report
+check_antennas -report_file $::env(REPORT_DIR)/8_antennas.rpt
 
 # Timing with extracted parasitics
 # The platform has one set of extraction rules. Its SPEF is read for each

@@ -116,7 +116,16 @@ case "$kind" in
       command -v openroad > /dev/null || fail "openroad is not on PATH"
       cat > "$work/write_netlist.tcl" <<'EOF'
 read_db $::env(RESET_SIM_DB)
-write_verilog $::env(RESET_SIM_NETLIST)
+# Fill and taps carry no logic and have no simulation model.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(RESET_SIM_NETLIST)
 EOF
       RESET_SIM_DB=$netlist RESET_SIM_NETLIST=$work/netlist.v timeout 900 openroad -exit -no_init "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 ||
         fail "openroad could not write the netlist, see $work/write_netlist.log"

@@ -97,7 +97,16 @@ if [[ "$netlist" == *.odb ]]; then
   command -v openroad > /dev/null || fail "openroad is not on PATH"
   cat > "$work/write_netlist.tcl" <<'EOF'
 read_db $::env(SCAN_DB)
-write_verilog $::env(SCAN_NETLIST)
+# Fill and taps carry no logic and have no simulation model.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 EOF
   SCAN_DB=$netlist SCAN_NETLIST=$work/$name.v timeout 900 openroad -exit -no_init "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 ||
     fail "openroad could not write the netlist, see $work/write_netlist.log"

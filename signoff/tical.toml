@@ -2,10 +2,13 @@ include = "signoff/tical.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]

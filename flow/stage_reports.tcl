@@ -1,4 +1,4 @@
-# Clock tree report at the slow corner
+# Clock, timing and router reports of the back-end stages
 
 # Clock port, or region gate, that a clock pin hangs under
 proc clock_root { iterm } {
@@ -90,48 +90,6 @@ proc clock_report { file title } {
       [expr { [lindex $values end] - [lindex $values 0] }]]
   }
 
-  # Registers on port paths against the mean flop arrival of their clock
-  lappend lines "" [format "  %-14s %6s %9s %9s" "Port registers" count mean "max off"]
-  foreach clock [lsort [dict keys $by_clock]] {
-    set flops {}
-    foreach sink [clock_sinks] {
-      lassign $sink root pin_name
-      set sink_clock [expr { [string match */icg $root] ? "core_clk" : $root }]
-      set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
-      if { $sink_clock == $clock && ![[$inst getMaster] isBlock] } {
-        dict set flops [string map {\\ {}} [$inst getName]] [latest_arrival $pin_name]
-      }
-    }
-    set mean [expr { [tcl::mathop::+ {*}[dict values $flops]] / [dict size $flops] }]
-    set registers {}
-    foreach port [get_ports *] {
-      if { [get_full_name $port] in [concat [dict keys $by_clock] {rst_n presetn test_mode scan_en}] } {
-        continue
-      }
-      if { [get_property $port direction] == "input" } {
-        set paths [find_timing_paths -from $port -group_path_count 10000 -endpoint_path_count 1]
-        set cells [lmap path $paths { get_cells -of_objects [get_property $path endpoint] }]
-      } else {
-        set paths [find_timing_paths -to $port -group_path_count 10000 -endpoint_path_count 1]
-        set cells [lmap path $paths { get_cells -of_objects [get_property $path startpoint] }]
-      }
-      foreach cell $cells {
-        set name [get_full_name $cell]
-        if { [dict exists $flops $name] } {
-          dict set registers $name [dict get $flops $name]
-        }
-      }
-    }
-    if { [dict size $registers] == 0 } {
-      continue
-    }
-    set worst 0.0
-    foreach arrival [dict values $registers] {
-      set worst [expr { max($worst, abs($arrival - $mean)) }]
-    }
-    lappend lines [format "  %-14s %6d %9.1f %9.1f" $clock [dict size $registers] $mean $worst]
-  }
-
   set channel [open $file w]
   puts $channel [join $lines \n]
   close $channel
@@ -155,4 +113,18 @@ proc timing_report { file title } {
   report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded >> $file
   report_checks -path_delay min -fields {slew cap fanout} -format full_clock_expanded >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# The router's own count of the violations it left
+proc check_route { drc_report } {
+  if { ![file exists $drc_report] } {
+    utl::error FLW 60 "No router report $drc_report"
+  }
+  set channel [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+  close $channel
+  if { $violations > 0 } {
+    utl::error FLW 61 "The router left $violations violations, listed in $drc_report"
+  }
+  puts "Router report $drc_report: no violations"
 }
