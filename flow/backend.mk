@@ -49,18 +49,21 @@ CTS_KEY := $(call key,flow/cts.tcl flow/stage_reports.tcl flow/read_constraints.
 
 ROUTE_KEY := $(call key,flow/route.tcl,$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
 ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW))
-FINAL_KEY := $(call key,flow/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_KEY) $(FILL_CELLS) $(GDS_FILES))
+ECO_HOLD_KEY := $(call key,flow/eco_hold.tcl,$(ECO_KEY))
+FINAL_KEY := $(call key,flow/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_HOLD_KEY) $(FILL_CELLS) $(GDS_FILES))
 
 $(call keep_if,cts,$(CTS_KEY),$(BUILD)/7_cts.odb)
 $(call keep_if,route,$(ROUTE_KEY),$(BUILD)/8_route.odb)
 $(call keep_if,eco,$(ECO_KEY),$(BUILD)/9_eco.odb)
+$(call keep_if,eco_hold,$(ECO_HOLD_KEY),$(BUILD)/9_eco_hold.odb)
 $(call keep_if,final,$(FINAL_KEY),$(BUILD)/final.gds)
 
-.PHONY: cts route eco final
+.PHONY: cts route eco eco_hold final
 
 cts: $(STAMPS)/cts
 route: $(STAMPS)/route
 eco: $(STAMPS)/eco
+eco_hold: $(STAMPS)/eco_hold
 final: $(STAMPS)/final
 
 # Clock tree and repair
@@ -78,12 +81,17 @@ $(STAMPS)/eco: | $(STAMPS)/route
 	$(call run,eco) $(OPENROAD) flow/eco.tcl | tee $(LOGS)/9_eco.log
 	echo $(ECO_KEY) > $@
 
+# Hold ECO round, rerouting only the nets that it touches
+$(STAMPS)/eco_hold: | $(STAMPS)/eco
+	$(call run,eco_hold) $(OPENROAD) flow/eco_hold.tcl | tee $(LOGS)/9_eco_hold.log
+	echo $(ECO_HOLD_KEY) > $@
+
 # Fill and GDS
 # The KLayout technology names the LEF files relative to the DEF's folder,
 # so it is written next to final.def. A DEF streamed with LEF paths that do
 # not resolve loses its vias with only a warning.
 # The fake memories ship no layout, so their cells stay empty in the GDS.
-$(STAMPS)/final: | $(STAMPS)/eco
+$(STAMPS)/final: | $(STAMPS)/eco_hold
 	$(call run,final) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl | tee $(LOGS)/10_final.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD)/final.lyt --lef-files $(LEFS) --reference-dir $(BUILD)

@@ -1,6 +1,6 @@
 # Filler cells, final database, DEF and layout picture
 
-read_db $::env(BUILD_DIR)/9_eco.odb
+read_db $::env(BUILD_DIR)/9_eco_hold.odb
 
 # Plain fillers only. The decap cells carry M1 shapes, which could break
 # spacing to the routed M1 wires beside them. filler_placement stops with

@@ -142,3 +142,32 @@ own-checks-selftest:
 	  $(MAKE) --no-print-directory $$check-selftest || status=1; \
 	done; \
 	exit $$status
+
+# Sign-off
+# Every step runs even when an earlier one fails, and the target fails if any
+# did. The command's misses that are understood stand in signoff/pending, so
+# its verdict is then SIGNOFF OPEN and the step passes. Each own check runs
+# once, ahead of its own bad-input case.
+SIGNOFF_FULL  := $(SIGNOFF_OUT)/tical
+SIGNOFF_STEPS := signoff-command own-checks-selftest scan-sim-final reset-sim-final
+
+.PHONY: signoff signoff-command scan-sim-final reset-sim-final
+
+signoff: $(STAMPS)/views
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff step $$step passed"; \
+	  else status=1; echo "signoff step $$step failed"; fi; \
+	done; \
+	exit $$status
+
+signoff-command:
+	mkdir -p $(LOGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_FULL) | tee $(LOGS)/12_signoff.log
+
+scan-sim-final:
+	scripts/scan_shift_sim.sh $(FINAL_DB)
+	scripts/scan_shift_sim.sh --selftest $(FINAL_DB)
+
+reset-sim-final:
+	scripts/reset_sim.sh gate $(FINAL_DB)
