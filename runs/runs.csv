@@ -5,3 +5,6 @@ pl2,4a8188f,detail placement,+81,0,,0,,,Booth carry-save lanes; 8366 TIELO cells
 pl3,4a8188f,detail placement,+70,0,,0,,9449,SYNTH_OPT_HIER; 49498 cells at synthesis; gpl overflow 0.099; utilization 47.9%
 cts1,before 4a8188f,clock tree and repair,+54.9,0,+14.7 (FF),,,9659,core_clk insertion 314.6 ps skew 41.0 ps; gates 31 to 95 ps; placement parasitics
 route1,before 4a8188f,detailed route,+56.6,0,+7.9 (FF),0,0,,extracted at SS/FF; core_clk insertion 283.0 ps skew 48.1 ps; 0 antenna
+full1,92ab32b,detailed route,+40.7,0,+0.4 (FF),0,0,9634,make from scratch; sign-off on route+fill: all pass but clock slew (37 capture flops 95 ps at TT)
+full1-eco,92ab32b,ECO round 1,+42.4,0,-4.0 (FF),0,0,,two slow clock leaves moved; 14 hold buffers; every net rerouted; 6 macro wd_in pins miss hold at FF
+full1-hold,92ab32b,hold ECO round,+42.3,0,+7.1 (FF),0,0,,48 hold buffers; 1907 nets rerouted; flow extraction
