@@ -30,7 +30,7 @@ run yet".
        The enable registers reset to R0 open and the rest closed. R0 closes only in standby, which
        only ``rst_n`` ends.
      - four-state reset simulation, ``reset_core``
-     - held: four-state reset simulation passes on the synthesized netlist, and its broken copy without the reset term fails (RTL simulation cannot show this finding). Gate simulation from random starts not run yet
+     - held: four-state reset simulation passes on the synthesized netlist, and its broken copy without the reset term fails (RTL simulation cannot show this finding). Sign-off's gate simulation passes on the synthesized and final netlists from three random starts and from all ones (run full1)
    * - 2
      - ``rst_n`` alone clears the core's acknowledge while the request toggle is set, and the last
        transfer is replayed. ``presetn`` alone clears the request while the acknowledge is set, and
@@ -57,7 +57,7 @@ run yet".
      - Trunk, gates and tree buffers are LVT (about 310 ps on that path), the clock routes on M5
        and M6, and every tree is balanced to a common target near 300 ps.
      - routed clock report
-     - not run yet (no clock tree)
+     - held: ``core_clk`` insertion 291.9 ps and skew 37.0 ps at SS after routing, gates 31 to 94 ps from the pin (run full1, clock report)
    * - 5
      - Stop with the write pointer at 10 and stay idle for 1,000 cycles. At restart the
        synchronized pointer still reads 10, the read side starts about 40 entries behind and the
@@ -105,7 +105,7 @@ run yet".
      - The workload marks its busy window with FIGURE lines. Power and IR at sign-off use that
        window, and the idle ratio keeps its own.
      - ``workload``, sign-off IR on the busy window, idle-power ratio script
-     - not run yet (no routed netlist)
+     - held: sign-off power and IR use the busy window 2,092.5 to 7,101.5 ns (54.4 mW, IR 1.61% on VDD), and the idle ratio is 7.58% from its own windows (run full1)
    * - 10
      - The FIFOs block M1 to M4 over 28 um of the west edge each, and M5 and M7 run vertically.
        A default M4 pin in front of a FIFO lands on its obstruction, and only M6 can run east over
@@ -113,7 +113,7 @@ run yet".
      - low
      - ADC pins go on M4 where the edge is free and on M6 in front of a FIFO.
      - floorplan rule check in CI, global route overflow at the west edge
-     - floorplan check passes in CI; global route not run yet
+     - held: floorplan check passes in CI, global route of run full1 has no overflow on any layer, and sign-off's routing check passes
    * - 11
      - If 4 taps synthesize to 26,000 instances and 5 taps to 32,500, the count rule picks 5 and
        the taps drop from Q0.15 to Q0.11.

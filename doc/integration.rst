@@ -8,15 +8,18 @@ and power plans are in the plan (Tomtit-TICAL design plan).
 Block outline and pins
 ----------------------
 
-The block is a rectangle about 200 um wide and 101 um tall (run pl3: die 199.80 x 100.98 um, core
-197.64 x 98.82 um). The ADC array must abut the west edge, where the ADC buses and the two
+The block is a rectangle about 200 um wide and 101 um tall (run full1: die 200.34 x 101.25 um, core
+198.18 x 99.09 um). The ADC array must abut the west edge, where the ADC buses and the two
 forwarded clocks enter, on M4 where the edge is free and on M6 in front of the two FIFO macros. The
 corrected output leaves on the east edge, lane 0 at the north and lane 7 at the south. APB,
 ``pclk``, ``presetn`` and ``acq_run`` are on the north edge. ``core_clk`` enters at the middle of
 the south edge, beside ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports.
 
 Signals route on M2 to M7 inside the block. The block's supply pins are its M7 straps (VDD and
-VSS), which the chip's M8 mesh should reach from above wherever it crosses them.
+VSS), which the chip's M8 mesh should reach from above wherever it crosses them. Fed ideally at
+those straps, the block's own static drop on the busy window is 1.61% on VDD and 1.51% on VSS
+(run full1, worst at the FIFO macros), so the chip's grid must keep its own drop to the straps
+within the rest of the 3% budget.
 
 Clocks
 ------
@@ -30,8 +33,11 @@ Clock                          Period      Note
 ============================== =========== ===============================================================
 
 The four clocks are unrelated, and the block carries its own synchronizers and bounds on every
-crossing. The ``core_clk`` trunk description (pin, trunk buffers, region gates, their latencies and
-the sinks of each region) is a hand-off view of the routed block and is not built yet.
+crossing. The ``core_clk`` trunk description (``tical_clock_trunk.txt``) gives the pin, the trunk
+buffers in order of arrival, the six region gates with their latencies, and the sinks and macro
+clock pins of each region, at SS with extracted parasitics. In run full1 the gates sit 31 to 94 ps
+from the pin and every ``core_clk`` sink 255 to 292 ps from it, so the chip's clock owner should
+balance the block's ``core_clk`` pin against about 290 ps of internal insertion.
 
 Port budgets
 ------------
@@ -58,6 +64,23 @@ the chip's wiring and the neighbouring block.
 Hand-off views
 --------------
 
-GDS, LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF and the SDC of both
-modes are built by ``make views`` from the final routed database. They are not built yet. Figures
-that rest on the SRAM macros' typical-only views are estimates.
+``make views`` builds the hand-off views from the final routed database into ``build/views``.
+
+========================== ==================================================================
+File                       Content
+========================== ==================================================================
+``tical.gds``              the layout, with the SRAM macros as empty cells of their LEF names
+``tical.lef``              abstract with pins and obstructions, occupied layers bloated
+``tical_ss.lib`` and so on timing models at SS, TT and FF, each written in a session of its own
+``tical.v``                the final netlist without fill and taps
+``tical_ss.spef``          parasitics from OpenROAD's extraction (one rule set serves SS and FF)
+``tical_func.sdc``         the ``func`` constraints as read on the final database
+``tical_shift.sdc``        the ``shift`` constraints
+``tical_clock_trunk.txt``  the ``core_clk`` trunk description
+========================== ==================================================================
+
+The timing models come from the ``func`` constraints without ``set_driving_cell``, because the
+model writer would otherwise count the clock port's driving cell into every arc. A session with
+several corners loaded would give the fast model the slow corner's clock-to-output delays and
+hide hold misses at the top, so each corner is written alone. Figures that rest on the SRAM
+macros' typical-only views are estimates.

@@ -737,3 +737,12 @@ is from run pl3 (commit ``4a8188f``), after the multiplier rewrite that placemen
    * - Scan chains ``N``
      - sum of ``ceil(F / 450)`` over the clocks
      - 12 (1, 1, 1 and 9)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``92ab32b``, the last commit that changed ``rtl/``. On that RTL the
+bench passes all ten runs with 98.1% of lines and 96.5% of branches covered, 28 of 30 and 17 of 20
+mutants are caught, and run full1 took the full-size design from synthesis to a GDS that passes
+``signoff run`` in both modes. From here on, an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.

@@ -8,70 +8,92 @@ A coefficient store with 24 calibration sets, a 512-vector capture buffer and an
 the chip firmware. The block is built flat as `tical` in ASAP7 at 1.0 GHz, with about 50,000
 placed instances and nine SRAM macros.
 
-![Placed tical, run pl3](runs/img/placed.png)
+![Routed tical, run full1](runs/img/routed.png)
 
-The block is **not signed off**. The design is placed at full size on its floorplan, and a first
-clock tree and detailed route have been built on a placement of the same RTL (runs cts1 and
-route1), with timing met at both corners by the flow's own extraction. Fill, GDS, the hand-off
-views and the full sign-off run are still to come.
+The block is **not yet signed off**. Run full1 gives `SIGNOFF PASS` with every check of
+`signoff run` in both modes (`func` and `shift`) at SS and FF, with TT for power and IR, and every
+target below is met. One of our own scripts still misses: the four-state reset simulation on the
+final netlist sees `scan_out[3]` to `scan_out[11]` unknown for 171 core cycles after reset (every
+control output is known), and that miss stands in `signoff/pending`. The RTL is frozen at commit
+`92ab32b`.
 
 ## Targets
 
-Figures are from the runs named: pl3 on the RTL of commit `4a8188f`, cts1 and route1 on a
-placement of the same units built just before that commit, and the bench on the RTL of this
-commit. The run records are in `runs/`. Figures that rest on the SRAMs' typical-only views are
-estimates.
+Figures are from run full1 (record `runs/full1_first_signoff.rst`): the RTL of commit `92ab32b`,
+built to GDS by `make` from the scripts of commit `59d854c`, judged by `signoff run` with every
+check (`runs/signoff.csv`) and by our own scripts on the final database. Timing, power and IR
+figures that touch the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (full1) | Judged by |
 | --- | --- | --- | --- |
-| Throughput | 8 samples per cycle | 8.000 | bench `workload` |
-| ADC input to corrected output | at most 15 core cycles | at most 14 over every bench run (12 to 13 at `READ_OFFSET` 0) | bench, every run |
-| Setup at SS, `func` | slack at least 0 | +56.6 ps after routing, extracted by the flow (not sign-off) | route1 |
-| Hold at SS and FF | slack at least 0 | +16.4 ps SS, +7.9 ps FF after routing, extracted by the flow | route1 |
-| `core_clk` insertion and skew | at most 350 ps and 80 ps | 283.0 ps and 48.1 ps after routing | route1 |
-| ADC clock insertion and skew | at most 350 ps and 80 ps | 76.9 / 78.6 ps and 5.8 / 6.4 ps after routing | route1 |
-| Region gates from the `core_clk` pin | at most 120 ps | 30 to 91 ps after routing | route1 |
-| Idle standard-cell power | at most 15% of full load | not measured (no routed netlist yet) | |
-| SLVT share | at most 25% of instances | 0% (LVT 36%) | pl3 (placement) |
-| Static IR drop | at most 3% per rail | not measured | |
-| Sign-off, both modes | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; `--early` passes | CI |
+| Throughput | 8 samples per cycle | 8.000 | bench `workload`, sign-off `goals` |
+| ADC input to corrected output | at most 15 core cycles | at most 14 over every bench run (12 in the sign-off bench) | bench, every run |
+| Setup at SS, both modes | slack at least 0 | +42.3 ps worst | sign-off `slack` |
+| Hold at SS and FF, both modes | slack at least 0 | +7.1 ps worst | sign-off `slack` |
+| `core_clk` insertion and skew | at most 350 ps and 80 ps | 291.9 ps and 37.0 ps at SS | clock report |
+| ADC clock insertion and skew | at most 350 ps and 80 ps | 78.3 / 77.9 ps and 5.8 / 6.2 ps | clock report |
+| Region gates from the `core_clk` pin | at most 120 ps | 30.6 to 93.7 ps | clock report |
+| Idle standard-cell power | at most 15% of full load | 7.58% (1.65 of 21.74 mW) | idle-power ratio, routed netlist |
+| SLVT share | at most 25% of instances | 0% of 49,237 | SLVT share |
+| Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS | sign-off `ir` |
+| Starting utilization | 48% | 48.00% | utilization |
+| Scan chains | at most 500 flops | 12 chains, 55 to 439 flops, each flushed | scan shift simulation |
+| No unknown control output after reset | none | none; `scan_out` unknown for 171 cycles (pending) | four-state reset simulation |
+| Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 5 not applicable) | `signoff run`, `runs/signoff.csv` |
 
 ## Status
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and the review table
-  (`doc/design_review.rst`).
-- Full RTL with `TAPS` 3 from the first synthesis count, the Python reference model
-  (`model/`), and the ten-run Verilator bench (`tb/`), which passes with coverage and mutants.
-- Constraints for `func` and `shift`, and the flow through detailed placement on the designed
-  floorplan, with placed slow-corner timing met.
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table with every finding's
+  covering run and outcome (`doc/design_review.rst`), and integration notes
+  (`doc/integration.rst`).
+- RTL frozen at `92ab32b`, the Python reference model, and the ten-run bench with 98.1% line and
+  96.5% branch coverage and 28 of 30 and 17 of 20 mutants caught. Coverage and mutants run in CI.
+- The whole flow in `make`: synthesis, floorplan, scan, placement, clock tree, routing, two ECO
+  rounds, fill, GDS and the hand-off views, passing `signoff run` in run full1.
+- Own checks, each seen failing on a bad input: clock report, idle-power ratio, SLVT share,
+  utilization, scan shift simulation, floorplan rules.
 
 Open:
-- The clock tree and routing stages have run once outside `make` (cts1, route1) and are not yet
-  wired into the Makefile. ECO, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist,
-  SPEF, SDC) are not built yet.
-- The full `signoff run` in both modes has not been run, and `signoff/pending` does not exist
-  yet.
-- Our own clock report, idle-power ratio and IR figures need the routed database.
-- RTL freeze has not been declared.
+- `signoff/pending`: the reset simulation's unknown `scan_out` after reset (see above). The
+  candidate fix is to gate each `scan_out` with `test_mode` at stitching.
+- The tree builder leaves some leaf buffers far from their flops. The ECO moves them, but that
+  costs a second ECO round (46 minutes), and the clock stage should fix them itself.
+- `make signoff` has not yet been run as one command. In full1 its steps ran by hand, in parallel,
+  on the database that `make final` had built.
+- Mutant survivors: 11 (`test_mode` stuck at 0 on the R0 gate's SE pin, seen only in scan),
+  17 (the core-reset term of the gate enables, which the bench cannot see from the ports), and
+  91, 106 and 107 in control logic. Each wants a better test.
+- The placer does not form the plan's horizontal lane bands. Timing meets without them.
+- CI takes about 33 minutes against an aim of 20. Global placement alone takes about 14.
 
 ## Building and testing
 
 The project needs the installed `signoff` command (sign-off is its verdict), OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog,
-Python 3 with docutils, and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. Build output goes to
-`build/`, which may be a link to a scratch folder.
+KLayout, Python 3 with docutils, and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. Build output
+goes to `build/`, which may be a link to a scratch folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks, flow through stitching, floorplan and constraint checks, `signoff --early`, own checks |
+| `make ci` | the test command: function checks with coverage and mutants, flow through stitching, floorplan and constraint checks, `signoff --early`, own checks |
 | `make place` | synthesis, floorplan, scan swap, global placement, chain stitching, detailed placement |
+| `make final` | clock tree, routing, the two ECO rounds, fill and GDS |
+| `make views` | the hand-off views in `build/views` |
+| `make signoff` | everything above, then `signoff run` with `--record`, our own checks with their bad-input cases, and the scan and reset simulations on the final netlist |
 | `bash tb/run.sh` | the bench's ten runs on the RTL |
-| `signoff run signoff/tical.toml --only lock,design,bench` | the sign-off function checks alone |
 
-A stage of the flow runs again only when the content of its inputs changes. On a clean clone of
-commit `952d205`, `.ci/run` passed in 38 minutes with an empty HOME (`ci: 5 passed, 0 failed`),
-global placement taking about 21 of them.
+A stage of the flow runs again only when the content of its inputs changes. `make signoff` takes
+about three hours on 8 threads (full1: global placement 14 min, route 56 min, first ECO 74 min,
+hold ECO 46 min, sign-off 18 min). On a clean clone of commit `59d854c`, `.ci/run` passed in 33 minutes with an empty HOME
+(`ci: 5 passed, 0 failed`).
+
+## Hand-off views
+
+`make views` writes `build/views`: `tical.gds`, the abstract `tical.lef`, Liberty models at SS, TT
+and FF (`tical_ss.lib`, `tical_tt.lib`, `tical_ff.lib`, each from a session of its own), the
+netlist `tical.v`, SPEF, the SDC of both modes, and the `core_clk` trunk description
+`tical_clock_trunk.txt`. The integration notes (`doc/integration.rst`) say how to use them.
 
 ## Layout of the repository
 
@@ -83,7 +105,8 @@ global placement taking about 21 of them.
 | `tb/` | the self-checking bench |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
-| `scripts/` | own checks: floorplan rules, reset and scan simulations |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, plan and review table |
-| `runs/` | run table and run records |
+| `scripts/` | own checks: floorplan rules, reset and scan simulations, clock report, idle power, SLVT share, utilization |
+| `tests/` | bad-input cases of the own checks, simulation benches and models |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, plan, review table and integration notes |
+| `runs/` | run table, the sign-off record (`signoff.csv`, written by `signoff run --record`) and run records |
