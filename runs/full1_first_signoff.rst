@@ -138,7 +138,8 @@ Four-state reset simulation                  FAIL: ``scan_out[3]`` to ``scan_out
                                              for 171 core cycles after release
 ============================================ ================================================
 
-Each of the first five also failed its bad-input case, as it must. The reset simulation's miss
+Their output lines and the ``core_clk`` trunk description are kept in
+``runs/full1_own_checks.txt``. Each of the first five also failed its bad-input case, as it must. The reset simulation's miss
 stands in ``signoff/pending``. Every control output is known from the release on, and the miss
 comes from the chains ending on data flops that have no reset. Gating each ``scan_out`` with
 ``test_mode`` where the chains are stitched would remove it, at the cost of a new run from
