@@ -146,6 +146,8 @@ comes from the chains ending on data flops that have no reset. Gating each ``sca
 stitching.
 
 Not checked in this run: the DRC deck ran on 47 of the die's 231 windows, as the command draws
-them, and 16,262 markers in 17 rules that stock blocks also break were not judged. ``make signoff``
-was not run as one command. Its steps ran by hand in parallel on the database that ``make final``
-had just built.
+them, and 16,262 markers in 17 rules that stock blocks also break were not judged. The steps of
+``make signoff`` first ran by hand in parallel on the database that ``make final`` had just built.
+``make signoff`` then ran as one command on the same, up-to-date tree: ``SIGNOFF PASS`` again with
+the same recorded figures, own checks and scan simulation passed, and the target failed on the
+reset simulation alone. It has not run from a clean checkout.

@@ -59,13 +59,15 @@ Open:
   candidate fix is to gate each `scan_out` with `test_mode` at stitching.
 - The tree builder leaves some leaf buffers far from their flops. The ECO moves them, but that
   costs a second ECO round (46 minutes), and the clock stage should fix them itself.
-- `make signoff` has not yet been run as one command. In full1 its steps ran by hand, in parallel,
-  on the database that `make final` had built.
+- `make signoff` has run as one command only on a tree that `make` had already built (every stage
+  up to date), where it gave `SIGNOFF PASS` again, passed the own checks and the scan simulation,
+  and failed on the reset simulation's pending miss. It has not yet run from a clean checkout.
 - Mutant survivors: 11 (`test_mode` stuck at 0 on the R0 gate's SE pin, seen only in scan),
   17 (the core-reset term of the gate enables, which the bench cannot see from the ports), and
   91, 106 and 107 in control logic. Each wants a better test.
 - The placer does not form the plan's horizontal lane bands. Timing meets without them.
-- CI takes about 33 minutes against an aim of 20. Global placement alone takes about 14.
+- CI took 21 and 33 minutes in two clean-clone trials beside other runs, against an aim of 20.
+  Global placement alone takes about 14.
 
 ## Building and testing
 
@@ -85,7 +87,7 @@ goes to `build/`, which may be a link to a scratch folder.
 
 A stage of the flow runs again only when the content of its inputs changes. `make signoff` takes
 about three hours on 8 threads (full1: global placement 14 min, route 56 min, first ECO 74 min,
-hold ECO 46 min, sign-off 18 min). On a clean clone of commit `59d854c`, `.ci/run` passed in 33 minutes with an empty HOME
+hold ECO 46 min, sign-off 18 min). On a clean clone of commit `6641224`, `.ci/run` passed in 21 minutes with an empty HOME
 (`ci: 5 passed, 0 failed`).
 
 ## Hand-off views
