@@ -85,10 +85,10 @@ goes to `build/`, which may be a link to a scratch folder.
 | `make signoff` | everything above, then `signoff run` with `--record`, our own checks with their bad-input cases, and the scan and reset simulations on the final netlist |
 | `bash tb/run.sh` | the bench's ten runs on the RTL |
 
-A stage of the flow runs again only when the content of its inputs changes. `make signoff` takes
-about three hours on 8 threads (full1: global placement 14 min, route 56 min, first ECO 74 min,
-hold ECO 46 min, sign-off 18 min). On a clean clone of commit `6641224`, `.ci/run` passed in 21 minutes with an empty HOME
-(`ci: 5 passed, 0 failed`).
+A stage of the flow runs again only when the content of its inputs changes. From a clean checkout
+`make signoff` should take about four hours on 8 threads (full1: global placement 14 min, route
+56 min, first ECO 74 min, hold ECO 46 min, sign-off 18 min, own checks 25 min). On a clean clone
+of commit `6641224`, `.ci/run` passed in 21 minutes with an empty HOME (`ci: 5 passed, 0 failed`).
 
 ## Hand-off views
 
