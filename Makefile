@@ -124,7 +124,7 @@ check-floorplan: $(STAMPS)/detail_place
 	PLACED_DB=$(BUILD)/6_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Damaged copies that the checks must reject
-FLOORPLAN_CASES  := moved_macro wrong_edge_pin
+FLOORPLAN_CASES  := moved_macro wrong_edge_pin ungated_scan_out
 CONSTRAINT_CASES := unmatched_name:FLW-0030 unconstrained_output:FLW-0031
 
 check-cases: $(STAMPS)/stitch
@@ -191,3 +191,12 @@ ci:
 	  test $$failed -eq 0
 include flow/backend.mk
 include flow/views.mk
+
+# Release
+# Everything that make signoff builds and checks, then the command with its
+# release bars, under which nothing may stand open.
+.PHONY: release
+
+release: signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out $(SIGNOFF_OUT)/release | tee $(LOGS)/13_release.log
+	grep -q '^SIGNOFF PASS' $(LOGS)/13_release.log

@@ -506,7 +506,10 @@ The core is a rectangle twice as wide as tall at 48% starting utilization. Its a
 (standard-cell area + 3,277 um2 of macros) / 0.48, and its height is the square root of half that.
 The height is rounded to whole rows (0.27 um) and the width to whole sites (0.054 um). The plan's
 estimate of about 6,000 um2 of cells gives about 19,330 um2, a core of about 197 x 98 um (near 200 x
-100 um). The outline is fixed from the first synthesis area (see `First synthesis`_).
+100 um). The outline was sized from the first synthesis area (see `First synthesis`_) and was
+fixed at the RTL freeze as a die of 200.34 x 101.25 um with a core of 198.18 x 99.09 um, the outline
+that 48% gives for the frozen netlist. The floorplan script places these figures as they are and
+reports the utilization that they give.
 
 Data flows west to east along eight horizontal lane bands, lane 0 at the north, which keeps the +-1
 and +-2 taps within a band or two vertically. The wrap buses span the bands from lanes 0 and 1 to
@@ -636,6 +639,11 @@ synthesis maps to. Every stage of a chain inverts, and the shift simulation expe
 ``scan_out`` inverted when the chain length is odd. Chains are stitched by location after global
 placement. The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the
 chains are stitched.
+
+The last flops of a chain hold data without a reset, so a raw chain output would be unknown for
+many cycles after reset in functional use. Stitching therefore puts an AND gate with ``test_mode``
+in front of each ``scan_out``. In ``shift`` the gate passes the chain, and in ``func`` every
+``scan_out`` holds 0.
 
 Verification
 ------------

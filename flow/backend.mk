@@ -44,8 +44,9 @@ GDS_FILES := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 export FAST_LIBS TRUNK_BUFFER CTS_BUFFERS GATE_BUFFER GATE_BUFFER_SIZES LEAF_BUFFERS DELAY_BUFFER
 export SETUP_MARGIN HOLD_MARGIN TREE_LAYERS LAYER_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW FILL_CELLS
 
-CTS_KEY := $(call key,flow/cts.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(DETAIL_KEY) \
-  $(FAST_LIBS) $(TRUNK_BUFFER) $(CTS_BUFFERS) $(GATE_BUFFER) $(GATE_BUFFER_SIZES) $(LEAF_BUFFERS) $(DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+CTS_KEY := $(call key,flow/cts.tcl flow/clock_slew.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(DETAIL_KEY) \
+  $(FAST_LIBS) $(TRUNK_BUFFER) $(CTS_BUFFERS) $(GATE_BUFFER) $(GATE_BUFFER_SIZES) $(LEAF_BUFFERS) $(DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+  $(SIGNAL_LAYERS) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
 
 ROUTE_KEY := $(call key,flow/route.tcl,$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
 ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW))
@@ -99,3 +100,23 @@ $(STAMPS)/final: | $(STAMPS)/eco_hold
 	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/final.gds \
 	  -rd tech_file=$(BUILD)/final.lyt -rm $(STREAM_SCRIPT) | tee $(LOGS)/10_gds.log
 	echo $(FINAL_KEY) > $@
+
+# Clock slew check of the clock stage, on its database and on a damaged copy
+# with the leaf buffer of the most flops moved 35 um from them
+CLOCK_SLEW_DB ?= $(BUILD)/7_cts.odb
+CLOCK_SLEW_WORK = $(BUILD)/own_checks/clock_slew
+
+.PHONY: clock-slew-selftest
+
+clock-slew-selftest:
+	mkdir -p $(CLOCK_SLEW_WORK)
+	DATABASE=$(CLOCK_SLEW_DB) WORK_DIR=$(CLOCK_SLEW_WORK) $(OPENROAD) scripts/check_clock_slew.tcl \
+	  > $(CLOCK_SLEW_WORK)/base.log 2>&1 || { tail -n 5 $(CLOCK_SLEW_WORK)/base.log; exit 1; }
+	grep '^Slowest clock pin' $(CLOCK_SLEW_WORK)/base.log
+	SOURCE_DB=$(CLOCK_SLEW_DB) CASE_DB=$(CLOCK_SLEW_WORK)/far_leaf.odb $(OPENROAD) tests/cases/far_leaf.tcl \
+	  > $(CLOCK_SLEW_WORK)/far_leaf_case.log
+	if DATABASE=$(CLOCK_SLEW_WORK)/far_leaf.odb WORK_DIR=$(CLOCK_SLEW_WORK) $(OPENROAD) scripts/check_clock_slew.tcl \
+	    > $(CLOCK_SLEW_WORK)/far_leaf.log 2>&1; then \
+	  echo "the clock slew check passed the moved leaf"; exit 1; \
+	fi
+	grep 'FLW-0090' $(CLOCK_SLEW_WORK)/far_leaf.log

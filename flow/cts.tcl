@@ -266,6 +266,35 @@ foreach net $tree_nets {
   }
 }
 
+# Leaf placement
+# The tree builder leaves a leaf buffer at a branch point of its H-tree, which
+# can lie 35 um from its flops. In run full1 such a leaf net of R4, routed on
+# the signal layers, gave the capture write-data flops 98 ps of slew at SS.
+# Each leaf moves to the median of its sinks, so that the long wire is the
+# branch above it, which routes on the tree layers.
+proc median_location { iterms } {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set middle [expr { [llength $xs] / 2 }]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+set moved_leaves 0
+foreach net $tree_nets {
+  foreach leaf [leaf_buffers $net] {
+    lassign [median_location [net_loads [[$leaf findITerm Y] getNet]]] x y
+    set master [$leaf getMaster]
+    $leaf setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+    incr moved_leaves
+  }
+}
+puts "Leaf buffers placed at the median of their sinks: $moved_leaves"
+
 # Macro buffers
 # A memory clock pin loads 25 fF, as much as forty flops, and may lie 90 um
 # from the nearest leaf of its tree. Each one gets a buffer of its own beside
@@ -403,3 +432,11 @@ report_design_area
 timing_report $::env(REPORT_DIR)/7_cts_timing.rpt "After repair, placement parasitics"
 
 write_db $::env(BUILD_DIR)/7_cts.odb
+
+# Clock pin slew with routed wires
+# The stage fails on any clock pin over 60 ps at SS once the design is routed
+# globally, since the flow cannot mend that after routing without a second
+# ECO round.
+source [file dirname [info script]]/clock_slew.tcl
+check_clock_slew 60.0 $::env(REPORT_DIR)/7_clock_tree_global_route.rpt \
+  "Clock tree after repair, global-route parasitics, slow corner"

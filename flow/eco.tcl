@@ -59,18 +59,21 @@ foreach net [$block getNets] {
   }
 }
 
-# A routed database that meets timing is passed on unchanged.
-if { $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN) && [llength $slow_leaves] == 0 } {
+# A routed database that meets timing is passed on unchanged. The flow's
+# extraction gave the same worst slacks as sign-off in run full1, so a round
+# is run only for a real miss, and it then repairs to the margins.
+if { $setup_slack >= 0 && $hold_slack >= 0 && [llength $slow_leaves] == 0 } {
   puts "Nothing to repair"
   timing_report $::env(REPORT_DIR)/9_eco.rpt "ECO: nothing to repair, extracted parasitics of the routed database"
   write_db $::env(BUILD_DIR)/9_eco.odb
+  file copy -force $::env(BUILD_DIR)/8_route.spef $::env(BUILD_DIR)/9_eco.spef
   exit
 }
 
 # Cells before the round
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Repair
@@ -94,14 +97,16 @@ foreach leaf $slow_leaves {
   dict set moved [$driver getName] 1
 }
 puts "ECO: [dict size $moved] clock leaf buffers moved"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+if { $setup_slack < $::env(ECO_SETUP_MARGIN) } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Only new and resized cells move in legalization.
+# Only new, resized and moved cells move in legalization.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] || [dict exists $moved $name] } {
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] || [dict exists $moved $name] } {
     lappend changed $inst
   } elseif { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
@@ -118,15 +123,48 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_eco_congestion.rpt
 global_connect
 
-# Every signal wire is routed again along its guides. Rerouting only the
-# nets of the changed cells stopped the router with DRT-1231 on a pin of a
-# flop that the round had not touched.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+# Nets to route again
+# Every net of a new, resized or moved cell loses its wires, and so does
+# every net of a cell within 2 um of one. A new cell can block the access
+# point of a neighbour's pin, and the router stops on such a pin with
+# DRT-1231 when that pin's net keeps its old wire. The router still visits
+# the whole die in its first passes, but the other nets keep their wires.
+set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+    [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+}
+set touched {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area left bottom right top
+    if { [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set touched [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $changed] new or resized cells"
+puts "ECO: [llength $changed] new, resized or moved cells, [llength $boxes] cells placed anew, [dict size $touched] nets rerouted"
 
 set drc_report $::env(REPORT_DIR)/9_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1

@@ -28,6 +28,7 @@ if { $hold_slack >= 0 } {
   puts "Nothing to repair"
   timing_report $::env(REPORT_DIR)/9_eco_hold.rpt "Hold ECO: nothing to repair, extracted parasitics"
   write_db $::env(BUILD_DIR)/9_eco_hold.odb
+  file copy -force $::env(BUILD_DIR)/9_eco.spef $::env(BUILD_DIR)/9_eco_hold.spef
   exit
 }
 
@@ -39,12 +40,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The first ECO round reroutes every net, so its repair sees global-route
-# estimates for all the nets it changes. In run full1 the moved clock leaf
-# of R4 brought the capture write-data flops' clock in earlier, and six
-# macro write-data pins that the round had repaired to 10 ps came out up to
-# 4 ps short once routed. This round starts from extracted parasitics, so
-# only the few nets it changes are estimates.
+# This second round runs only where the first left a hold miss, which its
+# estimates for the nets it changed can hide. In run full1 a moved clock
+# leaf of R4 brought the capture write-data flops' clock in earlier, and six
+# macro write-data pins came out up to 4 ps short once routed.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

@@ -7,8 +7,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core holds the synthesized cells and the macros at 48% and is twice as
-# wide as tall, in whole rows and sites.
+# The outline was fixed at the RTL freeze. It is the 2:1 core, in whole rows
+# and sites, that holds the frozen netlist's cells and macros at 48%, and it
+# is no longer derived from each netlist.
+set row_height 0.27
+set site_width 0.054
+set core_width 198.180
+set core_height 99.090
+set margin 1.08
+set die_width [expr { $core_width + 2 * $margin }]
+set die_height [expr { $core_height + 2 * $margin }]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,14 +29,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + $area }]
   }
 }
-
-set row_height 0.27
-set site_width 0.054
-set core_height [expr { round(sqrt(($cell_area + $macro_area) / 0.48 / 2.0) / $row_height) * $row_height }]
-set core_width [expr { 2 * $core_height }]
-set margin 1.08
-set die_width [expr { $core_width + 2 * $margin }]
-set die_height [expr { $core_height + 2 * $margin }]
 puts [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts [format "Core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
   [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]

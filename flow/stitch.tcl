@@ -195,6 +195,12 @@ proc output_net { inst } {
   return [$term getNet]
 }
 
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if { $test_mode_net == "NULL" } {
+  utl::error FLW 25 "test_mode has no net to gate the chain outputs"
+}
+
 set report [open $::env(REPORT_DIR)/scan_chains.txt w]
 set index 0
 foreach entry $chain_list {
@@ -214,7 +220,19 @@ foreach entry $chain_list {
     set net [output_net $inst]
   }
 
-  # The RTL ties scan_out low until the chains exist
+  # Chain output gate
+  # The last flops of a chain hold data without reset, so scan_out goes out
+  # through an AND with test_mode and stays low in functional use. The RTL
+  # ties scan_out low until the chains exist.
+  set last [lindex $members end]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  set net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $net
+
   set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
@@ -251,5 +269,6 @@ if { [llength [$tie_net getITerms]] != 1 } {
 }
 odb::dbInst_destroy [$block findInst scan_si_tie]
 odb::dbNet_destroy $tie_net
+global_connect
 
 write_db $::env(BUILD_DIR)/5_stitched.odb

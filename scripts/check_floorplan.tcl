@@ -309,7 +309,43 @@ if { $open_supplies > 5 } {
 }
 
 # Scan chains
-# Loads of a net, through buffers and inverters, as {port NAME} or {pin INSTANCE PIN}
+# Port that drives a net, through buffers
+proc source_port { net } {
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      }
+    }
+    if { $driver == "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# An AND whose other input is test_mode passes a chain in test mode
+proc test_mode_gate { inst iterm } {
+  if { ![string match AND2* [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if { [$term isInputSignal] && $term != $iterm && [source_port [$term getNet]] == "test_mode" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Loads of a net, through buffers, inverters and test_mode gates, as
+# {port NAME} or {pin INSTANCE PIN}
 proc loads_through_buffers { net } {
   set loads {}
   if { $net == "NULL" } {
@@ -325,7 +361,7 @@ proc loads_through_buffers { net } {
       continue
     }
     set inst [$iterm getInst]
-    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [test_mode_gate $inst $iterm] } {
       foreach term [$inst getITerms] {
         if { [$term isOutputSignal] } {
           lappend loads {*}[loads_through_buffers [$term getNet]]
@@ -425,6 +461,30 @@ while { [set scan_in [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
     fail "chain $chain does not reach scan_out\[$chain\] ([llength $members] flops traced)"
     incr chain
     continue
+  }
+
+  # scan_out must hold still in functional use
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set gated 0
+  while { $out_net != "NULL" } {
+    set driver ""
+    foreach term [$out_net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    if { [regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      set out_net [[$driver findITerm A] getNet]
+      continue
+    }
+    set gated [test_mode_gate $driver ""]
+    break
+  }
+  if { !$gated } {
+    fail "scan_out\[$chain\] is not gated by test_mode"
   }
 
   set clocks [lsort -unique [lmap inst $members { clock_of $inst }]]

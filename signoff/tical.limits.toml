@@ -80,3 +80,9 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 15
+
+# outline, fixed at RTL freeze: the 2:1 rectangle that 48% starting utilization
+# gives for the frozen netlist (die 200.34 x 101.25 um)
+[[goal]]
+figure = "die_area_um2"
+max = 20290

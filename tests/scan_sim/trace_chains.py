@@ -201,11 +201,33 @@ def main():
                 cell, pins = netlist.instances[name]
                 if pin == "SI":
                     found.append((name, inversions))
-                elif is_buffer(cell) or is_inverter(cell):
+                elif is_buffer(cell) or is_inverter(cell) or test_mode_gate(cell, pins, pin):
                     output = pins.get("Y")
                     if output is not None:
                         stack.append((netlist.find(output), inversions + is_inverter(cell)))
         return found, outputs
+
+    # Input port behind a net, through buffers
+    def source_port(net):
+        for _ in range(64):
+            net = netlist.find(net)
+            if net in port_nets:
+                return port_nets[net]
+            driver = drivers.get(net, [])
+            if len(driver) != 1:
+                return None
+            cell, pins = netlist.instances[driver[0][0]]
+            if not is_buffer(cell) or pins.get("A") is None:
+                return None
+            net = pins["A"]
+        return None
+
+    # The chain outputs pass an AND with test_mode, which is high while shifting
+    def test_mode_gate(cell, pins, pin):
+        if not cell.startswith("AND2"):
+            return False
+        others = [net for other, net in pins.items() if other in ("A", "B") and other != pin and net is not None]
+        return len(others) == 1 and source_port(others[0]) == "test_mode"
 
     # Clock port behind a clock pin
     def clock_port(net):
