@@ -25,8 +25,10 @@ usage() {
 # The unbroken design must pass and each broken copy must fail the simulation
 # itself with the message named here, so a copy that does not build counts as
 # a failed self-test. RTL simulation clocks a flop on an X edge, so the region
-# gate case is caught only in a netlist, and it needs the synthesized netlist,
-# whose hierarchy keeps the names of gate_enable and region_enable.
+# gate cases are caught only in a netlist, and they need the synthesized
+# netlist, whose hierarchy keeps the names of gate_enable and region_enable.
+# The second drops the core reset from R1's gate enable alone, which shows in
+# the capture status read after reset.
 selftest_case() {
   local name=$1 base=$2 file=$3 edit=$4 expected=$5
   local copy=$out/selftest/$name
@@ -77,6 +79,7 @@ if [ "$kind" = "--selftest" ]; then
     "$0" gate "$netlist" > "$out/selftest/base_gate.log" 2>&1 || fail "the unbroken netlist $netlist does not pass, see $out/selftest/base_gate.log"
     echo "selftest base: $(tail -n 1 "$out/selftest/base_gate.log")"
     selftest_case gate_enable "$netlist" "$(basename "$netlist")" "s/\.enable\(\\\\gate_enable\[(\d)\] \)/.enable(\\\\region_enable[\$1] )/g" "out_valid is x in reset" || failed=1
+    selftest_case gate_r1_reset "$netlist" "$(basename "$netlist")" "s/\.enable\(\\\\gate_enable\[1\] \)/.enable(\\\\region_enable[1] )/" "armed while stopped" || failed=1
   fi
 
   [ $failed -eq 0 ] || fail "a broken copy was not caught"

@@ -227,7 +227,7 @@ module tical_reset_tb;
     end
   end
 
-  // APB read
+  // APB read and write
   // Inputs change at the falling edge. pready is registered, so once it is
   // seen high the next rising edge ends the transfer.
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
@@ -252,6 +252,32 @@ module tical_reset_tb;
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, output logic error);
+    int waited;
+
+    @(negedge pclk);
+    psel = 1'b1;
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = value;
+    @(negedge pclk);
+    penable = 1'b1;
+    waited = 0;
+    @(negedge pclk);
+    while (pready !== 1'b1 && waited < 64) begin
+      waited++;
+      @(negedge pclk);
+    end
+    if (pready !== 1'b1)
+      fail($sformatf("no pready for the write of 0x%03h", address));
+    error = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pwdata = '0;
   endtask
 
   task automatic core_wait(input int cycles);
@@ -289,6 +315,18 @@ module tical_reset_tb;
     if (error !== 1'b0 || data !== STATUS_RESET)
       fail($sformatf("STATUS reads %h with pslverr %b, expected %h", data, error, STATUS_RESET));
 
+    // Capture armed while stopped
+    // The valid flag of the aligned vector sits in R1, which is closed while
+    // the channel is stopped, so only the reset can have cleared it. Capture
+    // stays armed through both runs, which hold fewer than 512 valid vectors.
+    apb_write(12'h00C, 32'h2, error);
+    if (error !== 1'b0)
+      fail($sformatf("ARM ends with pslverr %b", error));
+    core_wait(32);
+    apb_read(12'h008, data, error);
+    if (error !== 1'b0 || data !== (STATUS_RESET | 32'h10))
+      fail($sformatf("STATUS reads %h with pslverr %b armed while stopped, expected %h", data, error, STATUS_RESET | 32'h10));
+
     // Two runs, the first with a STATUS read while it runs
     for (int run = 0; run < 2; run++) begin
       @(negedge core_clk);
@@ -297,7 +335,7 @@ module tical_reset_tb;
       if (run == 0) begin
         core_wait(60);
         apb_read(12'h008, data, error);
-        if (error !== 1'b0 || data[0] !== 1'b1)
+        if (error !== 1'b0 || data[0] !== 1'b1 || data[5:4] !== 2'b01)
           fail($sformatf("STATUS reads %h with pslverr %b while running", data, error));
       end
       core_wait(120);
@@ -309,7 +347,7 @@ module tical_reset_tb;
     end
 
     apb_read(12'h008, data, error);
-    if (error !== 1'b0 || data[1:0] !== 2'b00)
+    if (error !== 1'b0 || data[1:0] !== 2'b00 || data[5:4] !== 2'b01)
       fail($sformatf("STATUS reads %h with pslverr %b after the stop", data, error));
     core_wait(20);
 
