@@ -713,8 +713,10 @@ First synthesis
 
 The outline, ``TAPS`` and the chain count are fixed from the first synthesis at full size, which
 is recorded as run syn1 in the run records. ``TAPS`` is chosen so that the matrix comes nearest the
-specification's 34,000 instances, within the accepted 3 to 5. At 4 taps the matrix came to 46,395
-instances, at 3 taps to 35,055 and at 5 taps to 43,038, so ``TAPS`` is 3. The measured column below
+specification's 34,000 instances, within the accepted 3 to 5. The first synthesis chose 3, and a
+recount on the frozen RTL (run syn2) confirms it. The matrix comes to 32,685 instances at 3 taps,
+44,050 at 4 and 40,624 at 5, so ``TAPS`` is 3. Five taps come out below four because their Q0.11
+coefficients are 12 bits wide, which makes every product smaller. The measured column below
 is from run pl3 (commit ``4a8188f``), after the multiplier rewrite that placement timing called for.
 
 .. list-table:: First synthesis against the plan

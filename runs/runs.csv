@@ -8,3 +8,4 @@ route1,before 4a8188f,detailed route,+56.6,0,+7.9 (FF),0,0,,extracted at SS/FF; 
 full1,92ab32b,detailed route,+40.7,0,+0.4 (FF),0,0,9634,make from scratch; sign-off on route+fill: all pass but clock slew (37 capture flops 95 ps at TT)
 full1-eco,92ab32b,ECO round 1,+42.4,0,-4.0 (FF),0,0,,two slow clock leaves moved; 14 hold buffers; every net rerouted; 6 macro wd_in pins miss hold at FF
 full1-hold,92ab32b,hold ECO round,+42.3,0,+7.1 (FF),0,0,,48 hold buffers; 1907 nets rerouted; flow extraction
+syn2,92ab32b,synthesis,,,,,,9426,TAPS 3/4/5 recount with the make synth recipe: 49778/61606/58053 cells; matrix 32685/44050/40624; TAPS 3 stands; bench passes at TAPS 4 and 5
