@@ -200,3 +200,22 @@ include flow/views.mk
 release: signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out $(SIGNOFF_OUT)/release | tee $(LOGS)/13_release.log
 	grep -q '^SIGNOFF PASS' $(LOGS)/13_release.log
+
+# Pin map of the final database, and its check on a copy with a pin moved
+# into the core
+PIN_MAP_DB ?= $(BUILD)/final.odb
+PIN_MAP_WORK = $(BUILD)/own_checks/pin_map
+
+.PHONY: pin-map pin-map-selftest
+
+pin-map:
+	mkdir -p $(PIN_MAP_WORK)
+	DATABASE=$(PIN_MAP_DB) $(OPENROAD) scripts/pin_map.tcl | tee $(PIN_MAP_WORK)/pin_map.log
+
+pin-map-selftest: pin-map
+	SOURCE_DB=$(PIN_MAP_DB) CASE_DB=$(PIN_MAP_WORK)/pin_inside_core.odb $(OPENROAD) tests/cases/pin_inside_core.tcl \
+	  > $(PIN_MAP_WORK)/pin_inside_core.log
+	if DATABASE=$(PIN_MAP_WORK)/pin_inside_core.odb $(OPENROAD) scripts/pin_map.tcl > $(PIN_MAP_WORK)/pin_inside_core.report; then \
+	  echo "pin_map passed a pin inside the core"; exit 1; \
+	fi
+	grep 'lies on no edge' $(PIN_MAP_WORK)/pin_inside_core.report

@@ -1,86 +1,533 @@
 Tomtit-TICAL integration notes
 ==============================
 
-These notes are for the chip team that places four ``tical`` blocks, one per channel. The ports,
-registers and behaviour are in the specification (Tomtit-TICAL interface). The floorplan, clock
-and power plans are in the plan (Tomtit-TICAL design plan).
+``tical`` corrects the time-interleave mismatch of one digitizer channel. It is a flat hard block in
+ASAP7 at 1.0 GHz with about 50,000 placed instances and nine SRAM macros, and the chip carries four,
+one per channel, each with its ADC array abutting the west edge. What is seen at the ports and
+registers is defined in the specification (Tomtit-TICAL interface), and the floorplan and clock
+structure are explained in the plan (Tomtit-TICAL design plan). These notes give what the chip's
+integrator and clock owner need to place, supply, clock and time the four blocks.
 
-Block outline and pins
-----------------------
+Every figure below names the run that produced it. Run full1 built the frozen RTL to GDS and passed
+sign-off in both modes.
 
-The block is a rectangle about 200 um wide and 101 um tall (run full1: die 200.34 x 101.25 um, core
-198.18 x 99.09 um). The ADC array must abut the west edge, where the ADC buses and the two
-forwarded clocks enter, on M4 where the edge is free and on M6 in front of the two FIFO macros. The
-corrected output leaves on the east edge, lane 0 at the north and lane 7 at the south. APB,
-``pclk``, ``presetn`` and ``acq_run`` are on the north edge. ``core_clk`` enters at the middle of
-the south edge, beside ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports.
+Outline and pins
+----------------
 
-Signals route on M2 to M7 inside the block. The block's supply pins are its M7 straps (VDD and
-VSS), which the chip's M8 mesh should reach from above wherever it crosses them. Fed ideally at
-those straps, the block's own static drop on the busy window is 1.61% on VDD and 1.51% on VSS
-(run full1, worst at the FIFO macros), so the chip's grid must keep its own drop to the straps
-within the rest of the 3% budget.
+The outline was fixed at RTL freeze and stays the same from run to run. The die is 200.34 x
+101.25 um, and the core is 198.18 x 99.09 um, inset by 1.08 um on every side.
+
+Every signal pin lies on the die edge, 0.2 um deep and centred on a routing track of its layer
+(24 nm wide on M4 and M5, 32 nm on M6). The table below was printed by ``scripts/pin_map.tcl``
+from the final database of run full1. Positions are pin centres in um from the south-west corner
+of the die, as y on the west and east edges and as x on the north and south edges.
+
+.. list-table:: Pin map (run full1)
+   :header-rows: 1
+   :widths: 26 10 10 10 14 14
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``adc_b_data``
+     - west
+     - M4
+     - 16
+     - 2.56
+     - 49.16
+   * - ``adc_b_data``
+     - west
+     - M6
+     - 32
+     - 10.19
+     - 41.55
+   * - ``adc_clk_b``
+     - west
+     - M6
+     - 1
+     - 25.36
+     - 25.36
+   * - ``adc_b_frame``
+     - west
+     - M6
+     - 1
+     - 26.32
+     - 26.32
+   * - ``adc_a_data``
+     - west
+     - M4
+     - 16
+     - 52.09
+     - 98.70
+   * - ``adc_a_data``
+     - west
+     - M6
+     - 32
+     - 59.73
+     - 91.09
+   * - ``adc_clk_a``
+     - west
+     - M6
+     - 1
+     - 74.90
+     - 74.90
+   * - ``adc_a_frame``
+     - west
+     - M6
+     - 1
+     - 75.86
+     - 75.86
+   * - ``pclk``
+     - north
+     - M5
+     - 1
+     - 152.22
+     - 152.22
+   * - ``presetn``
+     - north
+     - M5
+     - 1
+     - 152.80
+     - 152.80
+   * - ``acq_run``
+     - north
+     - M5
+     - 1
+     - 153.32
+     - 153.32
+   * - ``psel``
+     - north
+     - M5
+     - 1
+     - 153.90
+     - 153.90
+   * - ``penable``
+     - north
+     - M5
+     - 1
+     - 154.43
+     - 154.43
+   * - ``pwrite``
+     - north
+     - M5
+     - 1
+     - 155.00
+     - 155.00
+   * - ``paddr``
+     - north
+     - M5
+     - 12
+     - 155.53
+     - 161.63
+   * - ``pwdata``
+     - north
+     - M5
+     - 32
+     - 162.16
+     - 179.24
+   * - ``prdata``
+     - north
+     - M5
+     - 32
+     - 179.77
+     - 196.86
+   * - ``pready``
+     - north
+     - M5
+     - 1
+     - 197.44
+     - 197.44
+   * - ``pslverr``
+     - north
+     - M5
+     - 1
+     - 197.96
+     - 197.96
+   * - ``out_data``
+     - east
+     - M4
+     - 96
+     - 1.60
+     - 99.66
+   * - ``out_valid``
+     - east
+     - M4
+     - 1
+     - 50.60
+     - 50.60
+   * - ``scan_in``
+     - south
+     - M5
+     - 12
+     - 22.14
+     - 76.62
+   * - ``scan_out``
+     - south
+     - M5
+     - 12
+     - 24.64
+     - 79.12
+   * - ``core_clk``
+     - south
+     - M5
+     - 1
+     - 100.19
+     - 100.19
+   * - ``test_mode``
+     - south
+     - M5
+     - 1
+     - 118.67
+     - 118.67
+   * - ``scan_en``
+     - south
+     - M5
+     - 1
+     - 123.95
+     - 123.95
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 129.23
+     - 129.23
+
+Half-bank A enters on the north half of the west edge and half-bank B on the south half, each with
+lane 0 at the north and its forwarded clock and frame marker in the middle of its bus. In front of
+each FIFO macro the ADC pins are on M6, because the macro blocks M1 to M4 there, and above and below
+it they are on M4. The corrected output leaves on the east edge with ``out_data[0]`` at the north,
+``out_data[95]`` at the south and ``out_valid`` between bits 47 and 48. APB, ``pclk``, ``presetn``
+and ``acq_run`` sit at the east end of the north edge. ``core_clk`` enters at the middle of the
+south edge, with the scan ports (``scan_in[k]`` beside ``scan_out[k]``) to its west and
+``test_mode``, ``scan_en`` and ``rst_n`` to its east.
+
+The abstract obstructs M1 to M7 over the whole block, so chip wiring crosses it on M8 and M9 only.
+The map of any database can be printed with::
+
+    DATABASE=build/flow/final.odb openroad -exit -no_init -threads 1 scripts/pin_map.tcl
+
+The script ends with ``PIN MAP PASS``, and it fails with ``PIN MAP FAIL`` when the database has no
+signal pins or a pin lies off the die edge.
+
+Supply
+------
+
+The block has no ring and no supply pin on an edge. Its supply pins are the top straps of its own
+grid, vertical M7 straps over the full height of the core. Below them the grid has M6 and M5 straps
+and M1 and M2 followpins.
+
+.. list-table:: Supply pins (run full1)
+   :header-rows: 1
+   :widths: 10 10 10 14 12 22 22
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - x of first and last (um)
+     - y extent (um)
+   * - VDD
+     - M7
+     - 19
+     - 0.544
+     - 10.8
+     - 4.10 to 198.50
+     - 1.07 to 100.18
+   * - VSS
+     - M7
+     - 19
+     - 0.544
+     - 10.8
+     - 3.08 to 197.48
+     - 1.07 to 100.18
+
+The chip's M8 mesh should cross every strap and connect to it with V7 vias at each crossing.
+
+Sign-off judged static IR drop at the typical corner on the busy window of the workload, with every
+M7 strap held at the supply along its whole length. The block then drew 54.36 mW, about 78 mA at
+0.70 V, and its own drop was 1.61% (11.2 mV) on VDD at the south FIFO macro and 1.51% (10.6 mV) on
+VSS at the north FIFO macro (run full1). The specification's limit of 3% per rail covers the chip's
+drop and the block's together, because they add. The chip's grid may therefore drop at most 1.39%
+(9.8 mV) on VDD and 1.49% (10.4 mV) on VSS between the supply and the block's straps. The drop along
+a strap between two M8 crossings counts in the chip's share, since sign-off held each strap ideal.
+The macro power in these figures is the specification's estimate, so the figures are estimates too.
 
 Clocks
 ------
 
-============================== =========== ===============================================================
-Clock                          Period      Note
-============================== =========== ===============================================================
-``core_clk``                   1.00 ns     one trunk from the south pin to six region gates
-``adc_clk_a``, ``adc_clk_b``   1.00 ns     any phase, and the ADC inputs are timed from the clock at the pin
-``pclk``                       10.0 ns     asynchronous to the others
-============================== =========== ===============================================================
+.. list-table:: Clocks (arrivals from run full1)
+   :header-rows: 1
+   :widths: 14 22 11 11 22 20
 
-The four clocks are unrelated, and the block carries its own synchronizers and bounds on every
-crossing. The ``core_clk`` trunk description (``tical_clock_trunk.txt``) gives the pin, the trunk
-buffers in order of arrival, the six region gates with their latencies, and the sinks and macro
-clock pins of each region, at SS with extracted parasitics. In run full1 the gates sit 31 to 94 ps
-from the pin and every ``core_clk`` sink 255 to 292 ps from it, so the chip's clock owner should
-balance the block's ``core_clk`` pin against about 290 ps of internal insertion.
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Source
+     - Mean arrival at the registers, SS / TT / FF
+   * - ``core_clk``
+     - south, x 100.19 um, M5
+     - 1.00 ns
+     - 10.0 ns
+     - sample PLL divided by 8
+     - 250 / 186 / 149 ps
+   * - ``adc_clk_a``
+     - west, y 74.90 um, M6
+     - 1.00 ns
+     - 10.0 ns
+     - forwarded by half-bank A, any phase
+     - 71 / 52 / 41 ps
+   * - ``adc_clk_b``
+     - west, y 25.36 um, M6
+     - 1.00 ns
+     - 10.0 ns
+     - forwarded by half-bank B, any phase
+     - 69 / 51 / 41 ps
+   * - ``pclk``
+     - north, x 152.22 um, M5
+     - 10.0 ns
+     - 10.0 ns
+     - fabric
+     - 70 / 52 / 41 ps
+
+The four clocks are asynchronous to one another inside the block. The adc clocks reach ``core_clk``
+only through the two FIFOs and their pointer synchronizers, and ``pclk`` only through the register
+port's handshake, so the chip needs no phase relation between them. Both half-banks must still
+present the same vector within 0.5 ns of each other (Tomtit-TICAL interface, section Input and
+alignment). Sign-off assumed 30 ps of setup uncertainty on the 1 GHz clocks and 300 ps on ``pclk``,
+8 ps of hold uncertainty on every clock, and 5% OCV, and the chip's clock jitter must fit within
+that uncertainty.
+
+``core_clk`` runs from its pin through a short trunk to six region gates placed just north of the
+pin, and a balanced tree below each gate reaches that region's flops and macros. In run full1 the
+gates saw the clock 30.6 to 93.7 ps after the pin and the 3,960 sinks 254.8 to 291.9 ps after it, at
+SS with extracted parasitics (37.0 ps of skew). The adc clocks reached their 58 sinks each within
+78.3 ps, and ``pclk`` its 88 sinks within 81.1 ps. The block gates its own regions, so the chip
+should deliver ``core_clk`` free-running.
+
+The trunk description (``tical_clock_trunk.txt``) is written from the final database by the clock
+report. It gives the ``core_clk`` pin, the trunk cells in order of arrival, each region gate with
+its latency, the sinks and macro clock pins of each region, the earliest, mean and latest arrival of
+every clock at SS and FF, and the setup slack of each gate enable.
+
+TRUNK-DESCRIPTION-USE: placeholder paragraph on how the chip's clock owner reads the trunk
+description and balances the four ``core_clk`` pins with it.
 
 Port budgets
 ------------
 
-Input budgets are taken from the outside, so the chip must deliver each signal this long after the
-clock edge at the most. Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver and every
-output with a 10 fF load.
+Sign-off times each port against the budget below, and the chip must keep to the same figures. An
+input delay is the time after the reference clock edge at which the input settles (max), and the
+earliest time at which it may change (min). An output delay is the part of the period that the
+chip's path from the pin takes, including the setup of the receiving register (max). An output min
+of 0 means that the chip's path may need no hold time from the block. The reference is the mean
+arrival of the port's clock at the block's registers (see `Clocks`_), except for the ADC inputs in
+``func``, which count from their forwarded clock at the pin. Every input, clocks included, is driven
+by ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF.
 
-=============================== ================================================================
-Ports                           Budget in ``func``
-=============================== ================================================================
-``adc_a_*``, ``adc_b_*``        400 ps after the forwarded clock at the pin (setup and hold)
-``acq_run``                     450 ps after ``core_clk``
-``out_data``, ``out_valid``     500 ps of the period for the outside path
-APB inputs and outputs          4.5 ns each way on ``pclk``
-``rst_n``, ``presetn``          asynchronous, asserted at any time
-=============================== ================================================================
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 14 28 28
 
-In the ``shift`` mode all four clocks run at 100 MHz with ``test_mode`` and ``scan_en`` high.
-The 12 chains are scan chain 0 on ``adc_clk_a``, 1 on ``adc_clk_b``, 2 on ``pclk`` and 3 to 11 on
-``core_clk``. Each scan port keeps 2 ns of the 10 ns period inside the block, so 8 ns are left for
-the chip's wiring and the neighbouring block.
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``adc_a_data``, ``adc_a_frame``
+     - ``adc_clk_a``
+     - input 400 ps, min and max, from the clock at the pin
+     - input 400 ps, min and max
+   * - ``adc_b_data``, ``adc_b_frame``
+     - ``adc_clk_b``
+     - input 400 ps, min and max, from the clock at the pin
+     - input 400 ps, min and max
+   * - ``acq_run``
+     - ``core_clk``
+     - input 450 ps, min and max
+     - input 450 ps, min and max
+   * - ``out_data``, ``out_valid``
+     - ``core_clk``
+     - output 500 ps max, 0 min
+     - output 500 ps max, 0 min
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - ``pclk``
+     - input 4.5 ns, min and max
+     - input 4.5 ns, min and max
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - output 4.5 ns max, 0 min
+     - output 4.5 ns max, 0 min
+   * - ``scan_in[k]``
+     - chain's clock
+     - input 500 ps max, 0 min
+     - input 8 ns max, 0 min
+   * - ``scan_out[k]``
+     - chain's clock
+     - output 500 ps max, 0 min
+     - output 8 ns max, 0 min
+   * - ``rst_n``, ``presetn``
+     - none
+     - asynchronous, 2 ns from the pin to every reset endpoint, no hold check
+     - as in ``func``
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+In ``shift`` the tester drives the adc clocks like the others, so the ADC inputs count from the mean
+arrival there. The scan ports carry nothing in ``func`` and get half a core period each way. In
+``shift`` the chip's wiring and the neighbouring block get 8 ns of each 10 ns shift cycle, and the
+block keeps 2 ns for its own end of a chain.
+
+In run full1 all these budgets were met in both modes at SS, TT and FF. The outputs kept at least
+159 ps of setup slack at SS and 53 ps of hold slack at FF, and the registers on ``core_clk`` port
+paths were clocked within 14.4 ps of the mean arrival at SS.
+
+Scan
+----
+
+.. list-table:: Scan chains (run full1)
+   :header-rows: 1
+   :widths: 14 18 12 36
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Pattern at ``scan_out``
+   * - 0
+     - ``adc_clk_a``
+     - 55
+     - inverted
+   * - 1
+     - ``adc_clk_b``
+     - 55
+     - inverted
+   * - 2
+     - ``pclk``
+     - 84
+     - as shifted in
+   * - 3, 5, 7, 9, 11
+     - ``core_clk``
+     - 439
+     - inverted
+   * - 4, 6, 8, 10
+     - ``core_clk``
+     - 438
+     - as shifted in
+
+In ``shift`` all four clocks run at 100 MHz, ``test_mode`` and ``scan_en`` are held high, and the
+tester holds ``rst_n`` and ``presetn`` high while it shifts. ``test_mode`` opens every region gate
+and bypasses the reset synchronizers. Each chain holds the flops of one clock only, so no chain
+needs a lockup latch. The kit's scan flop has only a QN output, and each stage takes the previous
+flop's QN, so every stage inverts. A chain of odd length therefore returns the pattern inverted.
+In run full1 the scan shift simulation shifted a pattern through each of the 12 chains and saw it at
+``scan_out`` after exactly the chain's length.
+
+Each ``scan_out`` leaves through an AND gate with ``test_mode``. It holds 0 in functional use and
+carries the chain only while ``test_mode`` is high. Run full1 was stitched before this gate was
+added, and there ``scan_out[3]`` to ``scan_out[11]`` were unknown for up to 171 core cycles after
+reset in functional use.
+
+Only shifting is timed in ``shift``, because that mode holds ``scan_en`` high. Capture cycles with
+``test_mode`` high and ``scan_en`` low are timed by neither mode.
+
+Reset and start
+---------------
+
+``rst_n`` resets the channel and ``presetn`` the register port with its settings. Both are active
+low, may be asserted at any time, and are released synchronously in each domain that they reset.
+What each reset alone does, and how an access that meets it ends, is given in the specification
+(Tomtit-TICAL interface, sections Clocking, reset and standby, and Requests that meet). The control
+registers reset synchronously behind the reset synchronizers, so all four clocks must run while a
+reset is asserted and released.
+
+A channel is brought up in this order:
+
+#. With all four clocks running and the half-banks presenting samples and frame markers on every
+   edge, ``test_mode`` and ``scan_en`` are held low and both resets are asserted and released.
+#. ``ID`` can be read at once, because it is answered in the ``pclk`` domain. Core registers answer
+   with ``pslverr`` until the ``pclk`` side has seen the core out of reset, so firmware reads one
+   until it answers without an error (section Clocking, reset and standby).
+#. ``CONFIG.READ_OFFSET`` is written while the channel is stopped (section Settings and runs).
+#. Coefficient words are written if needed, and a set is loaded with ``COMMAND.LOAD``. With the
+   channel stopped the set is active once ``STATUS.LOAD_BUSY`` has cleared, and
+   ``STATUS.ACTIVE_SET`` shows it (section Coefficient sets).
+#. ``acq_run`` is raised. The channel starts in the cycle after it is first sampled high, pairs
+   the frame markers of the two half-banks and sets ``STATUS.LOCKED``, and ``out_valid`` rises with
+   the first valid vector (sections Input and alignment, and Valid vectors).
+#. Capture is armed with ``COMMAND.ARM`` when raw samples are wanted (section Capture buffer).
+
+The channel stops when ``acq_run`` is sampled low, and ``out_valid`` is low no later than the
+twelfth core cycle after that. ``COMMAND.STANDBY`` closes every clock region of the core, and only
+``rst_n`` ends standby.
+
+Registers
+---------
+
+The register map, with its fields, reset values and error rules, is given in the specification
+(Tomtit-TICAL interface, section Registers). Each block decodes ``paddr[11:0]`` on its own, so the
+chip's APB decoder gives each of the four blocks its own ``psel``. An access to a core register
+holds ``pready`` low for about eight ``pclk`` cycles, and the chip's APB fabric must accept that
+wait.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final routed database into ``build/views``.
+``make views`` copies the GDS into ``build/views`` and writes the other views there from the final
+database, each kind in a separate OpenROAD session.
 
-========================== ==================================================================
-File                       Content
-========================== ==================================================================
-``tical.gds``              the layout, with the SRAM macros as empty cells of their LEF names
-``tical.lef``              abstract with pins and obstructions, occupied layers bloated
-``tical_ss.lib`` and so on timing models at SS, TT and FF, each written in a session of its own
-``tical.v``                the final netlist without fill and taps
-``tical_ss.spef``          parasitics from OpenROAD's extraction (one rule set serves SS and FF)
-``tical_func.sdc``         the ``func`` constraints as read on the final database
-``tical_shift.sdc``        the ``shift`` constraints
-``tical_clock_trunk.txt``  the ``core_clk`` trunk description
-========================== ==================================================================
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 26 56 18
 
-The timing models come from the ``func`` constraints without ``set_driving_cell``, because the
-model writer would otherwise count the clock port's driving cell into every arc. A session with
-several corners loaded would give the fast model the slow corner's clock-to-output delays and
-hide hold misses at the top, so each corner is written alone. Figures that rest on the SRAM
-macros' typical-only views are estimates.
+   * - File
+     - Use
+     - Committed in ``views/``
+   * - ``tical.gds``
+     - layout for the chip's stream-out, in which the SRAM macros stay empty cells under their LEF
+       names because the kit's memories have no layout
+     - no
+   * - ``tical.lef``
+     - abstract for chip placement and routing, with the pins, the M7 supply straps and M1 to M7
+       obstructed over the whole block
+     - yes
+   * - ``tical_func_ss.lib``, ``tical_func_tt.lib``, ``tical_func_ff.lib``
+     - timing models of the functional mode at SS, TT and FF, for chip timing with the block as one
+       cell
+     - yes
+   * - ``tical_shift_ss.lib``, ``tical_shift_ff.lib``
+     - timing models of the shift mode at SS and FF
+     - yes
+   * - ``tical.v``
+     - final netlist without fill and tap cells, for flat chip timing, simulation and LVS
+     - no
+   * - ``tical_ss.spef``, ``tical_ff.spef``
+     - parasitics of that netlist, from one extraction that serves both corners
+     - no
+   * - ``tical_func.sdc``, ``tical_shift.sdc``
+     - the block's constraints of each mode as read on the final database
+     - yes
+   * - ``tical_clock_trunk.txt``
+     - the ``core_clk`` trunk description for the chip's clock owner
+     - yes
+
+Each text view carries a header that names the run and the final stage's content key.
+``make commit-views`` copies the text views into ``views/``, and only when they name the current
+run. Sign-off's ``rebuilt`` check compares each committed view (the LEF, the five Liberty models,
+both SDC files and the trunk description) with the one just built, and it fails when they differ.
+The GDS, netlist and SPEF are built only and are not committed.
+
+The timing models are written from each mode's constraints without ``set_driving_cell``, because
+the model writer would otherwise count the clock port's driving cell into every arc. Each corner
+is written alone, since a session with several corners loaded gives the fast model the slow
+corner's arcs. Arcs through the SRAM macros rest on their typical-only views and are estimates.
+
+``make check-views`` reads the abstract and each Liberty model under a one-instance top, in a
+session of its own, and checks that both carry exactly the netlist's ports. It then applies the
+mode's constraints at the top's ports, takes the mean arrivals from the trunk description in place
+of the reference pins inside the block, and reports the worst setup and hold slack of every port
+group at SS and FF. It fails on a missing pin or arc, an unconstrained port or a negative slack.

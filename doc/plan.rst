@@ -591,8 +591,9 @@ on M7 are the block's supply pins, and the chip's M8 mesh reaches them from abov
 
 Static IR drop is judged at the typical corner from the M7 pins, at the points where the chip's
 straps cross them, on the busy window of the workload. The specification's limit is 3% of the 0.70 V
-supply on each rail, which is 21 mV of droop on VDD and 21 mV of bounce on VSS. That limit is the
-block's own share, since the chip's drop down to M7 adds to it. The bench marks the busy window with
+supply on each rail, which is 21 mV of droop on VDD and 21 mV of bounce on VSS. The chip's drop
+down to M7 adds to the block's own, so the two levels share that limit, and whatever the block
+does not use is left to the chip's grid (see the integration notes). The bench marks the busy window with
 FIGURE lines, because the idle stretch would otherwise dilute the load by about a quarter.
 
 .. list-table:: Macro power for IR analysis (the specification's estimates)
