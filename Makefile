@@ -219,3 +219,29 @@ pin-map-selftest: pin-map
 	  echo "pin_map passed a pin inside the core"; exit 1; \
 	fi
 	grep 'lies on no edge' $(PIN_MAP_WORK)/pin_inside_core.report
+
+# Reports on the routed database: hold buffers of the clock stage by endpoint
+# class, and the forward wrap buses of the skew matrix
+CHECK_SPEF ?= $(BUILD)/9_eco_hold.spef
+
+.PHONY: hold-buffers wrap-bus-timing wrap-bus-timing-selftest
+
+hold-buffers:
+	mkdir -p $(OWN_WORK)/hold_buffers
+	TREE_DB=$(BUILD)/7_cts_tree.odb CTS_DB=$(BUILD)/7_cts.odb ROUTED_DB=$(CHECK_DB) ROUTED_SPEF=$(CHECK_SPEF) \
+	  WORK_DIR=$(OWN_WORK)/hold_buffers HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) scripts/hold_buffers.tcl \
+	  | tee $(OWN_WORK)/hold_buffers.log
+
+wrap-bus-timing:
+	mkdir -p $(OWN_WORK)
+	DATABASE=$(CHECK_DB) SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/wrap_bus_timing.tcl | tee $(OWN_WORK)/wrap_bus_timing.log
+
+wrap-bus-timing-selftest: wrap-bus-timing
+	mkdir -p $(CASES)
+	SOURCE_DB=$(CHECK_DB) CASE_DB=$(CASES)/renamed_trim_bus.odb $(OPENROAD) tests/cases/renamed_trim_bus.tcl \
+	  > $(CASES)/renamed_trim_bus.log
+	if DATABASE=$(CASES)/renamed_trim_bus.odb SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/wrap_bus_timing.tcl \
+	    > $(CASES)/renamed_trim_bus.report 2>&1; then \
+	  echo "wrap_bus_timing passed a database without trim_data"; exit 1; \
+	fi
+	grep '^WRAP BUS FAIL: no net trim_data' $(CASES)/renamed_trim_bus.report
