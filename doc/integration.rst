@@ -314,8 +314,20 @@ report. It gives the ``core_clk`` pin, the trunk cells in order of arrival, each
 its latency, the sinks and macro clock pins of each region, the earliest, mean and latest arrival of
 every clock at SS and FF, and the setup slack of each gate enable.
 
-TRUNK-DESCRIPTION-USE: placeholder paragraph on how the chip's clock owner reads the trunk
-description and balances the four ``core_clk`` pins with it.
+The trunk description (``tical_clock_trunk.txt``) is plain text in sections. Each section has a
+title, a header row and rows of columns separated by spaces, with times in ps from the block's
+clock pin and places in um, at SS and at FF. It gives the pin and the trunk cells in order of
+arrival, the six region gates with their latency and the earliest and latest arrival of their
+sinks, the flops and macro clock pins of each region, and for each clock a row per corner with its
+earliest, mean and latest sink arrival, insertion and skew. Both SDC files count the port budgets
+from the mean arrival, so the chip's clock owner should clock the chip registers that talk to the
+block about one mean arrival after the edge reaches the block's pin, and balance the four blocks'
+pins alike. Hold at the chip should be judged with the FF models and the FF arrivals, each read in
+a session of its own. The last two tables give the setup slack of every gate enable at SS in both
+modes and show, path by path from each enable register, that the check is a plain single-cycle
+one with no exception. The one exception on an enable pin is the ``shift`` bound on ``rst_n``,
+which reaches the enables through the reset bypass while ``test_mode`` holds every gate open and
+the tester holds the reset high.
 
 Port budgets
 ------------

@@ -1,9 +1,18 @@
 # Hand-off views of tical and the project's own sign-off scripts
 
-VIEWS      := build/views
-VIEWS_WORK := $(BUILD)/views
+VIEWS      ?= build/views
+VIEWS_WORK ?= $(BUILD)/views
 FINAL_DB   := $(BUILD)/final.odb
+VIEWS_DB   ?= $(FINAL_DB)
+VIEWS_GDS  ?= $(BUILD)/final.gds
 MACRO_LIBS := $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
+
+# Run named in the header of every text view, with the first 12 digits of
+# the final stage's content key
+VIEWS_RUN ?= full2
+ifndef VIEWS_FINAL_KEY
+VIEWS_FINAL_KEY := $(shell printf %.12s $(FINAL_KEY))
+endif
 
 # Liberty of one corner (SS, TT or FF), every threshold flavour, and the
 # macros' typical views. The kit has a second, later SIMPLE_RVT_FF file, and
@@ -11,51 +20,146 @@ MACRO_LIBS := $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$
 corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
   $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) $(MACRO_LIBS)
 
-VIEW_ENV = VIEWS_DIR=$(VIEWS) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR)
+VIEW_ENV = VIEWS_DIR=$(VIEWS) FINAL_DB=$(VIEWS_DB) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_RUN=$(VIEWS_RUN) \
+  VIEWS_KEY=$(VIEWS_FINAL_KEY)
 CHECK_ENV_OWN = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES)
 
-VIEWS_KEY := $(call key,flow/views.mk flow/views.tcl scripts/clock_report.tcl constraints/tical_func.sdc \
-  constraints/tical_shift.sdc,$(FINAL_KEY))
-$(call keep_if,views,$(VIEWS_KEY),$(VIEWS)/tical_ff.lib)
+# Session timer: $(call session_time,FOLDER,NAME) ahead of the tool command
+session_time = /usr/bin/time -f '$(2) %e s, %M KB' -a -o $(1)/times.txt env
 
-.PHONY: views clock-report idle-power slvt-share utilization own-checks own-checks-selftest \
-  clock-report-selftest slvt-share-selftest utilization-selftest idle-power-selftest
+TEXT_VIEWS := tical.lef tical_func_ss.lib tical_func_tt.lib tical_func_ff.lib tical_shift_ss.lib tical_shift_ff.lib \
+  tical_func.sdc tical_shift.sdc tical_clock_trunk.txt
+
+VIEWS_KEY := $(call key,flow/views.mk flow/views.tcl flow/shift_case.tcl scripts/clock_report.tcl \
+  constraints/tical_func.sdc constraints/tical_shift.sdc,$(FINAL_KEY) $(VIEWS_RUN))
+$(call keep_if,views,$(VIEWS_KEY),$(VIEWS)/tical_clock_trunk.txt)
+
+.PHONY: views write-views commit-views check-views check-views-selftest clock-report idle-power slvt-share \
+  utilization own-checks own-checks-selftest clock-report-selftest slvt-share-selftest utilization-selftest \
+  idle-power-selftest
 
 views: $(STAMPS)/views
 
+$(STAMPS)/views: | $(STAMPS)/final
+	$(MAKE) --no-print-directory write-views
+	echo $(VIEWS_KEY) > $@
+
+# Clock report, one session for each corner and mode
+# The fast corner and the shift mode leave their figures in the work folder,
+# and the slow functional session judges the targets and writes the trunk
+# description from all three. A part that fails leaves no figures, so the
+# last session then fails too.
+# $(call clock_report,DATABASE,TRUNK_FILE,WORK_DIR,LOG_STEM,MAKE_TARGET)
+clock_report_env = DATABASE=$(1) TRUNK_FILE=$(2) WORK_DIR=$(3) REPORT_TARGET=$(5) VIEWS_RUN=$(VIEWS_RUN) \
+  VIEWS_KEY=$(VIEWS_FINAL_KEY) $(CHECK_ENV_OWN)
+clock_report = mkdir -p $(3) && rm -f $(3)/clock_report_*.tcl && \
+  { $(call session_time,$(3),clock_report_ff_func) $(call clock_report_env,$(1),$(2),$(3),,$(5)) CORNER=FF MODE=func \
+      $(OPENROAD) scripts/clock_report.tcl > $(4)_ff_func.log 2>&1 || true; } && \
+  { $(call session_time,$(3),clock_report_ss_shift) $(call clock_report_env,$(1),$(2),$(3),,$(5)) CORNER=SS MODE=shift \
+      $(OPENROAD) scripts/clock_report.tcl > $(4)_ss_shift.log 2>&1 || true; } && \
+  $(call session_time,$(3),clock_report_ss_func) $(call clock_report_env,$(1),$(2),$(3),,$(5)) CORNER=SS MODE=func \
+    $(OPENROAD) scripts/clock_report.tcl
+
 # Views
 # ASAP7 has one set of extraction rules, so the slow and fast corners share
-# one extraction. The timing models come from the functional constraints
+# one extraction. The timing models come from each mode's constraints
 # without set_driving_cell, because write_timing_model would count the clock
 # port's driving cell into every arc. Each model has a session of its own,
 # since a session with several corners gives the fast view slow arcs.
 # The trunk description is written even when the clock report misses a
 # target, and the report's verdict is kept in its log.
-$(STAMPS)/views: | $(STAMPS)/final
+constraints_view = $(call session_time,$(VIEWS_WORK),views_$(1)_sdc) $(VIEW_ENV) VIEW=constraints MODE=$(1) \
+  SDC=constraints/tical_$(1).sdc SPEF=$(VIEWS)/tical_ss.spef CORNER_LIBS='$(call corner_libs,SS)' \
+  $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_$(1)_sdc.log && \
+  grep -q '^set_driving_cell' constraints/tical_$(1).sdc && \
+  grep -v '^set_driving_cell' constraints/tical_$(1).sdc > $(VIEWS_WORK)/$(1)_model.sdc
+model_view = $(call session_time,$(VIEWS_WORK),views_$(1)_$(2)) $(VIEW_ENV) VIEW=model MODE=$(1) CORNER=$(2) \
+  SDC=$(VIEWS_WORK)/$(1)_model.sdc SPEF=$(VIEWS)/tical_$(2:tt=ss).spef CORNER_LIBS='$(call corner_libs,$(3))' \
+  $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_$(1)_$(2)_lib.log
+
+write-views:
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK) $(LOGS)
-	cp $(BUILD)/final.gds $(VIEWS)/tical.gds
-	$(VIEW_ENV) VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_abstract.log
-	$(VIEW_ENV) VIEW=parasitics SPEF=$(VIEWS)/tical_ss.spef $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_spef.log
+	cp $(VIEWS_GDS) $(VIEWS)/tical.gds
+	$(call session_time,$(VIEWS_WORK),views_abstract) $(VIEW_ENV) VIEW=abstract \
+	  $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_abstract.log
+	$(call session_time,$(VIEWS_WORK),views_spef) $(VIEW_ENV) VIEW=parasitics SPEF=$(VIEWS)/tical_ss.spef \
+	  $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_spef.log
 	cp $(VIEWS)/tical_ss.spef $(VIEWS)/tical_ff.spef
-	$(VIEW_ENV) VIEW=constraints MODE=func SDC=constraints/tical_func.sdc SPEF=$(VIEWS)/tical_ss.spef \
-	  CORNER_LIBS='$(call corner_libs,SS)' $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_func_sdc.log
-	$(VIEW_ENV) VIEW=constraints MODE=shift SDC=constraints/tical_shift.sdc SPEF=$(VIEWS)/tical_ss.spef \
-	  CORNER_LIBS='$(call corner_libs,SS)' $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_shift_sdc.log
-	grep -q '^set_driving_cell' constraints/tical_func.sdc
-	grep -v '^set_driving_cell' constraints/tical_func.sdc > $(VIEWS_WORK)/model.sdc
-	$(VIEW_ENV) VIEW=model CORNER=ss SDC=$(VIEWS_WORK)/model.sdc SPEF=$(VIEWS)/tical_ss.spef \
-	  CORNER_LIBS='$(call corner_libs,SS)' $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_ss_lib.log
-	$(VIEW_ENV) VIEW=model CORNER=tt SDC=$(VIEWS_WORK)/model.sdc SPEF=$(VIEWS)/tical_ss.spef \
-	  CORNER_LIBS='$(call corner_libs,TT)' $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_tt_lib.log
-	$(VIEW_ENV) VIEW=model CORNER=ff SDC=$(VIEWS_WORK)/model.sdc SPEF=$(VIEWS)/tical_ff.spef \
-	  CORNER_LIBS='$(call corner_libs,FF)' $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_ff_lib.log
-	DATABASE=$(FINAL_DB) TRUNK_FILE=$(VIEWS)/tical_clock_trunk.txt WORK_DIR=$(VIEWS_WORK) $(CHECK_ENV_OWN) \
-	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/11_views_clock_report.log || true
+	$(call constraints_view,func)
+	$(call constraints_view,shift)
+	$(call model_view,func,ss,SS)
+	$(call model_view,func,tt,TT)
+	$(call model_view,func,ff,FF)
+	$(call model_view,shift,ss,SS)
+	$(call model_view,shift,ff,FF)
+	$(call clock_report,$(VIEWS_DB),$(VIEWS)/tical_clock_trunk.txt,$(VIEWS_WORK),$(LOGS)/11_views_clock_report,views) \
+	  > $(LOGS)/11_views_clock_report.log 2>&1 || true
 	grep -E '^CLOCK REPORT (PASS|FAIL)' $(LOGS)/11_views_clock_report.log
 	test -s $(VIEWS)/tical_clock_trunk.txt
 	ls -l $(VIEWS)
-	echo $(VIEWS_KEY) > $@
+	cat $(VIEWS_WORK)/times.txt
+
+# Committed text views
+# Only views that name the current run and final stage key are taken, so a
+# stale build never replaces the committed ones.
+COMMITTED_VIEWS ?= views
+
+commit-views:
+	for view in $(TEXT_VIEWS); do \
+	  if ! grep -q "from run $(VIEWS_RUN), final stage key $(VIEWS_FINAL_KEY)" $(VIEWS)/$$view; then \
+	    echo "$(VIEWS)/$$view is not from run $(VIEWS_RUN), final stage key $(VIEWS_FINAL_KEY)"; exit 1; \
+	  fi; \
+	done
+	rm -rf $(COMMITTED_VIEWS)
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) $(COMMITTED_VIEWS)/
+
+# Hand-off views in use
+# Each timing model is read with the abstract under a one-instance top, in a
+# session of its own, and its port paths are timed with the mode's budgets.
+# CHECK_VIEWS names the views of another build. The damaged copies are an
+# abstract without one pin and a model without the arcs of one pin.
+CHECK_VIEWS      ?= $(VIEWS)
+VIEWS_CHECK_WORK ?= $(BUILD)/views_check
+VIEW_MODELS      := func_ss func_tt func_ff shift_ss shift_ff
+VIEW_CASES        = $(VIEWS_CHECK_WORK)/cases
+check_views_env   = VIEWS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(VIEWS_CHECK_WORK)
+
+check-views:
+	mkdir -p $(VIEWS_CHECK_WORK)
+	rm -f $(VIEWS_CHECK_WORK)/times.txt
+	status=0; \
+	for model in $(VIEW_MODELS); do \
+	  /usr/bin/time -f "check_views_$$model %e s, %M KB" -a -o $(VIEWS_CHECK_WORK)/times.txt \
+	    env $(call check_views_env,$(CHECK_VIEWS)) MODE=$${model%_*} CORNER=$${model#*_} \
+	    $(OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK_WORK)/$$model.log 2>&1 || status=1; \
+	  grep -E '^(sdc_|ports|port_|hold not|no_arc|missing_pin|extra_pin|pin_direction|unconstrained|CHECK VIEWS)' \
+	    $(VIEWS_CHECK_WORK)/$$model.log || status=1; \
+	done; \
+	cat $(VIEWS_CHECK_WORK)/times.txt; \
+	exit $$status
+
+check-views-selftest: check-views
+	rm -rf $(VIEW_CASES)
+	for name in lef_without_pin liberty_without_arc; do \
+	  mkdir -p $(VIEW_CASES)/$$name; \
+	  cp $(addprefix $(CHECK_VIEWS)/,tical.v tical.lef tical_func_ss.lib tical_func.sdc tical_clock_trunk.txt) \
+	    $(VIEW_CASES)/$$name/; \
+	done
+	sed -f tests/cases/lef_without_pin.sed $(CHECK_VIEWS)/tical.lef > $(VIEW_CASES)/lef_without_pin/tical.lef
+	python3 tests/cases/liberty_without_arc.py $(CHECK_VIEWS)/tical_func_ss.lib out_valid \
+	  $(VIEW_CASES)/liberty_without_arc/tical_func_ss.lib
+	for name in lef_without_pin liberty_without_arc; do \
+	  if env $(call check_views_env,$(VIEW_CASES)/$$name) MODE=func CORNER=ss $(OPENROAD) scripts/check_views.tcl \
+	      > $(VIEW_CASES)/$$name.log 2>&1; then \
+	    echo "check_views passed the damaged views $$name"; exit 1; \
+	  fi; \
+	done
+	grep '^missing_pin lef acq_run FAIL$$' $(VIEW_CASES)/lef_without_pin.log
+	grep '^CHECK VIEWS' $(VIEW_CASES)/lef_without_pin.log
+	grep '^no_arc tical_func_ss out_valid FAIL$$' $(VIEW_CASES)/liberty_without_arc.log
+	grep '^CHECK VIEWS' $(VIEW_CASES)/liberty_without_arc.log
 
 # Own checks
 # These measure what the sign-off command does not, on the routed database
@@ -67,8 +171,8 @@ OWN_WORK       ?= $(BUILD)/own_checks
 
 clock-report:
 	mkdir -p $(OWN_WORK)
-	DATABASE=$(CHECK_DB) TRUNK_FILE=$(OWN_WORK)/tical_clock_trunk.txt WORK_DIR=$(OWN_WORK) $(CHECK_ENV_OWN) \
-	  $(OPENROAD) scripts/clock_report.tcl | tee $(OWN_WORK)/clock_report.log
+	$(call clock_report,$(CHECK_DB),$(OWN_WORK)/tical_clock_trunk.txt,$(OWN_WORK),$(OWN_WORK)/clock_report,clock-report) \
+	  | tee $(OWN_WORK)/clock_report.log
 
 IDLE_POWER_ENV = $(CHECK_ENV_OWN) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(OWN_WORK)/idle_power
 
@@ -85,28 +189,35 @@ utilization:
 
 own-checks:
 	status=0; \
-	for check in clock-report idle-power slvt-share utilization; do \
+	for check in clock-report idle-power slvt-share utilization check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 # Damaged copies that the own checks must reject
 # Each check first passes on the database it is given, then fails on a copy
-# of it: a region gate moved to a far corner of the core and wired again,
-# SLVT cells one past the limit (exactly at it must still pass), cells added
-# to the floorplan, and an idle window made from the busy one at 16% of its
-# toggle rate.
-CASES = $(OWN_WORK)/cases
+# of it: a region gate moved to a far corner of the core and wired again, a
+# multicycle path into a gate enable, SLVT cells one past the limit (exactly
+# at it must still pass), cells added to the floorplan, and an idle window
+# made from the busy one at 16% of its toggle rate.
+CASES      = $(OWN_WORK)/cases
+MOVED_GATE = $(CASES)/moved_region_gate
+MULTICYCLE = $(CASES)/enable_multicycle
 
 clock-report-selftest: clock-report
 	mkdir -p $(CASES)
-	SOURCE_DB=$(CHECK_DB) CASE_DB=$(CASES)/moved_region_gate.odb $(OPENROAD) tests/cases/moved_region_gate.tcl \
-	  > $(CASES)/moved_region_gate.log
-	if DATABASE=$(CASES)/moved_region_gate.odb TRUNK_FILE=$(CASES)/moved_region_gate_trunk.txt WORK_DIR=$(CASES) \
-	    $(CHECK_ENV_OWN) $(OPENROAD) scripts/clock_report.tcl > $(CASES)/moved_region_gate.report 2>&1; then \
+	SOURCE_DB=$(CHECK_DB) CASE_DB=$(MOVED_GATE).odb $(OPENROAD) tests/cases/moved_region_gate.tcl > $(MOVED_GATE).log
+	if $(call clock_report,$(MOVED_GATE).odb,$(MOVED_GATE)_trunk.txt,$(MOVED_GATE),$(MOVED_GATE),clock-report-selftest) \
+	    > $(MOVED_GATE).report 2>&1; then \
 	  echo "clock_report passed the moved region gate"; exit 1; \
 	fi
-	grep '^latency_ps gate_r3/icg .* FAIL$$' $(CASES)/moved_region_gate.report
+	grep '^latency_ps gate_r3/icg .* FAIL$$' $(MOVED_GATE).report
+	cat $(FUNC_SDC) tests/cases/enable_multicycle.sdc > $(MULTICYCLE).sdc
+	if FUNC_SDC=$(MULTICYCLE).sdc $(call clock_report_env,$(CHECK_DB),$(MULTICYCLE)_trunk.txt,$(MULTICYCLE),,clock-report-selftest) \
+	    $(OPENROAD) scripts/clock_report.tcl > $(MULTICYCLE).report 2>&1; then \
+	  echo "clock_report passed a multicycle path into a gate enable"; exit 1; \
+	fi
+	grep '^enable_exception func .* FAIL$$' $(MULTICYCLE).report
 
 slvt-share-selftest: slvt-share
 	mkdir -p $(CASES)
@@ -138,7 +249,7 @@ idle-power-selftest: idle-power
 
 own-checks-selftest:
 	status=0; \
-	for check in clock-report slvt-share utilization idle-power; do \
+	for check in clock-report slvt-share utilization idle-power check-views; do \
 	  $(MAKE) --no-print-directory $$check-selftest || status=1; \
 	done; \
 	exit $$status
@@ -149,7 +260,8 @@ own-checks-selftest:
 # its verdict is then SIGNOFF OPEN and the step passes. Each own check runs
 # once, ahead of its own bad-input case.
 SIGNOFF_FULL  := $(SIGNOFF_OUT)/tical
-SIGNOFF_STEPS := signoff-command own-checks-selftest scan-sim-final reset-sim-final
+SIGNOFF_STEPS := signoff-command own-checks-selftest clock-slew-selftest pin-map-selftest scan-sim-final \
+  reset-sim-final
 
 .PHONY: signoff signoff-command scan-sim-final reset-sim-final
 

@@ -26,9 +26,34 @@ foreach net [$block getNets] {
   }
 }
 
+# Header of a text view
+# The views are compared with the committed ones after every rebuild, so the
+# header names the run and the final stage's content key, never a date, a
+# commit or a path. A line of the tool's own output that carries one stops
+# the session.
+proc add_header { file title open close { notes {} } } {
+  set channel [open $file r]
+  set body [read $channel]
+  close $channel
+  foreach line [split $body \n] {
+    if { [regexp -nocase {\mdate\M|\d\d:\d\d:\d\d|(^|[\s\"\{])/(opt|usr|var|work|tmp|home|root)/} $line] } {
+      utl::error FLW 82 "$file carries a date or a path: $line"
+    }
+  }
+  set channel [open $file w]
+  puts $channel [string trimright "$open tical $title $close"]
+  puts $channel [string trimright "$open written by flow/views.tcl (make views) from run $::env(VIEWS_RUN), final stage key $::env(VIEWS_KEY) $close"]
+  foreach note $notes {
+    puts $channel [string trimright "$open $note $close"]
+  }
+  puts -nonewline $channel $body
+  close $channel
+}
+
 switch $view {
   abstract {
     write_abstract_lef -bloat_occupied_layers $views_dir/tical.lef
+    add_header $views_dir/tical.lef "abstract, occupied layers bloated" "#" ""
 
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
@@ -50,15 +75,55 @@ switch $view {
   constraints {
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
+
+    # The SDC takes its reference pins from the mean clock arrivals, which
+    # find no core_clk register while test_mode closes the gates. Their SE
+    # pins are held at 0 while it is read and released before it is written,
+    # so the shift budgets count from the mean arrival as the functional ones.
+    if { $::env(MODE) == "shift" } {
+      source [file dirname [info script]]/shift_case.tcl
+      set gate_pins [get_pins [region_gate_test_pins]]
+      set_case_analysis 0 $gate_pins
+    }
     read_sdc $::env(SDC)
-    write_sdc -no_timestamp $views_dir/tical_$::env(MODE).sdc
+    if { $::env(MODE) == "shift" } {
+      unset_case_analysis $gate_pins
+    }
+    set file $views_dir/tical_$::env(MODE).sdc
+    write_sdc -no_timestamp $file
+    add_header $file "$::env(MODE) constraints as read on the final database (ps, fF)" "#" ""
   }
 
   model {
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
-    write_timing_model -library_name tical_$::env(CORNER) -cell_name tical $views_dir/tical_$::env(CORNER).lib
+
+    # The gates' SE pins stay free in the shift model, so test_mode carries
+    # their setup and hold arcs there.
+    if { $::env(MODE) == "shift" } {
+      source [file dirname [info script]]/shift_case.tcl
+      hold_test_mode_outside_gates
+    }
+
+    # A port that the mode holds at a constant has no arc, so the model
+    # names every such port in its header.
+    set constant {}
+    foreach bterm [$block getBTerms] {
+      if { [$bterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports [$bterm getName]]]]
+      if { $value in {0 1} } {
+        lappend constant [$bterm getName]=$value
+      }
+    }
+    set constant [expr { [llength $constant] > 0 ? [join [lsort -dictionary $constant]] : "none" }]
+
+    set name tical_$::env(MODE)_$::env(CORNER)
+    write_timing_model -library_name $name -cell_name tical $views_dir/$name.lib
+    add_header $views_dir/$name.lib "timing model, $::env(MODE) mode, [string toupper $::env(CORNER)] corner (ps, fF)" \
+      "/*" "*/" [list "ports held constant in this mode: $constant"]
   }
 
   default {
