@@ -320,6 +320,44 @@ foreach entry $macro_pins {
 }
 detailed_placement
 set_propagated_clock [all_clocks]
+
+# Branch buffers far from their loads
+# A branch buffer can also stand far from the leaves below it (run full1: an
+# R0 branch drove 21 leaves 40 um away, at 95 ps once routed). With the design
+# routed globally, the driver of each tree net whose slowest load passes
+# 60 ps at SS moves to the median of its loads, and this repeats while any
+# such net is left. A driver that already stands there is sized up instead.
+# It runs here and again once padding and sizing have loaded the branches. Moving every branch buffer this way instead took the
+# insertion to 375 ps.
+source [file dirname [info script]]/clock_slew.tcl
+proc place_branch_buffers { } {
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    clock_global_route
+    set slow_nets [slow_clock_nets 60.0]
+    puts "Branch pass $pass: [llength $slow_nets] tree nets over 60 ps"
+    if { [llength $slow_nets] == 0 } {
+      break
+    }
+    foreach entry $slow_nets {
+      lassign $entry driver loads slew
+      lassign [median_location $loads] x y
+      set master [$driver getMaster]
+      set box [$driver getBBox]
+      set offset [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
+      set sizes $::env(LEAF_BUFFERS)
+      set next [expr { [lsearch $sizes [$master getName]] + 1 }]
+      if { $offset < 3 * [[ord::get_db_block] getDbUnitsPerMicron] && $next > 0 && $next < [llength $sizes] } {
+        replace_cell [$driver getName] [lindex $sizes $next]
+        puts [format "  %s sized up to %s for its %d loads, %.1f ps" [$driver getName] [lindex $sizes $next] [llength $loads] $slew]
+      } else {
+        $driver setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+        puts [format "  %s moved to its %d loads, %.1f ps" [$driver getName] [llength $loads] $slew]
+      }
+    }
+    detailed_placement
+  }
+}
+place_branch_buffers
 estimate_parasitics -placement
 
 # Leaf padding
@@ -405,6 +443,7 @@ foreach gate $gates {
   trim_size [lindex [tree_buffers $gated] 0] $::env(GATE_BUFFER_SIZES) [list median_arrival $gated] $target
 }
 detailed_placement
+place_branch_buffers
 estimate_parasitics -placement
 
 write_db $::env(BUILD_DIR)/7_cts_tree.odb
@@ -437,6 +476,5 @@ write_db $::env(BUILD_DIR)/7_cts.odb
 # The stage fails on any clock pin over 60 ps at SS once the design is routed
 # globally, since the flow cannot mend that after routing without a second
 # ECO round.
-source [file dirname [info script]]/clock_slew.tcl
 check_clock_slew 60.0 $::env(REPORT_DIR)/7_clock_tree_global_route.rpt \
   "Clock tree after repair, global-route parasitics, slow corner"
