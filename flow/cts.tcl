@@ -327,10 +327,12 @@ set_propagated_clock [all_clocks]
 # routed globally, the driver of each tree net whose slowest load passes
 # 60 ps at SS moves to the median of its loads, and this repeats while any
 # such net is left. A driver that already stands there is sized up instead.
-# It runs here and again once padding and sizing have loaded the branches. Moving every branch buffer this way instead took the
+# It runs again once padding and sizing have loaded the branches, then only
+# sizing up, because a move at that point upsets the balance: moving the R4
+# root and a branch below it took R4's spread from 27 to 53 ps. Moving every branch buffer this way instead took the
 # insertion to 375 ps.
 source [file dirname [info script]]/clock_slew.tcl
-proc place_branch_buffers { } {
+proc place_branch_buffers { may_move } {
   for { set pass 1 } { $pass <= 3 } { incr pass } {
     clock_global_route
     set slow_nets [slow_clock_nets 60.0]
@@ -346,7 +348,7 @@ proc place_branch_buffers { } {
       set offset [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
       set sizes $::env(LEAF_BUFFERS)
       set next [expr { [lsearch $sizes [$master getName]] + 1 }]
-      if { $offset < 3 * [[ord::get_db_block] getDbUnitsPerMicron] && $next > 0 && $next < [llength $sizes] } {
+      if { (!$may_move || $offset < 3 * [[ord::get_db_block] getDbUnitsPerMicron]) && $next > 0 && $next < [llength $sizes] } {
         replace_cell [$driver getName] [lindex $sizes $next]
         puts [format "  %s sized up to %s for its %d loads, %.1f ps" [$driver getName] [lindex $sizes $next] [llength $loads] $slew]
       } else {
@@ -357,7 +359,7 @@ proc place_branch_buffers { } {
     detailed_placement
   }
 }
-place_branch_buffers
+place_branch_buffers 1
 estimate_parasitics -placement
 
 # Leaf padding
@@ -443,7 +445,7 @@ foreach gate $gates {
   trim_size [lindex [tree_buffers $gated] 0] $::env(GATE_BUFFER_SIZES) [list median_arrival $gated] $target
 }
 detailed_placement
-place_branch_buffers
+place_branch_buffers 0
 estimate_parasitics -placement
 
 write_db $::env(BUILD_DIR)/7_cts_tree.odb
