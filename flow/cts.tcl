@@ -327,13 +327,14 @@ set_propagated_clock [all_clocks]
 # routed globally, the driver of each tree net whose slowest load passes
 # 60 ps at SS moves to the median of its loads, and this repeats while any
 # such net is left. A driver that already stands there is sized up instead.
-# It runs again once padding and sizing have loaded the branches, then only
-# sizing up, because a move at that point upsets the balance: moving the R4
-# root and a branch below it took R4's spread from 27 to 53 ps. Moving every branch buffer this way instead took the
+# It runs again once padding and sizing have loaded the branches, and then
+# moves a driver only when the largest size is not enough, because a move at
+# that point upsets the balance: moving the R4 root and a branch below it
+# took R4's spread from 27 to 53 ps. Moving every branch buffer this way instead took the
 # insertion to 375 ps.
 source [file dirname [info script]]/clock_slew.tcl
 proc place_branch_buffers { may_move } {
-  for { set pass 1 } { $pass <= 3 } { incr pass } {
+  for { set pass 1 } { $pass <= 5 } { incr pass } {
     clock_global_route
     set slow_nets [slow_clock_nets 60.0]
     puts "Branch pass $pass: [llength $slow_nets] tree nets over 60 ps"
