@@ -118,3 +118,20 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# Hand-off views, committed by make commit-views
+[[rebuilt]]
+committed = "views/tical.lef"
+built = "build/views/tical.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/tical_clock_trunk.txt"
+built = "build/views/tical_clock_trunk.txt"
