@@ -5,16 +5,16 @@ tical,bench_idle_end_ns,12163.5
 tical,bench_idle_start_ns,7164.3
 tical,bench_latency_cycles,12
 tical,bench_samples_per_cycle,8
-tical,cell_area_um2,6361.62
+tical,cell_area_um2,6357.42
 tical,core_area_um2,19637.7
 tical,die_area_um2,20284.4
 tical,excepted_endpoints,1946
 tical,exceptions,20
-tical,hold_slack_ns,0.007084
+tical,hold_slack_ns,0.000971
 tical,max_delays_ns,3.8
 tical,period_ns,1
-tical,power_mw,54.362
-tical,setup_slack_ns,0.042323
+tical,power_mw,54.2959
+tical,setup_slack_ns,0.04293
 tical,synth_cells,49769
-tical,timed_endpoints,17800
-tical,wire_length_um,222873
+tical,timed_endpoints,17788
+tical,wire_length_um,222869
