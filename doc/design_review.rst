@@ -57,7 +57,7 @@ run yet".
      - Trunk, gates and tree buffers are LVT (about 310 ps on that path), the clock routes on M5
        and M6, and every tree is balanced to a common target near 300 ps.
      - routed clock report
-     - held: ``core_clk`` insertion 291.9 ps and skew 37.0 ps at SS after routing, gates 31 to 94 ps from the pin (run full1, clock report)
+     - held: ``core_clk`` insertion 293.7 ps and skew 38.2 ps at SS after routing, gates 31 to 94 ps from the pin (run full2, clock report)
    * - 5
      - Stop with the write pointer at 10 and stay idle for 1,000 cycles. At restart the
        synchronized pointer still reads 10, the read side starts about 40 entries behind and the
@@ -96,8 +96,10 @@ run yet".
      - One look-ahead cycle is kept. The forward buses are budgeted inside the first multiply
        stage (about 200 ps of some 800 ps), and the backward taps come from a copy registered in
        the receiving band.
-     - placed timing run record, wrap-bus paths at SS
-     - held at placement: wrap buses +162 ps at SS (run pl3)
+     - placed timing run record, wrap-bus paths at SS; closing run record, wrap-bus slack routed
+     - held: wrap buses +162 ps at SS at placement (run pl3), and +147.7 ps setup at SS and
+       +120.6 ps hold at FF on the routed database, 105 ps above the block's worst setup path
+       (run full2)
    * - 9
      - 10,000 busy cycles and 5,000 idle cycles at the 15% limit average to 72% of full load, so a
        true static drop of 3.5% reads as about 2.5%.

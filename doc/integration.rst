@@ -8,8 +8,8 @@ registers is defined in the specification (Tomtit-TICAL interface), and the floo
 structure are explained in the plan (Tomtit-TICAL design plan). These notes give what the chip's
 integrator and clock owner need to place, supply, clock and time the four blocks.
 
-Every figure below names the run that produced it. Run full1 built the frozen RTL to GDS and passed
-sign-off in both modes.
+Every figure below names the run that produced it. Run full2 built the frozen RTL to GDS from a
+clean checkout and passed sign-off in both modes.
 
 Outline and pins
 ----------------
@@ -19,10 +19,11 @@ The outline was fixed at RTL freeze and stays the same from run to run. The die 
 
 Every signal pin lies on the die edge, 0.2 um deep and centred on a routing track of its layer
 (24 nm wide on M4 and M5, 32 nm on M6). The table below was printed by ``scripts/pin_map.tcl``
-from the final database of run full1. Positions are pin centres in um from the south-west corner
-of the die, as y on the west and east edges and as x on the north and south edges.
+from the final database of run full2 (run full1 gave the same table). Positions are pin centres
+in um from the south-west corner of the die, as y on the west and east edges and as x on the north
+and south edges.
 
-.. list-table:: Pin map (run full1)
+.. list-table:: Pin map (run full2)
    :header-rows: 1
    :widths: 26 10 10 10 14 14
 
@@ -219,7 +220,7 @@ The block has no ring and no supply pin on an edge. Its supply pins are the top 
 grid, vertical M7 straps over the full height of the core. Below them the grid has M6 and M5 straps
 and M1 and M2 followpins.
 
-.. list-table:: Supply pins (run full1)
+.. list-table:: Supply pins (run full2)
    :header-rows: 1
    :widths: 10 10 10 14 12 22 22
 
@@ -248,9 +249,9 @@ and M1 and M2 followpins.
 The chip's M8 mesh should cross every strap and connect to it with V7 vias at each crossing.
 
 Sign-off judged static IR drop at the typical corner on the busy window of the workload, with every
-M7 strap held at the supply along its whole length. The block then drew 54.36 mW, about 78 mA at
+M7 strap held at the supply along its whole length. The block then drew 54.30 mW, about 78 mA at
 0.70 V, and its own drop was 1.61% (11.2 mV) on VDD at the south FIFO macro and 1.51% (10.6 mV) on
-VSS at the north FIFO macro (run full1). The specification's limit of 3% per rail covers the chip's
+VSS at the north FIFO macro (run full2). The specification's limit of 3% per rail covers the chip's
 drop and the block's together, because they add. The chip's grid may therefore drop at most 1.39%
 (9.8 mV) on VDD and 1.49% (10.4 mV) on VSS between the supply and the block's straps. The drop along
 a strap between two M8 crossings counts in the chip's share, since sign-off held each strap ideal.
@@ -259,7 +260,7 @@ The macro power in these figures is the specification's estimate, so the figures
 Clocks
 ------
 
-.. list-table:: Clocks (arrivals from run full1)
+.. list-table:: Clocks (arrivals from run full2)
    :header-rows: 1
    :widths: 14 22 11 11 22 20
 
@@ -286,13 +287,13 @@ Clocks
      - 1.00 ns
      - 10.0 ns
      - forwarded by half-bank B, any phase
-     - 69 / 51 / 41 ps
+     - 70 / 51 / 41 ps
    * - ``pclk``
      - north, x 152.22 um, M5
      - 10.0 ns
      - 10.0 ns
      - fabric
-     - 70 / 52 / 41 ps
+     - 71 / 52 / 42 ps
 
 The four clocks are asynchronous to one another inside the block. The adc clocks reach ``core_clk``
 only through the two FIFOs and their pointer synchronizers, and ``pclk`` only through the register
@@ -303,16 +304,12 @@ alignment). Sign-off assumed 30 ps of setup uncertainty on the 1 GHz clocks and 
 that uncertainty.
 
 ``core_clk`` runs from its pin through a short trunk to six region gates placed just north of the
-pin, and a balanced tree below each gate reaches that region's flops and macros. In run full1 the
-gates saw the clock 30.6 to 93.7 ps after the pin and the 3,960 sinks 254.8 to 291.9 ps after it, at
-SS with extracted parasitics (37.0 ps of skew). The adc clocks reached their 58 sinks each within
-78.3 ps, and ``pclk`` its 88 sinks within 81.1 ps. The block gates its own regions, so the chip
+pin, and a balanced tree below each gate reaches that region's flops and macros. In run full2 the
+gates saw the clock 30.7 to 93.7 ps after the pin and the 3,960 sinks 255.5 to 293.7 ps after it, at
+SS with extracted parasitics (38.2 ps of skew). At FF the sinks saw it 150.5 to 186.1 ps after the
+pin. The adc clocks reached their 58 sinks each within 78.4 ps, and ``pclk`` its 88 sinks within
+81.9 ps. The block gates its own regions, so the chip
 should deliver ``core_clk`` free-running.
-
-The trunk description (``tical_clock_trunk.txt``) is written from the final database by the clock
-report. It gives the ``core_clk`` pin, the trunk cells in order of arrival, each region gate with
-its latency, the sinks and macro clock pins of each region, the earliest, mean and latest arrival of
-every clock at SS and FF, and the setup slack of each gate enable.
 
 The trunk description (``tical_clock_trunk.txt``) is plain text in sections. Each section has a
 title, a header row and rows of columns separated by spaces, with times in ps from the block's
@@ -395,14 +392,14 @@ arrival there. The scan ports carry nothing in ``func`` and get half a core peri
 ``shift`` the chip's wiring and the neighbouring block get 8 ns of each 10 ns shift cycle, and the
 block keeps 2 ns for its own end of a chain.
 
-In run full1 all these budgets were met in both modes at SS, TT and FF. The outputs kept at least
-159 ps of setup slack at SS and 53 ps of hold slack at FF, and the registers on ``core_clk`` port
-paths were clocked within 14.4 ps of the mean arrival at SS.
+In run full2 all these budgets were met in both modes at SS, TT and FF. The outputs kept at least
+214 ps of setup slack at SS and 53 ps of hold slack at FF in ``func``, and the registers on
+``core_clk`` port paths were clocked within 10.4 ps of the mean arrival at SS.
 
 Scan
 ----
 
-.. list-table:: Scan chains (run full1)
+.. list-table:: Scan chains (run full2)
    :header-rows: 1
    :widths: 14 18 12 36
 
@@ -436,13 +433,12 @@ tester holds ``rst_n`` and ``presetn`` high while it shifts. ``test_mode`` opens
 and bypasses the reset synchronizers. Each chain holds the flops of one clock only, so no chain
 needs a lockup latch. The kit's scan flop has only a QN output, and each stage takes the previous
 flop's QN, so every stage inverts. A chain of odd length therefore returns the pattern inverted.
-In run full1 the scan shift simulation shifted a pattern through each of the 12 chains and saw it at
+In run full2 the scan shift simulation shifted a pattern through each of the 12 chains and saw it at
 ``scan_out`` after exactly the chain's length.
 
 Each ``scan_out`` leaves through an AND gate with ``test_mode``. It holds 0 in functional use and
-carries the chain only while ``test_mode`` is high. Run full1 was stitched before this gate was
-added, and there ``scan_out[3]`` to ``scan_out[11]`` were unknown for up to 171 core cycles after
-reset in functional use.
+carries the chain only while ``test_mode`` is high, because the last flops of each chain hold data
+without a reset.
 
 Only shifting is timed in ``shift``, because that mode holds ``scan_en`` high. Capture cycles with
 ``test_mode`` high and ``scan_en`` low are timed by neither mode.

@@ -8,66 +8,82 @@ A coefficient store with 24 calibration sets, a 512-vector capture buffer and an
 the chip firmware. The block is built flat as `tical` in ASAP7 at 1.0 GHz, with about 50,000
 placed instances and nine SRAM macros.
 
-![Routed tical, run full1](runs/img/routed.png)
+![Routed tical, run full2](runs/img/routed_full2.png)
 
-The block is **not yet signed off**. Run full1 gives `SIGNOFF PASS` with every check of
-`signoff run` in both modes (`func` and `shift`) at SS and FF, with TT for power and IR, and every
-target below is met. One of our own scripts still misses: the four-state reset simulation on the
-final netlist sees `scan_out[3]` to `scan_out[11]` unknown for 171 core cycles after reset (every
-control output is known), and that miss stands in `signoff/pending`. The RTL is frozen at commit
-`92ab32b`.
+The block is signed off in run full2: a clean checkout of commit `e6d6327`, built to GDS and the
+hand-off views by `make signoff` alone, gives `SIGNOFF PASS` with every check of `signoff run` in
+both modes (`func` and `shift`) at SS and FF, with TT for power and IR. Every target below is met,
+our own checks pass and fail on their bad inputs, and `signoff/pending` is empty. The routed
+database met timing, so no ECO round ran. The RTL is frozen at commit `92ab32b`. Release 1.0, a
+`make release` run from a clean checkout that compares the committed views with the ones it
+builds, is still open.
 
 ## Targets
 
-Figures are from run full1 (record `runs/full1_first_signoff.rst`): the RTL of commit `92ab32b`,
-built to GDS by `make` from the scripts of commit `59d854c`, judged by `signoff run` with every
-check (`runs/signoff.csv`) and by our own scripts on the final database. Timing, power and IR
-figures that touch the SRAMs rest on their typical-only views and are estimates.
+Figures are from run full2 (record `runs/full2_closing.rst`): the RTL of commit `92ab32b`, built
+from a clean checkout of commit `e6d6327` by `make signoff` on 8 threads, judged by `signoff run`
+with every check (`runs/signoff.csv`) and by our own scripts on the final database. Timing, power
+and IR figures that touch the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Specification | Measured (full1) | Judged by |
+| Target | Specification | Measured (full2) | Judged by |
 | --- | --- | --- | --- |
 | Throughput | 8 samples per cycle | 8.000 | bench `workload`, sign-off `goals` |
 | ADC input to corrected output | at most 15 core cycles | at most 14 over every bench run (12 in the sign-off bench) | bench, every run |
-| Setup at SS, both modes | slack at least 0 | +42.3 ps worst | sign-off `slack` |
-| Hold at SS and FF, both modes | slack at least 0 | +7.1 ps worst | sign-off `slack` |
-| `core_clk` insertion and skew | at most 350 ps and 80 ps | 291.9 ps and 37.0 ps at SS | clock report |
-| ADC clock insertion and skew | at most 350 ps and 80 ps | 78.3 / 77.9 ps and 5.8 / 6.2 ps | clock report |
-| Region gates from the `core_clk` pin | at most 120 ps | 30.6 to 93.7 ps | clock report |
-| Idle standard-cell power | at most 15% of full load | 7.58% (1.65 of 21.74 mW) | idle-power ratio, routed netlist |
-| SLVT share | at most 25% of instances | 0% of 49,237 | SLVT share |
+| Setup at SS, both modes | slack at least 0 | +42.9 ps worst | sign-off `slack` |
+| Hold at SS and FF, both modes | slack at least 0 | +1.0 ps worst (capture macro data pins, FF) | sign-off `slack` |
+| `core_clk` insertion and skew | at most 350 ps and 80 ps | 293.7 ps and 38.2 ps at SS | clock report |
+| ADC clock insertion and skew | at most 350 ps and 80 ps | 78.4 / 78.1 ps and 5.7 / 5.2 ps | clock report |
+| Region gates from the `core_clk` pin | at most 120 ps | 30.7 to 93.7 ps | clock report |
+| Gate enables | setup met, no exception | 198.5 ps worst at SS in `func`, no exception on a register path | clock report |
+| Idle standard-cell power | at most 15% of full load | 7.38% (1.60 of 21.68 mW) | idle-power ratio, routed netlist |
+| SLVT share | at most 25% of instances | 0% of 49,164 | SLVT share |
 | Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS | sign-off `ir` |
-| Starting utilization | 48% | 48.00% | utilization |
-| Scan chains | at most 500 flops | 12 chains, 55 to 439 flops, each flushed | scan shift simulation |
-| No unknown control output after reset | none | none; `scan_out` unknown for 171 cycles (pending) | four-state reset simulation |
-| Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 5 not applicable) | `signoff run`, `runs/signoff.csv` |
+| Outline | die at most 20,290 um2, 48% at the floorplan | 20,284.4 um2 (200.34 x 101.25 um), 48.00% | sign-off `goals`, utilization |
+| Scan chains | at most 500 flops | 12 chains, 55 to 439 flops, each flushed, `scan_out` gated by `test_mode` | scan shift simulation |
+| No unknown control output after reset | none | none, every output known (`scan_out` included) | four-state reset simulation |
+| Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `signoff run`, `runs/signoff.csv` |
 
 ## Status
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table with every finding's
-  covering run and outcome (`doc/design_review.rst`), and integration notes
+  covering run and outcome (`doc/design_review.rst`), and integration notes for the chip team
   (`doc/integration.rst`).
 - RTL frozen at `92ab32b`, the Python reference model, and the ten-run bench with 98.1% line and
-  96.5% branch coverage and 28 of 30 and 17 of 20 mutants caught. Coverage and mutants run in CI.
-- The whole flow in `make`: synthesis, floorplan, scan, placement, clock tree, routing, two ECO
-  rounds, fill, GDS and the hand-off views, passing `signoff run` in run full1.
-- Own checks, each seen failing on a bad input: clock report, idle-power ratio, SLVT share,
-  utilization, scan shift simulation, floorplan rules.
+  96.5% branch coverage and 28 of 30 and 17 of 20 mutants caught. `TAPS` 3, 4 and 5 were counted
+  again on the frozen RTL (run syn2), and the bench passes at each.
+- The whole flow in `make` on content keys, run from a clean checkout as run full2 to
+  `SIGNOFF PASS` with no ECO round. The outline is placed as fixed figures, each `scan_out` is gated
+  by `test_mode`, and the clock stage places its leaf and branch buffers by their loads and fails
+  on any clock pin or tree net over 60 ps at SS at global route.
+- Hand-off views for both modes, the text ones committed in `views/` (from run full2) and named in
+  `[[rebuilt]]`, so that every sign-off run compares them with the ones it builds. `make
+  check-views` uses them as the integrator would, and the trunk description gives the clock owner
+  the trunk, gates, regions and enable slacks at SS and FF.
+- Own checks, each seen failing on a bad input: floorplan and scan rules (now with the `scan_out`
+  gate), clock report and trunk description, clock slew of the clock stage, views check, pin map,
+  idle-power ratio, SLVT share, utilization, scan shift simulation, four-state reset simulation.
 
 Open:
-- `signoff/pending`: the reset simulation's unknown `scan_out` after reset (see above). The
-  candidate fix is to gate each `scan_out` with `test_mode` at stitching.
-- The tree builder leaves some leaf buffers far from their flops. The ECO moves them, but that
-  costs a second ECO round (46 minutes), and the clock stage should fix them itself.
-- `make signoff` has run as one command only on a tree that `make` had already built (every stage
-  up to date), where it gave `SIGNOFF PASS` again, passed the own checks and the scan simulation,
-  and failed on the reset simulation's pending miss. It has not yet run from a clean checkout.
-- Mutant survivors: 11 (`test_mode` stuck at 0 on the R0 gate's SE pin, seen only in scan),
-  17 (the core-reset term of the gate enables, which the bench cannot see from the ports), and
-  91, 106 and 107 in control logic. Each wants a better test.
+- Release 1.0: `make release` (everything `make signoff` does, then `signoff run --release`) has
+  not yet run to its end from a clean checkout of the commit that holds the views. It takes about
+  three hours on 8 threads. The committed views were compared so far only with the build they came
+  from (`signoff run --only rebuilt`: 9 of 9 passed).
+- Hold slack is +1.0 ps at FF on the capture buffer's bank 5 write-data pins, against a
+  typical-only macro view. The clock stage's 15 ps hold margin is set by these pins (see the run
+  record); a margin per endpoint class is not available in the repair command.
+- 1,085 of the clock stage's 1,573 hold buffers sit on scan hops between regions, because chains
+  are stitched by location across region boundaries. Stitching region by region would remove most.
+- Mutant 91 survives because the specification leaves the drain length open, and 106 and 107 are
+  argued equivalent, without a formal proof. Mutants 11 and 17 are caught only by the scan and
+  reset simulations on a netlist.
+- Cells that drive nothing: in run full1 about 450 buffers and 8 XNOR gates left by synthesis had
+  no load.
+- At `TAPS` 4 or 5 the `core_clk` flops would need 14 chains, against the 12 scan ports.
 - The placer does not form the plan's horizontal lane bands. Timing meets without them.
-- CI took 21 and 33 minutes in two clean-clone trials beside other runs, against an aim of 20.
-  Global placement alone takes about 14.
+- The DRC deck ran on the windows that the command draws, and its markers in the classes that the
+  stock blocks also break were not judged one by one.
+- CI took 21 to 26 minutes in clean-clone trials beside other runs, against an aim of 20.
 
 ## Building and testing
 
@@ -80,22 +96,27 @@ goes to `build/`, which may be a link to a scratch folder.
 | --- | --- |
 | `make ci` | the test command: function checks with coverage and mutants, flow through stitching, floorplan and constraint checks, `signoff --early`, own checks |
 | `make place` | synthesis, floorplan, scan swap, global placement, chain stitching, detailed placement |
-| `make final` | clock tree, routing, the two ECO rounds, fill and GDS |
+| `make final` | clock tree, routing, the ECO round (and a hold round only if one is left), fill and GDS |
 | `make views` | the hand-off views in `build/views` |
 | `make signoff` | everything above, then `signoff run` with `--record`, our own checks with their bad-input cases, and the scan and reset simulations on the final netlist |
+| `make release` | `make signoff`, then `signoff run --release` |
+| `make commit-views` | copies the text views of the current run into `views/` |
 | `bash tb/run.sh` | the bench's ten runs on the RTL |
 
 A stage of the flow runs again only when the content of its inputs changes. From a clean checkout
-`make signoff` should take about four hours on 8 threads (full1: global placement 14 min, route
-56 min, first ECO 74 min, hold ECO 46 min, sign-off 18 min, own checks 25 min). On a clean clone
-of commit `6641224`, `.ci/run` passed in 21 minutes with an empty HOME (`ci: 5 passed, 0 failed`).
+`make signoff` took 2 h 17 min on 8 threads in run full2 (global placement 13 min, clock tree
+10 min, route 57 min, views 13 min, sign-off command 16 min, own checks and simulations 21 min).
+On a clean clone of commit `e6d6327`, `.ci/run` passed in 26 minutes beside other runs, with an
+empty HOME (`ci: 5 passed, 0 failed`).
 
 ## Hand-off views
 
-`make views` writes `build/views`: `tical.gds`, the abstract `tical.lef`, Liberty models at SS, TT
-and FF (`tical_ss.lib`, `tical_tt.lib`, `tical_ff.lib`, each from a session of its own), the
-netlist `tical.v`, SPEF, the SDC of both modes, and the `core_clk` trunk description
-`tical_clock_trunk.txt`. The integration notes (`doc/integration.rst`) say how to use them.
+`make views` writes `build/views`: `tical.gds`, the abstract `tical.lef`, Liberty models for
+`func` at SS, TT and FF and for `shift` at SS and FF (`tical_func_ss.lib` and so on, each from a
+session of its own), the netlist `tical.v`, SPEF, the SDC of both modes, and the `core_clk` trunk
+description `tical_clock_trunk.txt`. The text views of run full2 are committed in `views/`, each with a header that names its generator, the run and the final stage's content key, and `signoff run` compares them with the ones it builds (`[[rebuilt]]`). `make check-views` reads the abstract and
+each model under a one-instance top and times the ports with the block's budgets. The integration
+notes (`doc/integration.rst`) say how to use them.
 
 ## Layout of the repository
 
@@ -107,8 +128,9 @@ netlist `tical.v`, SPEF, the SDC of both modes, and the `core_clk` trunk descrip
 | `tb/` | the self-checking bench |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
-| `scripts/` | own checks: floorplan rules, reset and scan simulations, clock report, idle power, SLVT share, utilization |
+| `scripts/` | own checks and reports: floorplan rules, reset and scan simulations, clock report and trunk description, clock slew, views check, pin map, idle power, SLVT share, utilization, hold buffers, wrap buses, worst paths |
 | `tests/` | bad-input cases of the own checks, simulation benches and models |
+| `views/` | the committed text views, compared by sign-off with the ones each run builds |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, plan, review table and integration notes |
 | `runs/` | run table, the sign-off record (`signoff.csv`, written by `signoff run --record`) and run records |
