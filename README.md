@@ -101,6 +101,8 @@ goes to `build/`, which may be a link to a scratch folder.
 | `make signoff` | everything above, then `signoff run` with `--record`, our own checks with their bad-input cases, and the scan and reset simulations on the final netlist |
 | `make release` | `make signoff`, then `signoff run --release` |
 | `make commit-views` | copies the text views of the current run into `views/` |
+| `make check-views`, `make pin-map` | the views check and the pin map on the current build (`-selftest` adds the bad inputs) |
+| `make hold-buffers`, `make wrap-bus-timing` | reports on the routed database: hold buffers by endpoint class, the forward wrap buses' slack |
 | `bash tb/run.sh` | the bench's ten runs on the RTL |
 
 A stage of the flow runs again only when the content of its inputs changes. From a clean checkout
