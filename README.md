@@ -83,7 +83,8 @@ Open:
 - The placer does not form the plan's horizontal lane bands. Timing meets without them.
 - The DRC deck ran on the windows that the command draws, and its markers in the classes that the
   stock blocks also break were not judged one by one.
-- CI took 21 to 26 minutes in clean-clone trials beside other runs, against an aim of 20.
+- CI took 25 and 26 minutes in this session's clean-clone trials, against an aim of 20. Global
+  placement alone takes about 13.
 
 ## Building and testing
 
@@ -108,8 +109,8 @@ goes to `build/`, which may be a link to a scratch folder.
 A stage of the flow runs again only when the content of its inputs changes. From a clean checkout
 `make signoff` took 2 h 17 min on 8 threads in run full2 (global placement 13 min, clock tree
 10 min, route 57 min, views 13 min, sign-off command 16 min, own checks and simulations 21 min).
-On a clean clone of commit `e6d6327`, `.ci/run` passed in 26 minutes beside other runs, with an
-empty HOME (`ci: 5 passed, 0 failed`).
+On a clean clone of commit `ad4f351`, `.ci/run` passed in 25 minutes with an empty HOME
+(`ci: 5 passed, 0 failed`), and in 26 minutes on `e6d6327` beside other runs.
 
 ## Hand-off views
 
