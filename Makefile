@@ -179,6 +179,7 @@ docs-check:
 ci:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-selftest > $(SIGNOFF_OUT)/ci-proofs.log 2>&1 & proofs_job=$$!; \
 	  passed=0; failed=0; \
 	  for step in docs-check ci-flow ci-early ci-own; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -186,7 +187,9 @@ ci:
 	  done; \
 	  if wait $$function_job; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci step ci-function failed"; fi; \
-	  cat $(SIGNOFF_OUT)/ci-function.log; \
+	  if wait $$proofs_job; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step mutant-proofs failed"; fi; \
+	  cat $(SIGNOFF_OUT)/ci-function.log $(SIGNOFF_OUT)/ci-proofs.log; \
 	  echo "ci: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 include flow/backend.mk
@@ -245,3 +248,30 @@ wrap-bus-timing-selftest: wrap-bus-timing
 	  echo "wrap_bus_timing passed a database without trim_data"; exit 1; \
 	fi
 	grep '^WRAP BUS FAIL: no net trim_data' $(CASES)/renamed_trim_bus.report
+
+# Formal proofs that the surviving control mutants change no port, and the
+# drain proof on a copy of the RTL with mutant 91's shorter drain, which must
+# fail, as must the standby proof once test_mode may rise
+MUTANT_PROOFS_WORK = $(OWN_WORK)/mutant_proofs
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+mutant-proofs:
+	mkdir -p $(MUTANT_PROOFS_WORK)
+	tests/mutant_proofs/prove.sh --out $(MUTANT_PROOFS_WORK) drain standby | tee $(MUTANT_PROOFS_WORK).log
+
+mutant-proofs-selftest:
+	rm -rf $(MUTANT_PROOFS_WORK)/short_drain
+	mkdir -p $(MUTANT_PROOFS_WORK)/short_drain/rtl
+	cp rtl/*.sv $(MUTANT_PROOFS_WORK)/short_drain/rtl
+	sed -i "s/drain_count <= '0;/drain_count <= 4'd1;/" $(MUTANT_PROOFS_WORK)/short_drain/rtl/tical_ctrl.sv
+	grep -q "drain_count <= 4'd1;" $(MUTANT_PROOFS_WORK)/short_drain/rtl/tical_ctrl.sv
+	if tests/mutant_proofs/prove.sh --rtl $(MUTANT_PROOFS_WORK)/short_drain/rtl --out $(MUTANT_PROOFS_WORK)/short_drain drain \
+	    > $(MUTANT_PROOFS_WORK)/short_drain.log; then \
+	  echo "the drain proof passed mutant 91"; exit 1; \
+	fi
+	grep '^FAILED drain' $(MUTANT_PROOFS_WORK)/short_drain.log
+	if tests/mutant_proofs/prove.sh --out $(MUTANT_PROOFS_WORK) standby_test_mode > $(MUTANT_PROOFS_WORK)/standby_test_mode.log; then \
+	  echo "the standby proof passed with test_mode free"; exit 1; \
+	fi
+	grep '^FAILED standby_test_mode' $(MUTANT_PROOFS_WORK)/standby_test_mode.log

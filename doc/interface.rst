@@ -265,7 +265,10 @@ both half-banks use the same value.
 
 ``acq_run`` is registered on ``core_clk``. The channel starts in the cycle after it is first
 sampled high (after reset too) and stops when it is sampled low. A stop drains the pipeline, after
-which the data path's clock regions close. ``STATUS.RUNNING`` stays 1 until they have closed.
+which the data path's clock regions close. Up to and including the ninth ``core_clk`` edge after the
+one that samples ``acq_run`` low, ``out_data`` carries the corrected vectors that follow the last valid
+one, and it then holds the last of them until the channel starts again or ``rst_n`` is asserted.
+``STATUS.RUNNING`` stays 1 until the regions have closed.
 
 Slip monitor
 ~~~~~~~~~~~~

@@ -46,6 +46,7 @@ module tical_tb;
   localparam int LATENCY_SPAN = 2;
   localparam int LATENCY_LIMIT = 15;
   localparam int STOP_CYCLES = 12;
+  localparam int DRAIN_EDGES = 9;
 
   // ports
   logic core_clk = 1'b0;
@@ -501,6 +502,13 @@ module tical_tb;
 
   bit suspend_data = 1'b0;
 
+  // drain after a stop
+  bit drain_watch = 1'b0;
+  int drain_edges = 0;
+  int drain_next = -1;
+  logic [95:0] drain_hold = '0;
+  int drains_checked = 0;
+
   // A swap vector whose outcome the output decides. Outputs V-1 and V are compared with the swap at V
   // and without it. With swap_required set, the pending bank was full before V, so a valid V must swap.
   int boundary_vector = -1;
@@ -687,6 +695,7 @@ module tical_tb;
       start_pending = 1'b0;
       run_on = 1'b0;
       in_standby = 1'b0;
+      drain_watch = 1'b0;
       after_reset = 1'b1;
       return;
     end
@@ -718,9 +727,43 @@ module tical_tb;
         if (streaming && !stream_stopped) begin
           stream_stopped = 1'b1;
           stream_stop_edge = launch;
+          drain_watch = 1'b1;
+          drain_edges = 0;
+          drain_next = -1;
         end
         if (start_pending && !streaming)
           fail("bench: the channel was stopped before its first valid vector");
+      end
+    end
+
+    // drain, then a steady out_data until the next start
+    // While a swap is undecided the model does not know the set of the vectors after the stop, so
+    // that drain goes unchecked.
+    if (drain_watch && launch > stream_stop_edge + 0.001) begin
+      drain_edges++;
+      if (drain_edges <= DRAIN_EDGES) begin
+        if (out_valid === 1'b0 && drain_next < 0) begin
+          drain_next = stream_next;
+          if (suspend_data || boundary_vector >= 0 || swap_waiting)
+            drain_watch = 1'b0;
+        end
+        if (drain_watch && drain_next >= 0) begin
+          if (out_data !== expected_output(drain_next))
+            fail($sformatf("edge %0d of the drain after the stop at %0.3f ns: expected vector %0d%s, got%s", drain_edges, stream_stop_edge,
+                           drain_next, lanes_text(expected_output(drain_next)), lanes_text(out_data)));
+          drain_next++;
+        end
+        if (drain_watch && drain_edges == DRAIN_EDGES) begin
+          if (drain_next < 0)
+            fail($sformatf("out_valid still high on the last edge of the drain after the stop at %0.3f ns", stream_stop_edge));
+          drain_hold = out_data;
+          drains_checked++;
+        end
+      end else if (run_on) begin
+        drain_watch = 1'b0;
+      end else if (out_data !== drain_hold) begin
+        fail($sformatf("out_data changed %0d edges after the stop at %0.3f ns, with the channel stopped (held%s, got%s)", drain_edges,
+                       stream_stop_edge, lanes_text(drain_hold), lanes_text(out_data)));
       end
     end
 
@@ -2019,6 +2062,7 @@ module tical_tb;
     if (latency_samples == 0)
       fail("no sample latency was measured");
     $display("checked %0d valid vectors in %0d runs, %0d samples timed", valid_count, streams, latency_samples);
+    $display("checked %0d drains to their end", drains_checked);
     $display("FIGURE latency_cycles %0d", worst_latency);
     $display("BENCH PASS");
     $finish;
