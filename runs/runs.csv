@@ -11,3 +11,4 @@ full1-hold,92ab32b,hold ECO round,+42.3,0,+7.1 (FF),0,0,,48 hold buffers; 1907 n
 syn2,92ab32b,synthesis,,,,,,9426,TAPS 3/4/5 recount with the make synth recipe: 49778/61606/58053 cells; matrix 32685/44050/40624; TAPS 3 stands; bench passes at TAPS 4 and 5
 preview1,92ab32b,ECO round 1,+42.0,0,-2.7 (FF),0,0,,flow of 4537a86 (leaf buffers moved at the clock stage); routed +6.7 hold; ECO moved 2 slow branch drivers and rerouted 992 nets; stopped in the second round
 full2,92ab32b,sign-off,+42.9,0,+1.0 (FF),0,0,9717,clean checkout of e6d6327 by make signoff; no ECO round needed; SIGNOFF PASS both modes
+hold1,92ab32b,hold ECO round (probe),+42.7,0,+10.3 (FF),,0,,probe on full2 9_eco.odb: hold round run below the 10 ps margin; 18 hold buffers; 1221 nets rerouted; not judged by sign-off
