@@ -9,7 +9,9 @@ structure are explained in the plan (Tomtit-TICAL design plan). These notes give
 integrator and clock owner need to place, supply, clock and time the four blocks.
 
 Every figure below names the run that produced it. Run full2 built the frozen RTL to GDS from a
-clean checkout and passed sign-off in both modes.
+clean checkout and passed sign-off in both modes. Release 1.0 (tag ``v1.0``) is the same design:
+its release run rebuilt full2's databases byte for byte and found the committed views equal to the
+ones it built, so every full2 figure here holds for the views of release 1.0.
 
 Outline and pins
 ----------------
@@ -325,6 +327,11 @@ modes and show, path by path from each enable register, that the check is a plai
 one with no exception. The one exception on an enable pin is the ``shift`` bound on ``rst_n``,
 which reaches the enables through the reset bypass while ``test_mode`` holds every gate open and
 the tester holds the reset high.
+
+Inside the block the least hold slack at FF is +1.0 ps in release 1.0, at the capture RAM's
+write-data pins, whose timing view is typical only. A chip-level run that times the block flat
+from its netlist and SPEF may read those pins a few picoseconds lower. A miss there is the block's
+to repair, and a hold round with 10 ps of margin is planned for the next release (probe hold1).
 
 Port budgets
 ------------

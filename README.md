@@ -14,14 +14,19 @@ The block is signed off in run full2: a clean checkout of commit `e6d6327`, buil
 hand-off views by `make signoff` alone, gives `SIGNOFF PASS` with every check of `signoff run` in
 both modes (`func` and `shift`) at SS and FF, with TT for power and IR. Every target below is met,
 our own checks pass and fail on their bad inputs, and `signoff/pending` is empty. The routed
-database met timing, so no ECO round ran. The RTL is frozen at commit `92ab32b`. Release 1.0, a
-`make release` run from a clean checkout that compares the committed views with the ones it
-builds, is still open.
+database met timing, so no ECO round ran. The RTL is frozen at commit `92ab32b`.
+
+Release 1.0 is commit `e5c602d`, tagged `v1.0`. Run release1 (`runs/release1.rst`) ran `make
+release` from a clean checkout of it: the placed, routed and final databases came out byte for
+byte as in run full2, the nine committed text views equalled the rebuilt ones, and `signoff run
+--release` gave `SIGNOFF PASS` (30 passed). Later commits add a bench check with its sentence in the
+specification, formal proofs, records and CI steps, and change neither the RTL nor any stage of the flow.
 
 ## Targets
 
-Figures are from run full2 (record `runs/full2_closing.rst`): the RTL of commit `92ab32b`, built
-from a clean checkout of commit `e6d6327` by `make signoff` on 8 threads, judged by `signoff run`
+Figures are from run full2 (record `runs/full2_closing.rst`), which release1 reproduced exactly
+from commit `e5c602d`: the RTL of commit `92ab32b`, built from a clean checkout of commit `e6d6327`
+by `make signoff` on 8 threads, judged by `signoff run`
 with every check (`runs/signoff.csv`) and by our own scripts on the final database. Timing, power
 and IR figures that touch the SRAMs rest on their typical-only views and are estimates.
 
@@ -60,31 +65,44 @@ Closed:
   `[[rebuilt]]`, so that every sign-off run compares them with the ones it builds. `make
   check-views` uses them as the integrator would, and the trunk description gives the clock owner
   the trunk, gates, regions and enable slacks at SS and FF.
+- Release 1.0 (`v1.0`, commit `e5c602d`): `make release` from a clean checkout, 3 h 26 min on 8
+  threads beside other runs, `SIGNOFF PASS` with `--record` and with `--release`, `rebuilt` 9 of
+  9, every `make signoff` step passed.
 - Own checks, each seen failing on a bad input: floorplan and scan rules (now with the `scan_out`
   gate), clock report and trunk description, clock slew of the clock stage, views check, pin map,
   idle-power ratio, SLVT share, utilization, scan shift simulation, four-state reset simulation.
 
 Open:
-- Release 1.0: `make release` (everything `make signoff` does, then `signoff run --release`) has
-  not yet run to its end from a clean checkout of the commit that holds the views. It takes about
-  three hours on 8 threads. The committed views were compared so far only with the build they came
-  from (`signoff run --only rebuilt`: 9 of 9 passed).
 - Hold slack is +1.0 ps at FF on the capture buffer's bank 5 write-data pins, against a
-  typical-only macro view. The clock stage's 15 ps hold margin is set by these pins (see the run
-  record); a margin per endpoint class is not available in the repair command.
+  typical-only macro view, and a chip that times the block flat may read it a few picoseconds
+  worse. The hold ECO stage runs only on a negative slack. Probe hold1 (`runs/hold1_margin_probe.rst`)
+  ran the same round on full2's routed database whenever slack is under the stage's 10 ps margin:
+  18 buffers, hold +10.3 ps at FF, setup +42.7 ps, router clean, not judged by sign-off. That
+  change is for the next release, since it changes every view.
 - 1,085 of the clock stage's 1,573 hold buffers sit on scan hops between regions, because chains
   are stitched by location across region boundaries. Stitching region by region would remove most.
-- Mutant 91 survives because the specification leaves the drain length open, and 106 and 107 are
-  argued equivalent, without a formal proof. Mutants 11 and 17 are caught only by the scan and
-  reset simulations on a netlist.
-- Cells that drive nothing: in run full1 about 450 buffers and 8 XNOR gates left by synthesis had
-  no load.
+- Mutants after release 1.0 (commit `4a2e95f`): the specification now fixes `out_data` for nine
+  edges after a stop and the bench checks it, which catches mutant 91 (`signoff run --only
+  bench,coverage,mutants`: 28 of 30 and 18 of 20). `make mutant-proofs` proves 106 equivalent
+  with `test_mode` free and 107 with `test_mode` held low. With `test_mode` high, 107 changes the
+  register port's answers after an `rst_n` pulse that no `pclk` edge sees, a case that the
+  specification leaves open, so it still counts as a survivor. Sign-off's own search leaves 106
+  and 107 undecided. Mutants 11 and 17 are caught only by the scan and reset simulations on a
+  netlist. The bench skips a drain while a swap is undecided, and does not check a restart during
+  the drain.
+- Cells that drive nothing: run full2's final database has 465 `BUFx2` and 8 `XNOR2x2` cells with
+  no load. The buffers carry constants and pass-through bits to the ports of kept modules (112 in
+  the coefficient store, 12 on the `scan_out` ties that stitching replaced), and the parent reads
+  none of them. Synthesis should sweep them after flattening.
 - At `TAPS` 4 or 5 the `core_clk` flops would need 14 chains, against the 12 scan ports.
 - The placer does not form the plan's horizontal lane bands. Timing meets without them.
 - The DRC deck ran on the windows that the command draws, and its markers in the classes that the
   stock blocks also break were not judged one by one.
-- CI took 25 and 26 minutes in this session's clean-clone trials, against an aim of 20. Global
-  placement alone takes about 13.
+- CI took 25 and 26 minutes in clean-clone trials, and 34 minutes on `f040496` beside a release
+  run, against an aim of 20. Global placement alone takes about 13.
+- The locked limits plan 100,000 cells, where the requirements speak of about 50,000 placed
+  instances. Sign-off's size check passes against either (43,513 cells without buffers and ties,
+  49,164 placed), so the locked figure was left as it stands.
 
 ## Building and testing
 
@@ -95,7 +113,7 @@ goes to `build/`, which may be a link to a scratch folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants, flow through stitching, floorplan and constraint checks, `signoff --early`, own checks |
+| `make ci` | the test command: function checks with coverage and mutants, the mutant proofs with their self-test, flow through stitching, floorplan and constraint checks, `signoff --early`, own checks |
 | `make place` | synthesis, floorplan, scan swap, global placement, chain stitching, detailed placement |
 | `make final` | clock tree, routing, the ECO round (and a hold round only if one is left), fill and GDS |
 | `make views` | the hand-off views in `build/views` |
@@ -103,6 +121,7 @@ goes to `build/`, which may be a link to a scratch folder.
 | `make release` | `make signoff`, then `signoff run --release` |
 | `make commit-views` | copies the text views of the current run into `views/` |
 | `make check-views`, `make pin-map` | the views check and the pin map on the current build (`-selftest` adds the bad inputs) |
+| `make mutant-proofs` | formal proofs behind two surviving control mutants (`-selftest` runs them where they must fail) |
 | `make hold-buffers`, `make wrap-bus-timing` | reports on the routed database: hold buffers by endpoint class, the forward wrap buses' slack |
 | `bash tb/run.sh` | the bench's ten runs on the RTL |
 
@@ -110,7 +129,9 @@ A stage of the flow runs again only when the content of its inputs changes. From
 `make signoff` took 2 h 17 min on 8 threads in run full2 (global placement 13 min, clock tree
 10 min, route 57 min, views 13 min, sign-off command 16 min, own checks and simulations 21 min).
 On a clean clone of commit `ad4f351`, `.ci/run` passed in 25 minutes with an empty HOME
-(`ci: 5 passed, 0 failed`), and in 26 minutes on `e6d6327` beside other runs.
+(`ci: 5 passed, 0 failed`), and in 26 minutes on `e6d6327` beside other runs. With the mutant
+proofs added, it passed on `f040496` in 34 minutes beside a release run (`ci: 6 passed, 0
+failed`).
 
 ## Hand-off views
 
@@ -132,7 +153,7 @@ notes (`doc/integration.rst`) say how to use them.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
 | `scripts/` | own checks and reports: floorplan rules, reset and scan simulations, clock report and trunk description, clock slew, views check, pin map, idle power, SLVT share, utilization, hold buffers, wrap buses, worst paths |
-| `tests/` | bad-input cases of the own checks, simulation benches and models |
+| `tests/` | bad-input cases of the own checks, simulation benches and models, formal proofs behind surviving mutants |
 | `views/` | the committed text views, compared by sign-off with the ones each run builds |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, plan, review table and integration notes |
