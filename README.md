@@ -86,14 +86,13 @@ Open:
   bench,coverage,mutants`: 28 of 30 and 18 of 20). `make mutant-proofs` proves 106 equivalent
   with `test_mode` free and 107 with `test_mode` held low. With `test_mode` high, 107 changes the
   register port's answers after an `rst_n` pulse that no `pclk` edge sees, a case that the
-  specification leaves open, so it still counts as a survivor. Sign-off's own search leaves 106
-  and 107 undecided. Mutants 11 and 17 are caught only by the scan and reset simulations on a
+  specification leaves open, so it still counts as a survivor. Sign-off still counts 106 and 107
+  as survivors. Mutants 11 and 17 are caught only by the scan and reset simulations on a
   netlist. The bench skips a drain while a swap is undecided, and does not check a restart during
   the drain.
 - Cells that drive nothing: run full2's final database has 465 `BUFx2` and 8 `XNOR2x2` cells with
-  no load. The buffers carry constants and pass-through bits to the ports of kept modules (112 in
-  the coefficient store, 12 on the `scan_out` ties that stitching replaced), and the parent reads
-  none of them. Synthesis should sweep them after flattening.
+  no load. The buffers drive output bits of kept modules that the parent does not read (112 in
+  the coefficient store, and 12 on the `scan_out` ties that stitching replaced). Synthesis should sweep them after flattening.
 - At `TAPS` 4 or 5 the `core_clk` flops would need 14 chains, against the 12 scan ports.
 - The placer does not form the plan's horizontal lane bands. Timing meets without them.
 - The DRC deck ran on the windows that the command draws, and its markers in the classes that the
