@@ -181,15 +181,22 @@ ci:
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-selftest > $(SIGNOFF_OUT)/ci-proofs.log 2>&1 & proofs_job=$$!; \
 	  passed=0; failed=0; \
-	  for step in docs-check ci-flow ci-early ci-own; do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	  count() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$1 failed"; fi; }; \
+	  if $(MAKE) --no-print-directory docs-check; then count docs-check 0; else count docs-check 1; fi; \
+	  if $(MAKE) --no-print-directory synth; then \
+	    $(MAKE) --no-print-directory ci-own > $(SIGNOFF_OUT)/ci-own.log 2>&1 & own_job=$$!; \
+	    if $(MAKE) --no-print-directory stitch; then \
+	      $(MAKE) --no-print-directory ci-early > $(SIGNOFF_OUT)/ci-early.log 2>&1 & early_job=$$!; \
+	      if $(MAKE) --no-print-directory ci-flow; then count ci-flow 0; else count ci-flow 1; fi; \
+	      if wait $$early_job; then count ci-early 0; else count ci-early 1; fi; \
+	    else count ci-flow 1; count ci-early 1; fi; \
+	    if wait $$own_job; then count ci-own 0; else count ci-own 1; fi; \
+	  else count ci-flow 1; count ci-early 1; count ci-own 1; fi; \
+	  if wait $$function_job; then count ci-function 0; else count ci-function 1; fi; \
+	  if wait $$proofs_job; then count mutant-proofs 0; else count mutant-proofs 1; fi; \
+	  for log in ci-own ci-early ci-function ci-proofs; do \
+	    if [ -f $(SIGNOFF_OUT)/$$log.log ]; then echo "== $$log"; cat $(SIGNOFF_OUT)/$$log.log; fi; \
 	  done; \
-	  if wait $$function_job; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci step ci-function failed"; fi; \
-	  if wait $$proofs_job; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci step mutant-proofs failed"; fi; \
-	  cat $(SIGNOFF_OUT)/ci-function.log $(SIGNOFF_OUT)/ci-proofs.log; \
 	  echo "ci: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 include flow/backend.mk
