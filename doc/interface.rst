@@ -292,6 +292,7 @@ APB read of ``CAP_DATA`` while capture is armed            ``pslverr``, ``CAP_AD
 ``acq_run`` falls while a swap is pending                  the new set is used from the next run on
 ``acq_run`` falls during a load                            the load completes, and the set is used from the next run
 ``acq_run`` falls during capture                           capture pauses until the next valid vector
+``acq_run`` rises while the channel drains                 the drain completes, and the channel starts as if ``acq_run`` had first been sampled high on the ninth edge after the one that sampled it low
 ``rst_n`` during a load or capture                         both end; the pending bank returns to the identity
 ``presetn`` during a load, capture or run                  not affected
 ``rst_n`` or ``presetn`` during an APB access              the access ends with ``pslverr`` (``rst_n``) or is dropped (``presetn``)

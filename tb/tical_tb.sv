@@ -508,6 +508,7 @@ module tical_tb;
   int drain_next = -1;
   logic [95:0] drain_hold = '0;
   int drains_checked = 0;
+  realtime drain_end = 0.0;
 
   // A swap vector whose outcome the output decides. Outputs V-1 and V are compared with the swap at V
   // and without it. With swap_required set, the pending bank was full before V, so a valid V must swap.
@@ -696,6 +697,7 @@ module tical_tb;
       run_on = 1'b0;
       in_standby = 1'b0;
       drain_watch = 1'b0;
+      drain_end = 0.0;
       after_reset = 1'b1;
       return;
     end
@@ -715,15 +717,17 @@ module tical_tb;
       end
     end else if (!in_standby) begin
       if (run_sample && !run_on) begin
+        // A start sampled while the channel drains counts from the drain's last edge.
         run_on = 1'b1;
         start_pending = 1'b1;
-        start_low = launch;
-        start_high = launch + real'(start_allowance) * period;
+        start_low = (launch < drain_end) ? drain_end : launch;
+        start_high = start_low + real'(start_allowance) * period;
         start_offset = config_offset;
         last_start_edge = launch;
       end else if (!run_sample && run_on) begin
         run_on = 1'b0;
         last_stop_edge = launch;
+        drain_end = launch + real'(DRAIN_EDGES) * period;
         if (streaming && !stream_stopped) begin
           stream_stopped = 1'b1;
           stream_stop_edge = launch;
@@ -759,10 +763,10 @@ module tical_tb;
           drain_hold = out_data;
           drains_checked++;
         end
-      end else if (run_on) begin
+      end else if (run_on && launch > start_low + period + 0.001) begin
         drain_watch = 1'b0;
       end else if (out_data !== drain_hold) begin
-        fail($sformatf("out_data changed %0d edges after the stop at %0.3f ns, with the channel stopped (held%s, got%s)", drain_edges,
+        fail($sformatf("out_data changed %0d edges after the stop at %0.3f ns, before the channel started again (held%s, got%s)", drain_edges,
                        stream_stop_edge, lanes_text(drain_hold), lanes_text(out_data)));
       end
     end
@@ -1342,6 +1346,7 @@ module tical_tb;
   endtask
 
   task automatic test_startstop();
+    localparam int RESTART_EDGES [5] = '{1, 5, 8, 9, 10};
     realtime stop_edge;
     int chosen_later;
 
@@ -1368,15 +1373,17 @@ module tical_tb;
     if (last_start_edge - stop_edge > 1022.0 * period + 0.001 || last_start_edge - stop_edge < 1022.0 * period - 0.001)
       fail("bench: idle stretch is not 1,022 cycles");
 
-    // restart three cycles after the stop, while the pipeline drains
-    @(posedge core_clk);
-    #(RUN_DRIVE);
-    acq_run = 1'b0;
-    repeat (3) @(posedge core_clk);
-    #(RUN_DRIVE);
-    start_allowance = 24;
-    acq_run = 1'b1;
-    wait_valid(80);
+    // restarts sampled on edges 1, 5, 8, 9 and 10 after the stop, the drain ending on edge 9
+    foreach (RESTART_EDGES[position]) begin
+      @(posedge core_clk);
+      #(RUN_DRIVE);
+      acq_run = 1'b0;
+      repeat (RESTART_EDGES[position]) @(posedge core_clk);
+      #(RUN_DRIVE);
+      start_allowance = 0;
+      acq_run = 1'b1;
+      wait_valid(40);
+    end
     stop_run();
 
     // starts at every position of an 8-vector frame, half-banks 0.5 ns apart
