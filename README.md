@@ -90,9 +90,9 @@ Open:
   as survivors. Mutants 11 and 17 are caught only by the scan and reset simulations on a
   netlist. The bench skips a drain while a swap is undecided. A restart while the channel drains is
   now a row of the specification's "Requests that meet" table, and the bench's `startstop` run
-  restarts on edges 1, 5, 8, 9 and 10 after a stop (commit `4a2e95f` and later, `signoff run --only
-  bench,coverage,mutants` on that bench: 16 of 16 bench items, coverage as above, 28 of 30 and 18
-  of 20). `STATUS.RUNNING` during such a restart is not checked.
+  restarts on edges 1, 5, 8, 9 and 10 after a stop (commit `28c5330`; `signoff run --only
+  bench,coverage,mutants` on it: 16 of 16 bench items, coverage as above, 28 of 30 and 18 of
+  20). `STATUS.RUNNING` during such a restart is not checked.
 - Cells that drive nothing: run full2's final database has 465 `BUFx2` and 8 `XNOR2x2` cells with
   no load. The buffers drive output bits of kept modules that the parent does not read (112 in
   the coefficient store, and 12 on the `scan_out` ties that stitching replaced). Synthesis should sweep them after flattening.
