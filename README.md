@@ -100,8 +100,9 @@ Open:
 - The placer does not form the plan's horizontal lane bands. Timing meets without them.
 - The DRC deck ran on the windows that the command draws, and its markers in the classes that the
   stock blocks also break were not judged one by one.
-- CI took 25 and 26 minutes in clean-clone trials, and 34 minutes on `f040496` beside a release
-  run, against an aim of 20. Global placement alone takes about 13.
+- CI took 21 minutes (1,250 s) on a clean clone of `ecdf6e7`, once the reset simulations and
+  `signoff --early` ran beside the flow, against an aim of 20. Global placement alone takes about
+  13.
 - The locked limits plan 100,000 cells, where the requirements speak of about 50,000 placed
   instances. Sign-off's size check passes against either (43,513 cells without buffers and ties,
   49,164 placed), so the locked figure was left as it stands.
@@ -132,8 +133,9 @@ A stage of the flow runs again only when the content of its inputs changes. From
 10 min, route 57 min, views 13 min, sign-off command 16 min, own checks and simulations 21 min).
 On a clean clone of commit `ad4f351`, `.ci/run` passed in 25 minutes with an empty HOME
 (`ci: 5 passed, 0 failed`), and in 26 minutes on `e6d6327` beside other runs. With the mutant
-proofs added, it passed on `f040496` in 34 minutes beside a release run (`ci: 6 passed, 0
-failed`).
+proofs added, it passed on `f040496` in 34 minutes beside a release run, and on `ecdf6e7`, with
+the reset simulations and `signoff --early` beside the flow, in 21 minutes alone (`ci: 6 passed,
+0 failed`).
 
 ## Hand-off views
 
