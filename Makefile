@@ -60,11 +60,11 @@ export PLATFORM_DIR FUNC_SDC SLOW_LIBS DONT_USE_CELLS
 export MACRO_HALO PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
 export FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
 
-SYNTH_KEY     := $(call key,$(RTL) $(FUNC_SDC) flow/config.mk flow/synth_count.tcl flow/clock_source.tcl,$(FLOW_HOME) $(DONT_USE_CELLS))
+SYNTH_KEY     := $(call key,$(RTL) $(FUNC_SDC) flow/config.mk flow/sweep.tcl flow/unloaded.tcl flow/synth_count.tcl flow/clock_source.tcl,$(FLOW_HOME) $(DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call key,flow/floorplan.tcl,$(SYNTH_KEY) $(MACRO_HALO))
 SCAN_KEY      := $(call key,flow/scan_swap.tcl,$(FLOORPLAN_KEY))
 GLOBAL_KEY    := $(call key,flow/global_place.tcl flow/read_constraints.tcl $(FUNC_SDC),$(SCAN_KEY) $(PLACE_DENSITY) $(SLOW_LIBS))
-STITCH_KEY    := $(call key,flow/stitch.tcl flow/clock_source.tcl,$(GLOBAL_KEY))
+STITCH_KEY    := $(call key,flow/stitch.tcl flow/clock_source.tcl flow/regions.tcl flow/unloaded.tcl,$(GLOBAL_KEY))
 DETAIL_KEY    := $(call key,flow/detail_place.tcl flow/report_place.tcl,$(STITCH_KEY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(call keep_if,synth,$(SYNTH_KEY),$(BUILD)/1_synth.odb)
@@ -88,9 +88,10 @@ place: $(STAMPS)/detail_place
 $(STAMPS)/synth:
 	$(ORFS) clean_synth
 	$(call run,synth) $(ORFS) synth
-	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb
+	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth_kept.odb
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(BUILD)/orfs/reports/asap7/tical/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	$(OPENROAD) flow/sweep.tcl | tee $(LOGS)/1_sweep.log
 	$(OPENROAD) flow/synth_count.tcl | tee $(LOGS)/1_synth_count.log
 	echo $(SYNTH_KEY) > $@
 
@@ -124,7 +125,7 @@ check-floorplan: $(STAMPS)/detail_place
 	PLACED_DB=$(BUILD)/6_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Damaged copies that the checks must reject
-FLOORPLAN_CASES  := moved_macro wrong_edge_pin ungated_scan_out
+FLOORPLAN_CASES  := moved_macro wrong_edge_pin ungated_scan_out crossed_region
 CONSTRAINT_CASES := unmatched_name:FLW-0030 unconstrained_output:FLW-0031
 
 check-cases: $(STAMPS)/stitch
@@ -230,13 +231,24 @@ pin-map-selftest: pin-map
 	fi
 	grep 'lies on no edge' $(PIN_MAP_WORK)/pin_inside_core.report
 
-# Reports on the routed database: hold buffers of the clock stage by endpoint
-# class, and the forward wrap buses of the skew matrix
+# Reports on the routed database: hold buffers of every stage on the final
+# database by endpoint class (at most 250 on scan paths), then the clock
+# stage's hold buffers timed before and after its repair and the hold lost
+# from the clock stage to routing; and the forward wrap buses of the skew
+# matrix
 CHECK_SPEF ?= $(BUILD)/9_eco_hold.spef
+HOLD_STAGE_DBS = clock=$(BUILD)/7_cts.odb route=$(BUILD)/8_route.odb eco=$(BUILD)/9_eco.odb \
+  eco_hold=$(BUILD)/9_eco_hold.odb
 
-.PHONY: hold-buffers wrap-bus-timing wrap-bus-timing-selftest
+.PHONY: hold-buffer-count hold-buffers wrap-bus-timing wrap-bus-timing-selftest
 
-hold-buffers:
+hold-buffer-count:
+	mkdir -p $(OWN_WORK)
+	FINAL_DB=$(CHECK_DB) STAGE_DBS='$(HOLD_STAGE_DBS)' SCAN_LIMIT=250 $(OPENROAD) scripts/hold_buffer_count.tcl \
+	  | tee $(OWN_WORK)/hold_buffer_count.log
+	grep -q '^scan_path_hold_buffers ' $(OWN_WORK)/hold_buffer_count.log
+
+hold-buffers: hold-buffer-count
 	mkdir -p $(OWN_WORK)/hold_buffers
 	TREE_DB=$(BUILD)/7_cts_tree.odb CTS_DB=$(BUILD)/7_cts.odb ROUTED_DB=$(CHECK_DB) ROUTED_SPEF=$(CHECK_SPEF) \
 	  WORK_DIR=$(OWN_WORK)/hold_buffers HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) scripts/hold_buffers.tcl \

@@ -639,7 +639,19 @@ Flops are swapped to ``SDFH`` cells by a database script after the floorplan, be
 synthesis maps to. Every stage of a chain inverts, and the shift simulation expects the pattern at
 ``scan_out`` inverted when the chain length is odd. Chains are stitched by location after global
 placement. The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the
-chains are stitched.
+chains are stitched; stitching removes the buffer and tie that drove each ``scan_out`` before.
+
+From release 1.1 the ``core_clk`` chains are stitched by clock region, so that no scan hop runs
+from one region tree into another, where the skew between the trees (20 to 42 ps in release 1.0)
+had to be mended by hold buffers. Chains of at most 500 flops inside one region would need 11
+``core_clk`` chains, and there are 9 (R0 303, R1 844, R2 871, R3 1,072, R4 160 and R5 697 flops in
+release 1.0). So R1 and R2 each make two chains, and exactly two pairs of regions share chains:
+R3 with R0 in three chains and R4 with R5 in two. In each pair one chain crosses once, from the
+region whose clock arrives later into the one whose clock arrives earlier (R3 into R0 and R4 into
+R5: on release 1.0's final database the mean clock arrivals at FF were R0 134.5, R3 138.7, R4 142.1
+and R5 140.2 ps), so that the crossing hop gains hold slack. Inside a region
+each chain takes a vertical stripe, north through its west half and back south through its east
+half.
 
 The last flops of a chain hold data without a reset, so a raw chain output would be unknown for
 many cycles after reset in functional use. Stitching therefore puts an AND gate with ``test_mode``

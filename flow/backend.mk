@@ -16,7 +16,16 @@ LEAF_BUFFERS := BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASA
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 DELAY_BUFFER := BUFx2_ASAP7_75t_L
 SETUP_MARGIN := 10
-HOLD_MARGIN  := 15
+# Hold margins of the repairs at the clock stage and at global route, one for
+# the flops and one for the SRAM data and address pins (flow/hold_repair.tcl).
+# Both aim to leave every endpoint above the ECO stage's hold margin (11 ps)
+# once routed and extracted, so that no ECO round is needed. In run full2 the
+# repair at global route, at 15 ps for every endpoint, left each flop at
+# 10 ps or more once extracted (a loss of at most 5 ps) and capture bank 5's
+# write-data pins at +1.0 ps (a loss of 14 ps): 11 + 5 = 16 ps for the flops,
+# and 11 + 14 = 25 ps, rounded up to 26, for the SRAM pins.
+HOLD_MARGIN  := 16
+MACRO_HOLD_MARGIN := 26
 
 # Routing settings
 # The global router keeps the clock layers for clock nets that drive no flop,
@@ -26,10 +35,12 @@ TREE_LAYERS      := M5-M6
 LAYER_ADJUSTMENT := 0.25
 
 # ECO and fill settings
-# The repair at global route aimed at 15 ps of hold slack and came to -0.7 ps
-# once the routes were extracted, so the ECO keeps 10 ps of hold in hand.
+# The hold ECO round repairs whenever hold slack is under its margin, which is
+# the 8 ps that the final database must keep at FF plus the largest loss from
+# the repair's estimate to extraction on record: run full1's round repaired to
+# 10 ps and ended at +7.1 ps, 2.9 ps less. 8 + 2.9 = 10.9, rounded up to 11.
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN  := 10
+ECO_HOLD_MARGIN  := 11
 ECO_CLOCK_SLEW   := 60
 FILL_CELLS       := $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -42,15 +53,15 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_FILES := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export FAST_LIBS TRUNK_BUFFER CTS_BUFFERS GATE_BUFFER GATE_BUFFER_SIZES LEAF_BUFFERS DELAY_BUFFER
-export SETUP_MARGIN HOLD_MARGIN TREE_LAYERS LAYER_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW FILL_CELLS
+export SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_MARGIN TREE_LAYERS LAYER_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW FILL_CELLS
 
-CTS_KEY := $(call key,flow/cts.tcl flow/clock_slew.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(DETAIL_KEY) \
-  $(FAST_LIBS) $(TRUNK_BUFFER) $(CTS_BUFFERS) $(GATE_BUFFER) $(GATE_BUFFER_SIZES) $(LEAF_BUFFERS) $(DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+CTS_KEY := $(call key,flow/cts.tcl flow/clock_slew.tcl flow/stage_reports.tcl flow/hold_repair.tcl flow/read_constraints.tcl $(FUNC_SDC),$(DETAIL_KEY) \
+  $(FAST_LIBS) $(TRUNK_BUFFER) $(CTS_BUFFERS) $(GATE_BUFFER) $(GATE_BUFFER_SIZES) $(LEAF_BUFFERS) $(DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) \
   $(SIGNAL_LAYERS) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
 
-ROUTE_KEY := $(call key,flow/route.tcl,$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
+ROUTE_KEY := $(call key,flow/route.tcl flow/hold_repair.tcl,$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
 ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW))
-ECO_HOLD_KEY := $(call key,flow/eco_hold.tcl,$(ECO_KEY))
+ECO_HOLD_KEY := $(call key,flow/eco_hold.tcl,$(ECO_KEY) $(ECO_HOLD_MARGIN))
 FINAL_KEY := $(call key,flow/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_HOLD_KEY) $(FILL_CELLS) $(GDS_FILES))
 
 $(call keep_if,cts,$(CTS_KEY),$(BUILD)/7_cts.odb)

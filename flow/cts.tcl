@@ -1,6 +1,7 @@
 # Clock trunk, region trees and timing repair at the slow and fast corners
 
 source [file dirname [info script]]/stage_reports.tcl
+source [file dirname [info script]]/hold_repair.tcl
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -462,7 +463,7 @@ estimate_parasitics -placement
 timing_report $::env(REPORT_DIR)/7_cts_before_repair.rpt "Before repair, placement parasitics"
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_by_class $::env(HOLD_MARGIN) $::env(MACRO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

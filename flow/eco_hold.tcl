@@ -24,8 +24,10 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "ECO database: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
 
-if { $hold_slack >= 0 } {
-  puts "Nothing to repair"
+# The round runs whenever hold slack is under the stage's margin, not only on
+# a miss, so that the final database keeps its margin at FF.
+if { $hold_slack >= $::env(ECO_HOLD_MARGIN) } {
+  puts "Nothing to repair: worst hold slack at or over the margin of $::env(ECO_HOLD_MARGIN) ps"
   timing_report $::env(REPORT_DIR)/9_eco_hold.rpt "Hold ECO: nothing to repair, extracted parasitics"
   write_db $::env(BUILD_DIR)/9_eco_hold.odb
   file copy -force $::env(BUILD_DIR)/9_eco.spef $::env(BUILD_DIR)/9_eco_hold.spef
@@ -40,10 +42,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# This second round runs only where the first left a hold miss, which its
-# estimates for the nets it changed can hide. In run full1 a moved clock
-# leaf of R4 brought the capture write-data flops' clock in earlier, and six
-# macro write-data pins came out up to 4 ps short once routed.
+# The round repairs every endpoint under the margin. In run full1 a moved
+# clock leaf of R4 brought the capture write-data flops' clock in earlier, and
+# six macro write-data pins came out up to 4 ps short once routed; in probe
+# hold1 the same round on run full2's routed database took 31 SRAM pins from
+# +1.0 ps to +10.3 ps with 18 buffers.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

@@ -7,13 +7,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The outline was fixed at the RTL freeze. It is the 2:1 core, in whole rows
-# and sites, that holds the frozen netlist's cells and macros at 48%, and it
-# is no longer derived from each netlist.
+# The outline is fixed figures, derived from the frozen RTL's netlist once
+# synthesis sweeps the cells without a load: 6,109.5 um2 of cells and
+# 3,277.1 um2 of macros at 48% want 19,555.5 um2, and the nearest 2:1 core
+# in whole rows and sites is 366 rows by 3,660 sites, 197.640 x 98.820 um,
+# at 48.06%. (Release 1.0's 367 rows, 198.180 x 99.090 um, held the unswept
+# netlist at 48.00% and the swept one at 47.82%, outside half a row.)
 set row_height 0.27
 set site_width 0.054
-set core_width 198.180
-set core_height 99.090
+set core_width 197.640
+set core_height 98.820
 set margin 1.08
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]

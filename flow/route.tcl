@@ -1,6 +1,7 @@
 # Global and detailed routing, then timing with extracted parasitics
 
 source [file dirname [info script]]/stage_reports.tcl
+source [file dirname [info script]]/hold_repair.tcl
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -33,7 +34,7 @@ timing_report $::env(REPORT_DIR)/8_global_route.rpt "After global route, global-
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold_by_class $::env(HOLD_MARGIN) $::env(MACRO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/8_congestion_repaired.rpt
 check_placement -verbose

@@ -56,9 +56,11 @@ proc latest_arrival { pin_name } {
 # SDC's derates, so each figure is what setup timing sees.
 proc clock_report { file title } {
   set by_root {}
+  set early_by_root {}
   foreach sink [clock_sinks] {
     lassign $sink root pin_name
     dict lappend by_root $root [latest_arrival $pin_name]
+    dict lappend early_by_root $root [get_property [get_pins $pin_name] arrival_min_rise]
   }
 
   set lines [list $title "" "Region gates (arrival at CLK, ps)"]
@@ -88,6 +90,20 @@ proc clock_report { file title } {
     set values [lsort -real [dict get $by_clock $clock]]
     lappend lines [format "  %-14s %6d %9.1f %6.1f" $clock [llength $values] [lindex $values end] \
       [expr { [lindex $values end] - [lindex $values 0] }]]
+  }
+
+  # Early arrivals, the fast corner's, which hold sees: the order of the
+  # region trees decides the direction of the scan chains that join two
+  # regions (flow/regions.tcl)
+  lappend lines "" "Region trees, mean early rising arrival (fast corner), ps"
+  foreach root [lsort [dict keys $by_root]] {
+    if { ![string match */icg $root] } {
+      continue
+    }
+    set values [dict get $early_by_root $root]
+    set sum [tcl::mathop::+ {*}$values]
+    set count [llength $values]
+    lappend lines [format "  %-14s %6d %6.1f" $root $count [expr { $sum / $count }]]
   }
 
   set channel [open $file w]

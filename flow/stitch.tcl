@@ -1,6 +1,8 @@
-# Scan chain stitching by location
+# Scan chain stitching by clock region and location
 
 source [file dirname [info script]]/clock_source.tcl
+source [file dirname [info script]]/unloaded.tcl
+source [file dirname [info script]]/regions.tcl
 
 read_db $::env(BUILD_DIR)/4_global_place.odb
 set block [ord::get_db_block]
@@ -88,75 +90,179 @@ foreach inst $flops {
     [expr { ([$box yMin] + [$box yMax]) / 2 }] $members]
 }
 
-# Chains per clock
-# Every domain starts at the fewest chains of 500 flops or less, and the chain
-# ports left over go to the domain with the longest chains. The constraints
-# expect chains 0, 1 and 2 on adc_clk_a, adc_clk_b and pclk and the rest on
-# core_clk.
+# Chain groups
+# The ADC and pclk flops each make one chain, on scan ports 0, 1 and 2, which
+# the constraints expect. The core_clk chains are stitched by clock region, so
+# that no scan hop runs from one region tree into another, where the trees'
+# skew would have to be mended by hold buffers. Six regions of at most 500
+# flops a chain would need 11 chains and there are 9, so two groups join two
+# regions, each crossing once from the region whose clock arrives later into
+# the one whose clock arrives earlier (joined_regions, flow/regions.tcl).
+# R1 and R2 stand alone.
+set groups {
+  {adc_clk_a adc_clk_a}
+  {adc_clk_b adc_clk_b}
+  {pclk pclk}
+  {core_clk gate_r1}
+  {core_clk gate_r2}
+}
+foreach pair [joined_regions] {
+  lappend groups [list core_clk $pair]
+}
+
 set order {adc_clk_a adc_clk_b pclk core_clk}
 foreach clock [dict keys $units] {
   if { $clock ni $order } {
     utl::error FLW 21 "Scan flops on unexpected clock $clock"
   }
 }
+
+# Units by part: the clock itself outside core_clk, else the region
+set parts {}
+foreach clock [dict keys $units] {
+  foreach unit [dict get $units $clock] {
+    if { $clock == "core_clk" } {
+      set part [clock_region [[lindex $unit 2 0] findITerm CLK]]
+      if { $part == "" } {
+        utl::error FLW 26 "[[lindex $unit 2 0] getName] sits behind no region gate"
+      }
+    } else {
+      set part $clock
+    }
+    dict lappend parts $part $unit
+  }
+}
+set grouped {}
+foreach group $groups {
+  lappend grouped {*}[lindex $group 1]
+}
+foreach part [dict keys $parts] {
+  if { $part ni $grouped } {
+    utl::error FLW 27 "Scan flops of $part belong to no chain group"
+  }
+}
+
+proc flop_count { unit_list } {
+  set count 0
+  foreach unit $unit_list {
+    incr count [llength [lindex $unit 2]]
+  }
+  return $count
+}
+
 set ports 0
 while { [$block findBTerm "scan_in\[$ports\]"] != "NULL" } {
   incr ports
 }
 set total 0
-foreach clock $order {
-  set count($clock) 0
-  if { [dict exists $units $clock] } {
-    foreach unit [dict get $units $clock] {
-      incr count($clock) [llength [lindex $unit 2]]
+foreach group $groups {
+  set count 0
+  foreach part [lindex $group 1] {
+    if { [dict exists $parts $part] } {
+      incr count [flop_count [dict get $parts $part]]
     }
   }
-  set chains($clock) [expr { max(1, ($count($clock) + 499) / 500) }]
-  incr total $chains($clock)
+  incr total [expr { max(1, ($count + 499) / 500) }]
 }
-if { $total > $ports } {
-  utl::error FLW 22 "$total chains of 500 flops or less are needed and there are $ports scan ports"
-}
-while { $total < $ports } {
-  set longest core_clk
-  foreach clock $order {
-    if { double($count($clock)) / $chains($clock) > double($count($longest)) / $chains($longest) } {
-      set longest $clock
-    }
-  }
-  incr chains($longest)
-  incr total
+if { $total != $ports } {
+  utl::error FLW 22 "The chain groups need $total chains of 500 flops or less and there are $ports scan ports"
 }
 
-# Order by location
-# A domain is cut into vertical stripes of equal flop count, one for each
-# chain. Each chain runs north through the west half of its stripe and back
-# south through the east half, so that both ends stay near the south edge.
+# A stripe of units as a chain piece: north through its west half and back
+# south through its east half, so that both ends stay near the south edge
+proc serpentine { stripe } {
+  set stripe [lsort -real -index 0 $stripe]
+  set half [expr { [llength $stripe] / 2 }]
+  return [concat \
+    [lsort -real -increasing -index 1 [lrange $stripe 0 [expr { $half - 1 }]]] \
+    [lsort -real -decreasing -index 1 [lrange $stripe $half end]]]
+}
+
+proc centre_x { unit_list } {
+  set sum 0.0
+  foreach unit $unit_list {
+    set sum [expr { $sum + [lindex $unit 0] }]
+  }
+  return [expr { $sum / max(1, [llength $unit_list]) }]
+}
+
+# Each group's flops, in its parts' order, are cut into chains of equal
+# length. Each part is cut into vertical stripes of the lengths that fall to
+# it, ordered so that a crossing joins the two parts' facing stripes.
 set chain_list {}
-foreach clock $order {
-  if { ![dict exists $units $clock] } {
+foreach group $groups {
+  lassign $group clock group_parts
+  set present {}
+  foreach part $group_parts {
+    if { [dict exists $parts $part] } {
+      lappend present $part
+    }
+  }
+  if { [llength $present] == 0 } {
     continue
   }
-  set by_x [lsort -real -index 0 [dict get $units $clock]]
-  set per_chain [expr { double($count($clock)) / $chains($clock) }]
-  set stripe {}
-  set filled 0
-  set stripes {}
-  foreach unit $by_x {
-    lappend stripe $unit
-    incr filled [llength [lindex $unit 2]]
-    if { $filled >= $per_chain * ([llength $stripes] + 1) - 0.5 && [llength $stripes] < $chains($clock) - 1 } {
-      lappend stripes $stripe
-      set stripe {}
-    }
+  set count 0
+  foreach part $present {
+    incr count [flop_count [dict get $parts $part]]
   }
-  lappend stripes $stripe
+  set chains [expr { max(1, ($count + 499) / 500) }]
+  set cuts {}
+  for { set i 1 } { $i < $chains } { incr i } {
+    lappend cuts [expr { round(double($count) * $i / $chains) }]
+  }
+  set increasing [expr { [llength $present] < 2 || \
+    [centre_x [dict get $parts [lindex $present 1]]] >= [centre_x [dict get $parts [lindex $present 0]]] }]
 
-  foreach stripe $stripes {
-    set half [expr { [llength $stripe] / 2 }]
-    set chain [concat \
-      [lsort -real -increasing -index 1 [lrange $stripe 0 [expr { $half - 1 }]]] \
-      [lsort -real -decreasing -index 1 [lrange $stripe $half end]]]
+  set pieces {}
+  set offset 0
+  foreach part $present {
+    set part_units [dict get $parts $part]
+    set size [flop_count $part_units]
+    # lengths of the pieces that fall inside this part
+    set bounds [list $offset]
+    foreach cut $cuts {
+      if { $cut > $offset && $cut < $offset + $size } {
+        lappend bounds $cut
+      }
+    }
+    lappend bounds [expr { $offset + $size }]
+    set by_x [lsort -real -index 0 $part_units]
+    if { !$increasing } {
+      set by_x [lreverse $by_x]
+    }
+    set position 0
+    set filled 0
+    for { set b 1 } { $b < [llength $bounds] } { incr b } {
+      set want [expr { [lindex $bounds $b] - $offset }]
+      set stripe {}
+      while { $position < [llength $by_x] && ($filled < $want || $b == [llength $bounds] - 1) } {
+        set unit [lindex $by_x $position]
+        lappend stripe $unit
+        incr filled [llength [lindex $unit 2]]
+        incr position
+      }
+      # each piece, with the index of the chain that it belongs to
+      set start [expr { [lindex $bounds [expr { $b - 1 }]] }]
+      set chain_index 0
+      foreach cut $cuts {
+        if { $start >= $cut } {
+          incr chain_index
+        }
+      }
+      lappend pieces [list $chain_index $part [serpentine $stripe]]
+    }
+    incr offset $size
+  }
+
+  for { set c 0 } { $c < $chains } { incr c } {
+    set chain {}
+    set chain_parts {}
+    foreach piece $pieces {
+      if { [lindex $piece 0] == $c } {
+        lappend chain {*}[lindex $piece 2]
+        lappend chain_parts [lindex $piece 1]
+      }
+    }
 
     # a chain starts and ends on an ordinary flop
     set ordinary {}
@@ -180,7 +286,7 @@ foreach clock $order {
     foreach unit $chain {
       lappend members {*}[lindex $unit 2]
     }
-    lappend chain_list [list $clock $members]
+    lappend chain_list [list $clock $members $chain_parts]
   }
 }
 
@@ -204,7 +310,7 @@ if { $test_mode_net == "NULL" } {
 set report [open $::env(REPORT_DIR)/scan_chains.txt w]
 set index 0
 foreach entry $chain_list {
-  lassign $entry clock members
+  lassign $entry clock members chain_parts
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
 
@@ -233,31 +339,14 @@ foreach entry $chain_list {
   set net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm Y] connect $net
 
-  set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
-    set loads 0
-    foreach term [$old_net getITerms] {
-      if { [$term isInputSignal] } {
-        incr loads
-      }
-    }
-    if { $loads == 0 } {
-      foreach term [$old_net getITerms] {
-        if { [string match TIE* [[[$term getInst] getMaster] getName]] } {
-          odb::dbInst_destroy [$term getInst]
-        }
-      }
-      odb::dbNet_destroy $old_net
-    }
-  }
 
-  puts $report "chain $index $clock [llength $members]"
+  puts $report "chain $index $clock [llength $members] [join $chain_parts +]"
   foreach inst $members {
     puts $report "  [$inst getName]"
   }
-  puts "Chain $index: $clock, [llength $members] flops"
+  puts "Chain $index: $clock, [llength $members] flops, [join $chain_parts { into }]"
   incr index
 }
 close $report
@@ -269,6 +358,19 @@ if { [llength [$tie_net getITerms]] != 1 } {
 }
 odb::dbInst_destroy [$block findInst scan_si_tie]
 odb::dbNet_destroy $tie_net
+
+# The RTL's scan_out ties
+# Synthesis buffered each scan_out port from one tie net, and a sweep at
+# synthesis kept those buffers, since the ports loaded them. Their ports now
+# take the chain gates, so the old buffers and then their tie drive nothing,
+# and they go, with anything else that the stitching left without a load.
+set removed [sweep_unloaded $block]
+foreach master [lsort [dict keys $removed]] {
+  puts [format "Removed %-28s %5d (no load after stitching)" $master [dict get $removed $master]]
+  if { ![regexp {^(BUF|TIE)} $master] } {
+    utl::error FLW 28 "Stitching left a $master without a load"
+  }
+}
 global_connect
 
 write_db $::env(BUILD_DIR)/5_stitched.odb

@@ -9,7 +9,7 @@ MACRO_LIBS := $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$
 
 # Run named in the header of every text view, with the first 12 digits of
 # the final stage's content key
-VIEWS_RUN ?= full2
+VIEWS_RUN ?= full3
 ifndef VIEWS_FINAL_KEY
 VIEWS_FINAL_KEY := $(shell printf %.12s $(FINAL_KEY))
 endif
@@ -35,7 +35,7 @@ VIEWS_KEY := $(call key,flow/views.mk flow/views.tcl flow/shift_case.tcl scripts
 $(call keep_if,views,$(VIEWS_KEY),$(VIEWS)/tical_clock_trunk.txt)
 
 .PHONY: views write-views commit-views check-views check-views-selftest clock-report idle-power slvt-share \
-  utilization own-checks own-checks-selftest clock-report-selftest slvt-share-selftest utilization-selftest \
+  utilization unloaded-cells unloaded-cells-selftest own-checks own-checks-selftest clock-report-selftest slvt-share-selftest utilization-selftest \
   idle-power-selftest
 
 views: $(STAMPS)/views
@@ -187,9 +187,12 @@ utilization:
 	mkdir -p $(OWN_WORK)
 	DATABASE=$(UTILIZATION_DB) $(OPENROAD) scripts/utilization.tcl | tee $(OWN_WORK)/utilization.log
 
+unloaded-cells:
+	mkdir -p $(OWN_WORK)
+	DATABASE=$(CHECK_DB) $(OPENROAD) scripts/unloaded_cells.tcl | tee $(OWN_WORK)/unloaded_cells.log
 own-checks:
 	status=0; \
-	for check in clock-report idle-power slvt-share utilization check-views; do \
+	for check in clock-report idle-power slvt-share utilization unloaded-cells check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -198,7 +201,8 @@ own-checks:
 # Each check first passes on the database it is given, then fails on a copy
 # of it: a region gate moved to a far corner of the core and wired again, a
 # multicycle path into a gate enable, SLVT cells one past the limit (exactly
-# at it must still pass), cells added to the floorplan, and an idle window
+# at it must still pass), cells added to the floorplan, an old scan_out buffer
+# left in with no load, and an idle window
 # made from the busy one at 16% of its toggle rate.
 CASES      = $(OWN_WORK)/cases
 MOVED_GATE = $(CASES)/moved_region_gate
@@ -244,12 +248,21 @@ utilization-selftest: utilization
 	fi
 	grep '^utilization_pct .* FAIL$$' $(CASES)/crowded_floorplan.report
 
+unloaded-cells-selftest: unloaded-cells
+	mkdir -p $(CASES)
+	SOURCE_DB=$(CHECK_DB) CASE_DB=$(CASES)/old_scan_out_buffer.odb $(OPENROAD) tests/cases/old_scan_out_buffer.tcl \
+	  > $(CASES)/old_scan_out_buffer.log
+	if DATABASE=$(CASES)/old_scan_out_buffer.odb $(OPENROAD) scripts/unloaded_cells.tcl > $(CASES)/old_scan_out_buffer.report; then \
+	  echo "unloaded_cells passed a database with an old scan_out buffer"; exit 1; \
+	fi
+	grep -A1 '^unloaded BUFx2_ASAP7_75t_R 1$$' $(CASES)/old_scan_out_buffer.report | grep -q '^  old_scan_out_buffer$$'
+	grep '^UNLOADED CELLS FAIL$$' $(CASES)/old_scan_out_buffer.report
 idle-power-selftest: idle-power
 	$(IDLE_POWER_ENV) scripts/idle_power.sh --selftest $(CHECK_DB)
 
 own-checks-selftest:
 	status=0; \
-	for check in clock-report slvt-share utilization idle-power check-views; do \
+	for check in clock-report slvt-share utilization unloaded-cells idle-power check-views; do \
 	  $(MAKE) --no-print-directory $$check-selftest || status=1; \
 	done; \
 	exit $$status
@@ -261,7 +274,7 @@ own-checks-selftest:
 # once, ahead of its own bad-input case.
 SIGNOFF_FULL  := $(SIGNOFF_OUT)/tical
 SIGNOFF_STEPS := signoff-command own-checks-selftest clock-slew-selftest pin-map-selftest scan-sim-final \
-  reset-sim-final
+  reset-sim-final hold-buffer-count
 
 .PHONY: signoff signoff-command scan-sim-final reset-sim-final
 

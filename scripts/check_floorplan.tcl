@@ -1,6 +1,7 @@
 # Floorplan and scan rules on the placed database
 
 source [file dirname [info script]]/../flow/clock_source.tcl
+source [file dirname [info script]]/../flow/regions.tcl
 
 set failures 0
 proc fail { message } {
@@ -495,6 +496,25 @@ while { [set scan_in [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
   if { [llength $members] > 500 } {
     fail "chain $chain holds [llength $members] flops"
   }
+
+  # core_clk chains by clock region: one region, or one of the joined pairs
+  # in its order, crossing once
+  set regions {}
+  if { $wanted == "core_clk" } {
+    foreach inst $members {
+      set region [clock_region [$inst findITerm CLK]]
+      if { $region == "" } {
+        fail "chain $chain: [$inst getName] sits behind no region gate"
+        break
+      }
+      if { [lindex $regions end] != $region } {
+        lappend regions $region
+      }
+    }
+    if { [llength $regions] > 1 && $regions ni [joined_regions] } {
+      fail "chain $chain runs through regions [join $regions { into }], not one region or a joined pair in order"
+    }
+  }
   foreach position {0 end} {
     set inst [lindex $members $position]
     if { [sync_stage $inst] } {
@@ -515,7 +535,7 @@ while { [set scan_in [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
       }
     }
   }
-  puts "Chain $chain: $clocks, [llength $members] flops"
+  puts "Chain $chain: $clocks, [llength $members] flops[expr { [llength $regions] ? ", [join $regions { into }]" : "" }]"
   incr chain
 }
 set unchained [llength [lmap {inst on} $scan_flops { if { $on } continue; set inst }]]

@@ -23,8 +23,9 @@ usage() {
 # Self-test on broken copies
 # The unbroken netlist must pass. Each copy changes one flop in the middle of
 # the first core_clk chain and must fail with the message named here: an open
-# scan input and a flop moved to another clock are seen in the netlist, and a
-# scan enable tied low only in simulation.
+# scan input, a flop moved to another clock and a flop moved to another
+# region's gate are seen in the netlist, and a scan enable tied low only in
+# simulation.
 selftest_case() {
   local name=$1 netlist=$2 flop=$3 edit=$4 expected=$5
   local copy=$out/selftest/$name.v
@@ -55,7 +56,7 @@ if [ "$label" = "--selftest" ]; then
 
   report=$(sed -n 's/^chain report: //p' "$out/selftest/base.log")
   netlist=$(sed -n 's/^netlist: //p' "$out/selftest/base.log")
-  read -r chain length < <(awk '$1 == "chain" && $3 == "core_clk" && $4 >= 3 { print $2, $4; exit }' "$report")
+  read -r chain length region < <(awk '$1 == "chain" && $3 == "core_clk" && $4 >= 3 { print $2, $4, $5; exit }' "$report")
   [ -n "${chain:-}" ] || fail "no core_clk chain of three flops or more in $report"
   flop=$(awk -v chain="$chain" -v middle=$((length / 2)) '
     $1 == "chain" { inside = ($2 == chain); position = 0; next }
@@ -68,6 +69,13 @@ if [ "$label" = "--selftest" ]; then
   selftest_case open_scan_input "$netlist" "$flop" "s/$pattern\.SI\()[^()]*\)/\${1}selftest_open)/s" "ERROR: chain $chain is broken" || failed=1
   selftest_case second_clock "$netlist" "$flop" "s/$pattern\.CLK\()[^()]*\)/\${1}pclk)/s" "ERROR: chain $chain is clocked by" || failed=1
   selftest_case scan_enable_low "$netlist" "$flop" "s/$pattern\.SE\()[^()]*\)/\${1}1'b0)/s" "ERROR chain $chain: scan_out" || failed=1
+  # the same flop clocked from another region's gate
+  other=gate_r2
+  [ "$region" != gate_r2 ] || other=gate_r1
+  other_clock=$(perl -0ne 'print $1 if /\\\Q'"$other"'\E\/icg\s+\((?:(?!;).)*?\.GCLK\(([^()]*)\)/s' "$netlist")
+  [ -n "$other_clock" ] || fail "no GCLK net of $other/icg in $netlist"
+  OTHER_CLOCK=$other_clock selftest_case other_region "$netlist" "$flop" \
+    "s/$pattern\.CLK\()[^()]*\)/\${1}\$ENV{OTHER_CLOCK})/s" "ERROR: chain $chain runs through regions" || failed=1
 
   [ $failed -eq 0 ] || fail "a broken copy was not caught"
   echo "SCAN SHIFT PASS (selftest)"

@@ -6,6 +6,10 @@ import re
 import sys
 
 MAX_CHAIN = 500
+# The core_clk chains are stitched by clock region. A chain stays behind one
+# region gate, or runs through one of these pairs in this order, crossing
+# once from the region whose clock arrives later into the earlier one.
+JOINED_REGIONS = [("gate_r3", "gate_r0"), ("gate_r4", "gate_r5")]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 TOKEN = re.compile(r"""
@@ -249,6 +253,24 @@ def main():
                 return None
         return None
 
+    # Region gate behind a clock pin: the first path component of the ICG
+    def clock_region(net):
+        for _ in range(64):
+            net = netlist.find(net)
+            driver = drivers.get(net, [])
+            if len(driver) != 1:
+                return None
+            name = driver[0][0]
+            cell, pins = netlist.instances[name]
+            if cell.startswith("ICG"):
+                return name.lstrip("\\").split("/")[0]
+            if not (is_buffer(cell) or is_inverter(cell)):
+                return None
+            net = pins.get("A")
+            if net is None:
+                return None
+        return None
+
     # A width of 0 marks a scalar port
     port_nets = {}
     for port, (direction, width) in netlist.ports.items():
@@ -271,6 +293,7 @@ def main():
         members = []
         inversions = 0
         clocks = set()
+        regions = []
         broken = None
         while True:
             found, outputs = reach(net)
@@ -301,6 +324,9 @@ def main():
             members.append(flop)
             inversions += depth + 1
             clocks.add(clock_port(pins.get("CLK")) if pins.get("CLK") else None)
+            region = clock_region(pins["CLK"]) if pins.get("CLK") else None
+            if not regions or regions[-1] != region:
+                regions.append(region)
             if pins.get("QN") is None:
                 broken = f"stops at {flop}, whose QN is open"
                 break
@@ -314,9 +340,20 @@ def main():
             failures.append(f"chain {chain} is clocked by {clock}")
         if len(members) > MAX_CHAIN:
             failures.append(f"chain {chain} has {len(members)} flops, over {MAX_CHAIN}")
-        print(f"chain {chain:2d}  {clock:10s} {len(members):4d} flops  {'inverting' if inversions % 2 else 'non-inverting'}")
+        region_text = "-"
+        if clock == "core_clk":
+            region_text = "+".join(str(region) for region in regions[:6])
+            if len(regions) > 6:
+                region_text += f"+... ({len(regions)} runs)"
+            if None in regions:
+                failures.append(f"chain {chain} has a flop behind no region gate")
+            elif len(regions) > 1 and tuple(regions) not in JOINED_REGIONS:
+                failures.append(f"chain {chain} runs through regions {region_text}, "
+                                "not one region or a joined pair in order")
+        print(f"chain {chain:2d}  {clock:10s} {len(members):4d} flops  {'inverting' if inversions % 2 else 'non-inverting'}"
+              f"  {region_text}")
         lines.append(f"{len(members):x} {inversions % 2:x}")
-        report.append(f"chain {chain} {clock} {len(members)}")
+        report.append(f"chain {chain} {clock} {len(members)} {region_text}")
         report.extend(f"  {member}" for member in members)
 
     missing = scan_flops - chained
