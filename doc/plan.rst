@@ -642,16 +642,16 @@ placement. The scan ports stand in the RTL from the start, with ``scan_out`` tie
 chains are stitched; stitching removes the buffer and tie that drove each ``scan_out`` before.
 
 From release 1.1 the ``core_clk`` chains are stitched by clock region, so that no scan hop runs
-from one region tree into another, where the skew between the trees (20 to 42 ps in release 1.0)
+from one region tree into another, where the skew between the trees
 had to be mended by hold buffers. Chains of at most 500 flops inside one region would need 11
 ``core_clk`` chains, and there are 9 (R0 303, R1 844, R2 871, R3 1,072, R4 160 and R5 697 flops in
 release 1.0). So R1 and R2 each make two chains, and exactly two pairs of regions share chains:
-R3 with R0 in three chains and R4 with R5 in two. In each pair one chain crosses once, from the
-region whose clock arrives later into the one whose clock arrives earlier (R3 into R0 and R4 into
-R5: on release 1.0's final database the mean clock arrivals at FF were R0 134.5, R3 138.7, R4 142.1
-and R5 140.2 ps), so that the crossing hop gains hold slack. Inside a region
-each chain takes a vertical stripe, north through its west half and back south through its east
-half.
+R0 with R3 in three chains and R5 with R4 in two. In each pair one chain crosses once, from the
+region whose clock arrives later into the one whose clock arrives earlier, so that the crossing hop
+gains hold slack. The order is read from the clock stage's mean early arrivals at FF. On the swept
+netlist these were R0 148.6, R3 139.6, R4 143.5 and R5 144.0 ps, so R0 leads into R3 and R5 into
+R4, the other way round from what release 1.0's layout suggested. Inside a region each chain takes
+a vertical stripe, north through its west half and back south through its east half.
 
 The last flops of a chain hold data without a reset, so a raw chain output would be unknown for
 many cycles after reset in functional use. Stitching therefore puts an AND gate with ``test_mode``

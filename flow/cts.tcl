@@ -334,6 +334,37 @@ set_propagated_clock [all_clocks]
 # took R4's spread from 27 to 53 ps. Moving every branch buffer this way instead took the
 # insertion to 375 ps.
 source [file dirname [info script]]/clock_slew.tcl
+
+# A driver already at the largest size that its loads still slow down
+# shares them with a twin of the same size, fed from the same net. The loads
+# are halved across the longer side of their spread, and each buffer stands
+# at the median of its half.
+set split_index 0
+proc split_branch { driver loads } {
+  global split_index
+  set points {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
+  }
+  set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1 }]
+  set points [lsort -integer -index $axis $points]
+  set half [expr { [llength $points] / 2 }]
+  set moved [lmap point [lrange $points 0 [expr { $half - 1 }]] { lindex $point 2 }]
+  set kept [lmap point [lrange $points $half end] { lindex $point 2 }]
+
+  set master [$driver getMaster]
+  lassign [median_location $moved] x y
+  set twin [insert_clock_buffer clock_split_$split_index [$master getName] [[$driver findITerm A] getNet] $moved \
+    [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]]
+  incr split_index
+  lassign [median_location $kept] x y
+  $driver setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  return $twin
+}
+
 proc place_branch_buffers { may_move } {
   for { set pass 1 } { $pass <= 5 } { incr pass } {
     clock_global_route
@@ -350,9 +381,14 @@ proc place_branch_buffers { may_move } {
       set offset [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
       set sizes $::env(LEAF_BUFFERS)
       set next [expr { [lsearch $sizes [$master getName]] + 1 }]
-      if { (!$may_move || $offset < 3 * [[ord::get_db_block] getDbUnitsPerMicron]) && $next > 0 && $next < [llength $sizes] } {
+      set stays [expr { !$may_move || $offset < 3 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+      if { $stays && $next > 0 && $next < [llength $sizes] } {
         replace_cell [$driver getName] [lindex $sizes $next]
         puts [format "  %s sized up to %s for its %d loads, %.1f ps" [$driver getName] [lindex $sizes $next] [llength $loads] $slew]
+      } elseif { $stays && $next == [llength $sizes] } {
+        set twin [split_branch $driver $loads]
+        puts [format "  %s at the largest size split with %s over its %d loads, %.1f ps" [$driver getName] \
+          [$twin getName] [llength $loads] $slew]
       } else {
         $driver setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
         puts [format "  %s moved to its %d loads, %.1f ps" [$driver getName] [llength $loads] $slew]

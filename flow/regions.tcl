@@ -36,10 +36,11 @@ proc clock_region { iterm } {
 # The two pairs of regions that share scan chains, each as {later earlier}:
 # a joined chain runs through the first region and then the second, so that
 # its one crossing goes from the region whose clock arrives later into the
-# one whose clock arrives earlier. On release 1.0's final database at FF the
-# mean clock arrivals were R0 134.5, R3 138.7, R4 142.1 and R5 140.2 ps, so
-# R3 comes after R0 and R4 after R5. (At its clock stage, with placement
-# parasitics, R3 and R0 were within 0.5 ps and R4 2.0 ps after R5.)
+# one whose clock arrives earlier. The order is read from the clock stage's
+# report of mean early arrivals at FF with global-route parasitics. On the
+# swept netlist and its outline these were R0 148.6, R3 139.6, R4 143.5 and
+# R5 144.0 ps (R5 only 0.5 ps after R4), so R0 leads into R3 and R5 into R4.
+# Release 1.0's layout had them the other way round.
 proc joined_regions { } {
-  return {{gate_r3 gate_r0} {gate_r4 gate_r5}}
+  return {{gate_r0 gate_r3} {gate_r5 gate_r4}}
 }

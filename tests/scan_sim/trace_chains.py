@@ -9,7 +9,7 @@ MAX_CHAIN = 500
 # The core_clk chains are stitched by clock region. A chain stays behind one
 # region gate, or runs through one of these pairs in this order, crossing
 # once from the region whose clock arrives later into the earlier one.
-JOINED_REGIONS = [("gate_r3", "gate_r0"), ("gate_r4", "gate_r5")]
+JOINED_REGIONS = [("gate_r0", "gate_r3"), ("gate_r5", "gate_r4")]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 TOKEN = re.compile(r"""
