@@ -59,10 +59,20 @@ foreach net [$block getNets] {
   }
 }
 
+# Signal slew
+# Sign-off allows 320 ps of slew at SS. The repair at global route keeps the
+# kit's limits on estimates, and in run full3 a capture write-data flop's QN,
+# which also feeds a scan input across the region, came out at 323 to 325 ps
+# on three pins once extracted. Pins over ECO_MAX_SLEW, 20 ps inside the
+# sign-off limit, send the database through a round with a slew repair.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+set slew_violations [sta::max_slew_violation_count]
+puts "Pins over $::env(ECO_MAX_SLEW) ps of slew: $slew_violations"
+
 # A routed database that meets timing is passed on unchanged. The flow's
 # extraction gave the same worst slacks as sign-off in run full1, so a round
 # is run only for a real miss, and it then repairs to the margins.
-if { $setup_slack >= 0 && $hold_slack >= 0 && [llength $slow_leaves] == 0 } {
+if { $setup_slack >= 0 && $hold_slack >= 0 && [llength $slow_leaves] == 0 && $slew_violations == 0 } {
   puts "Nothing to repair"
   timing_report $::env(REPORT_DIR)/9_eco.rpt "ECO: nothing to repair, extracted parasitics of the routed database"
   write_db $::env(BUILD_DIR)/9_eco.odb
@@ -97,6 +107,9 @@ foreach leaf $slow_leaves {
   dict set moved [$driver getName] 1
 }
 puts "ECO: [dict size $moved] clock leaf buffers moved"
+if { $slew_violations > 0 } {
+  repair_design -verbose
+}
 if { $setup_slack < $::env(ECO_SETUP_MARGIN) } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
