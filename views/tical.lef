@@ -1,5 +1,5 @@
 # tical abstract, occupied layers bloated
-# written by flow/views.tcl (make views) from run full3, final stage key 3d57606c63c5
+# written by flow/views.tcl (make views) from run full3, final stage key a0e8e1b3eea8
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
