@@ -5,16 +5,16 @@ tical,bench_idle_end_ns,12163.5
 tical,bench_idle_start_ns,7164.3
 tical,bench_latency_cycles,12
 tical,bench_samples_per_cycle,8
-tical,cell_area_um2,6357.42
-tical,core_area_um2,19637.7
-tical,die_area_um2,20284.4
+tical,cell_area_um2,6248.26
+tical,core_area_um2,19530.8
+tical,die_area_um2,20175.8
 tical,excepted_endpoints,1946
 tical,exceptions,20
-tical,hold_slack_ns,0.000971
+tical,hold_slack_ns,0.013516
 tical,max_delays_ns,3.8
 tical,period_ns,1
-tical,power_mw,54.2959
-tical,setup_slack_ns,0.04293
+tical,power_mw,54.2759
+tical,setup_slack_ns,0.032475
 tical,synth_cells,49769
 tical,timed_endpoints,17788
-tical,wire_length_um,222869
+tical,wire_length_um,243436
