@@ -5,6 +5,8 @@ Before design work began, the plan was checked against the requirements by worki
 through it: area and pins against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could be shown with a failing
 case are kept. Findings 1 to 11 came from that check and 12 to 15 from a second reading of the plan.
+Findings 16 to 20 came from a review of the release 1.1 plan (chains by clock region, a sweep of
+cells without a load, and hold margin at the memories).
 The plan (Tomtit-TICAL design plan) and the specification (Tomtit-TICAL interface) carry the fixes
 below.
 
@@ -164,3 +166,53 @@ run yet".
        a running channel.
      - ``apb``, ``reset_apb``
      - a fault found and fixed: a ``CONFIG`` write on the very edge that started the channel was accepted while the start copied the old offset. The channel now counts as running from that edge. The ``apb`` sweep of 364 write and start timings and ``reset_apb`` pass
+   * - 16
+     - Synthesis ties the 12 ``scan_out`` bits to one tie net and buffers each port, so each
+       buffer has a load at synthesis. Stitching moved each port to its ``test_mode`` gate and
+       deleted only tie cells on the old net, and the tie sits before the buffer, so every build
+       ended with 12 ``BUFx2`` cells driving nothing.
+     - high
+     - Stitching also removes the old driver of each ``scan_out``, and its tie once that has no
+       load.
+     - unloaded-cell report on the final database, with a database that keeps one such buffer
+       as its bad input
+     - held: in run full3 stitching removed the 12 ``BUFx2`` and their ``TIELOx1``, and the unloaded-cell report finds no cell without a load among 47,170 on the final database. It fails on the copy with one old ``scan_out`` buffer left in (``make unloaded-cells-selftest``). On release 1.0's final database it lists the 473 known cells
+   * - 17
+     - The sweep takes the fixed outline below 48%. Release 1.0's core, 198.18 x 99.09 um, holds
+       the swept netlist at 47.80%, outside the half row that the utilization check allows, so
+       ``make signoff`` would fail.
+     - high
+     - The outline is derived again at 48% from the swept netlist, in the same 2:1 shape, with
+       the die-area goal still met. The new abstract and pin map go to the chip team with the
+       release.
+     - utilization check at the floorplan, floorplan rules in CI
+     - held: the swept netlist (6,109.5 um2 of cells) sits on a 197.64 x 98.82 um core at 48.06% at the floorplan, within the 0.13% that half a row allows. The die is 20,175.8 um2 against the 20,290 um2 goal, and the floorplan rules pass in CI (run full3)
+   * - 18
+     - A hold target of +8 ps at FF in one ECO round can fail at the round's own margin. Full1's
+       round repaired to 10 ps on estimates and ended at +7.1 ps once extracted, and a setup or
+       slew repair in the ECO stage followed by the hold round is full1's two-round path again.
+     - high
+     - The hold round's margin is 8 ps plus the largest loss from estimate to extraction on
+       record, with its reason. The target is judged after the ECO stages, and any second round
+       gets its reason.
+     - sign-off hold at FF in both modes on the release run, the run record's ECO log
+     - held: the ECO stage's hold margin is 11 ps (8 ps plus full1's 2.9 ps, rounded up). In run full3 the route left +10.2 ps at FF on capture bank 5's write data. One ECO round ran, for slew as well as hold, and ended at +13.5 ps in the flow's extraction, so the hold round found nothing to do. Sign-off hold at FF in run full3: +13.5 ps in both modes
+   * - 19
+     - Chains of at most 500 flops inside one region need 1 + 2 + 2 + 3 + 1 + 2 = 11 ``core_clk``
+       chains (R0 303, R1 844, R2 871, R3 1,072, R4 160, R5 697 flops), and only chains 3 to 11
+       carry ``core_clk``.
+     - high
+     - Exactly two chains join two regions, each crossing once from the region whose clock
+       arrives later into the one whose clock arrives earlier, chosen from the clock stage's
+       figures. Repair buffers what remains.
+     - scan shift simulation, hold buffers on scan paths counted on the final database by
+       endpoint class
+     - held: in run full3 chain 7 runs from R0 into R3 and chain 11 from R5 into R4, each crossing once (clock stage at FF: R0 148.6 ps after R3 139.6 ps, R5 144.0 ps after R4 143.5 ps). The final database has 111 hold buffers on scan paths, against 1,169 in release 1.0
+   * - 20
+     - ``make hold-buffers`` compared the databases before and after the clock stage's repair
+       only. If the flop margin falls there, scan-hop repair moves to the route and ECO stages,
+       which the count never saw.
+     - medium
+     - Hold buffers of every stage are counted on the final database, by endpoint class.
+     - ``make hold-buffer-count`` on the release run's final database
+     - held: ``make hold-buffer-count`` files the hold buffers of the clock, route, ECO and hold ECO stages on the final database by endpoint class. Run full3: 858 in all, 111 on scan paths (105 from the clock stage, 6 from the route stage)

@@ -8,24 +8,30 @@ registers is defined in the specification (Tomtit-TICAL interface), and the floo
 structure are explained in the plan (Tomtit-TICAL design plan). These notes give what the chip's
 integrator and clock owner need to place, supply, clock and time the four blocks.
 
-Every figure below names the run that produced it. Run full2 built the frozen RTL to GDS from a
-clean checkout and passed sign-off in both modes. Release 1.0 (tag ``v1.0``) is the same design:
-its release run rebuilt full2's databases byte for byte and found the committed views equal to the
-ones it built, so every full2 figure here holds for the views of release 1.0.
+Every figure below names the run that produced it. Run full3 built the frozen RTL to GDS with the
+flow of release 1.1 and passed sign-off in both modes, and its text views are the ones committed
+for release 1.1. Release 1.0 (tag ``v1.0``, run full2) is the same RTL on an outline 0.54 um
+wider and 0.27 um taller. Its scan chains run in a different order, and its figures are given in
+the notes of that release.
 
 Outline and pins
 ----------------
 
-The outline was fixed at RTL freeze and stays the same from run to run. The die is 200.34 x
-101.25 um, and the core is 198.18 x 99.09 um, inset by 1.08 um on every side.
+The outline is fixed and stays the same from run to run. In release 1.1 the die is 199.80 x
+100.98 um and the core 197.64 x 98.82 um, inset by 1.08 um on every side. Release 1.0's die was
+200.34 x 101.25 um. Release 1.1 drops the cells that drove nothing, and the outline was derived
+again for the same 48% utilization, one row lower and ten sites narrower. The west and south edges
+stay where they were, so the east edge moved 0.54 um west and the north edge 0.27 um south, and
+the pins along each edge moved with the placement by up to 0.5 um. The abstract and the pin map
+below are those of release 1.1.
 
 Every signal pin lies on the die edge, 0.2 um deep and centred on a routing track of its layer
 (24 nm wide on M4 and M5, 32 nm on M6). The table below was printed by ``scripts/pin_map.tcl``
-from the final database of run full2 (run full1 gave the same table). Positions are pin centres
+from the final database of run full3, the build that release 1.1 repeats. Positions are pin centres
 in um from the south-west corner of the die, as y on the west and east edges and as x on the north
 and south edges.
 
-.. list-table:: Pin map (run full2)
+.. list-table:: Pin map (run full3)
    :header-rows: 1
    :widths: 26 10 10 10 14 14
 
@@ -40,49 +46,49 @@ and south edges.
      - M4
      - 16
      - 2.56
-     - 49.16
+     - 49.02
    * - ``adc_b_data``
      - west
      - M6
      - 32
-     - 10.19
-     - 41.55
+     - 10.13
+     - 41.42
    * - ``adc_clk_b``
      - west
      - M6
      - 1
-     - 25.36
-     - 25.36
+     - 25.30
+     - 25.30
    * - ``adc_b_frame``
      - west
      - M6
      - 1
-     - 26.32
-     - 26.32
+     - 26.26
+     - 26.26
    * - ``adc_a_data``
      - west
      - M4
      - 16
-     - 52.09
-     - 98.70
+     - 51.95
+     - 98.41
    * - ``adc_a_data``
      - west
      - M6
      - 32
-     - 59.73
-     - 91.09
+     - 59.54
+     - 90.83
    * - ``adc_clk_a``
      - west
      - M6
      - 1
-     - 74.90
-     - 74.90
+     - 74.70
+     - 74.70
    * - ``adc_a_frame``
      - west
      - M6
      - 1
-     - 75.86
-     - 75.86
+     - 75.66
+     - 75.66
    * - ``pclk``
      - north
      - M5
@@ -105,8 +111,8 @@ and south edges.
      - north
      - M5
      - 1
-     - 153.90
-     - 153.90
+     - 153.85
+     - 153.85
    * - ``penable``
      - north
      - M5
@@ -117,86 +123,86 @@ and south edges.
      - north
      - M5
      - 1
-     - 155.00
-     - 155.00
+     - 154.96
+     - 154.96
    * - ``paddr``
      - north
      - M5
      - 12
-     - 155.53
-     - 161.63
+     - 155.48
+     - 161.48
    * - ``pwdata``
      - north
      - M5
      - 32
-     - 162.16
-     - 179.24
+     - 162.06
+     - 178.91
    * - ``prdata``
      - north
      - M5
      - 32
-     - 179.77
-     - 196.86
+     - 179.48
+     - 196.38
    * - ``pready``
      - north
      - M5
      - 1
-     - 197.44
-     - 197.44
+     - 196.91
+     - 196.91
    * - ``pslverr``
      - north
      - M5
      - 1
-     - 197.96
-     - 197.96
+     - 197.44
+     - 197.44
    * - ``out_data``
      - east
      - M4
      - 96
      - 1.60
-     - 99.66
+     - 99.37
    * - ``out_valid``
      - east
      - M4
      - 1
-     - 50.60
-     - 50.60
+     - 50.51
+     - 50.51
    * - ``scan_in``
      - south
      - M5
      - 12
-     - 22.14
-     - 76.62
+     - 22.09
+     - 76.43
    * - ``scan_out``
      - south
      - M5
      - 12
-     - 24.64
-     - 79.12
+     - 24.54
+     - 78.92
    * - ``core_clk``
      - south
      - M5
      - 1
-     - 100.19
-     - 100.19
+     - 99.90
+     - 99.90
    * - ``test_mode``
      - south
      - M5
      - 1
-     - 118.67
-     - 118.67
+     - 118.33
+     - 118.33
    * - ``scan_en``
      - south
      - M5
      - 1
-     - 123.95
-     - 123.95
+     - 123.61
+     - 123.61
    * - ``rst_n``
      - south
      - M5
      - 1
-     - 129.23
-     - 129.23
+     - 128.89
+     - 128.89
 
 Half-bank A enters on the north half of the west edge and half-bank B on the south half, each with
 lane 0 at the north and its forwarded clock and frame marker in the middle of its bus. In front of
@@ -222,7 +228,7 @@ The block has no ring and no supply pin on an edge. Its supply pins are the top 
 grid, vertical M7 straps over the full height of the core. Below them the grid has M6 and M5 straps
 and M1 and M2 followpins.
 
-.. list-table:: Supply pins (run full2)
+.. list-table:: Supply pins (run full3)
    :header-rows: 1
    :widths: 10 10 10 14 12 22 22
 
@@ -239,30 +245,30 @@ and M1 and M2 followpins.
      - 0.544
      - 10.8
      - 4.10 to 198.50
-     - 1.07 to 100.18
+     - 1.07 to 99.91
    * - VSS
      - M7
      - 19
      - 0.544
      - 10.8
      - 3.08 to 197.48
-     - 1.07 to 100.18
+     - 1.07 to 99.91
 
 The chip's M8 mesh should cross every strap and connect to it with V7 vias at each crossing.
 
 Sign-off judged static IR drop at the typical corner on the busy window of the workload, with every
-M7 strap held at the supply along its whole length. The block then drew 54.30 mW, about 78 mA at
-0.70 V, and its own drop was 1.61% (11.2 mV) on VDD at the south FIFO macro and 1.51% (10.6 mV) on
-VSS at the north FIFO macro (run full2). The specification's limit of 3% per rail covers the chip's
-drop and the block's together, because they add. The chip's grid may therefore drop at most 1.39%
-(9.8 mV) on VDD and 1.49% (10.4 mV) on VSS between the supply and the block's straps. The drop along
-a strap between two M8 crossings counts in the chip's share, since sign-off held each strap ideal.
+M7 strap held at the supply along its whole length. The block then drew 54.28 mW, about 78 mA at
+0.70 V, and its own drop was 1.61% (11.3 mV) on VDD and 1.51% (10.6 mV) on VSS (run full3). The
+specification's limit of 3% per rail covers the chip's drop and the block's together, because they
+add. The chip's grid may therefore drop at most 1.39% (9.7 mV) on VDD and 1.49% (10.4 mV) on VSS
+between the supply and the block's straps. The drop along a strap between two M8 crossings counts in
+the chip's share, since sign-off held each strap ideal.
 The macro power in these figures is the specification's estimate, so the figures are estimates too.
 
 Clocks
 ------
 
-.. list-table:: Clocks (arrivals from run full2)
+.. list-table:: Clocks (arrivals from run full3)
    :header-rows: 1
    :widths: 14 22 11 11 22 20
 
@@ -273,19 +279,19 @@ Clocks
      - Source
      - Mean arrival at the registers, SS / TT / FF
    * - ``core_clk``
-     - south, x 100.19 um, M5
+     - south, x 99.90 um, M5
      - 1.00 ns
      - 10.0 ns
      - sample PLL divided by 8
-     - 250 / 186 / 149 ps
+     - 234 / 174 / 140 ps
    * - ``adc_clk_a``
-     - west, y 74.90 um, M6
+     - west, y 74.70 um, M6
      - 1.00 ns
      - 10.0 ns
      - forwarded by half-bank A, any phase
-     - 71 / 52 / 41 ps
+     - 70 / 51 / 41 ps
    * - ``adc_clk_b``
-     - west, y 25.36 um, M6
+     - west, y 25.30 um, M6
      - 1.00 ns
      - 10.0 ns
      - forwarded by half-bank B, any phase
@@ -295,7 +301,7 @@ Clocks
      - 10.0 ns
      - 10.0 ns
      - fabric
-     - 71 / 52 / 42 ps
+     - 71 / 52 / 41 ps
 
 The four clocks are asynchronous to one another inside the block. The adc clocks reach ``core_clk``
 only through the two FIFOs and their pointer synchronizers, and ``pclk`` only through the register
@@ -306,11 +312,11 @@ alignment). Sign-off assumed 30 ps of setup uncertainty on the 1 GHz clocks and 
 that uncertainty.
 
 ``core_clk`` runs from its pin through a short trunk to six region gates placed just north of the
-pin, and a balanced tree below each gate reaches that region's flops and macros. In run full2 the
-gates saw the clock 30.7 to 93.7 ps after the pin and the 3,960 sinks 255.5 to 293.7 ps after it, at
-SS with extracted parasitics (38.2 ps of skew). At FF the sinks saw it 150.5 to 186.1 ps after the
-pin. The adc clocks reached their 58 sinks each within 78.4 ps, and ``pclk`` its 88 sinks within
-81.9 ps. The block gates its own regions, so the chip
+pin, and a balanced tree below each gate reaches that region's flops and macros. In run full3 the
+gates saw the clock 31.4 to 57.4 ps after the pin and the 3,960 sinks 234.4 to 270.4 ps after it, at
+SS with extracted parasitics (36.0 ps of skew). At FF the sinks saw it 141.4 to 167.3 ps after the
+pin. The adc clocks reached their 58 sinks each within 77.6 ps, and ``pclk`` its 88 sinks within
+81.6 ps. The block gates its own regions, so the chip
 should deliver ``core_clk`` free-running.
 
 The trunk description (``tical_clock_trunk.txt``) is plain text in sections. Each section has a
@@ -328,10 +334,11 @@ one with no exception. The one exception on an enable pin is the ``shift`` bound
 which reaches the enables through the reset bypass while ``test_mode`` holds every gate open and
 the tester holds the reset high.
 
-Inside the block the least hold slack at FF is +1.0 ps in release 1.0, at the capture RAM's
-write-data pins, whose timing view is typical only. A chip-level run that times the block flat
-from its netlist and SPEF may read those pins a few picoseconds lower. A miss there is the block's
-to repair, and a hold round with 10 ps of margin is planned for the next release (probe hold1).
+Inside the block the least hold slack at FF is +13.5 ps in both modes in release 1.1 (run full3),
+on a skew-matrix register. Release 1.0 had +1.0 ps at the capture RAM's write-data pins. The flow
+now repairs hold to 16 ps at the flops and 26 ps at the SRAM pins before routing and to 11 ps on the
+routed database, so a chip-level run that times the block flat from its netlist and SPEF keeps
+several picoseconds in hand even where it reads the typical-only SRAM views a little lower.
 
 Port budgets
 ------------
@@ -399,41 +406,85 @@ arrival there. The scan ports carry nothing in ``func`` and get half a core peri
 ``shift`` the chip's wiring and the neighbouring block get 8 ns of each 10 ns shift cycle, and the
 block keeps 2 ns for its own end of a chain.
 
-In run full2 all these budgets were met in both modes at SS, TT and FF. The outputs kept at least
-214 ps of setup slack at SS and 53 ps of hold slack at FF in ``func``, and the registers on
-``core_clk`` port paths were clocked within 10.4 ps of the mean arrival at SS.
+In run full3 all these budgets were met in both modes at SS, TT and FF, and the registers on
+``core_clk`` port paths were clocked within 17.7 ps of the mean arrival at SS (30 ps allowed).
 
 Scan
 ----
 
-.. list-table:: Scan chains (run full2)
+.. list-table:: Scan chains (run full3)
    :header-rows: 1
-   :widths: 14 18 12 36
+   :widths: 10 16 12 30 20
 
    * - Chains
      - Clock
      - Flops each
+     - Region
      - Pattern at ``scan_out``
    * - 0
      - ``adc_clk_a``
      - 55
+     - adc_clk_a
      - inverted
    * - 1
      - ``adc_clk_b``
      - 55
+     - adc_clk_b
      - inverted
    * - 2
      - ``pclk``
      - 84
+     - pclk
      - as shifted in
-   * - 3, 5, 7, 9, 11
+   * - 3, 4
      - ``core_clk``
-     - 439
+     - 422 each
+     - R1
+     - as shifted in
+   * - 5
+     - ``core_clk``
+     - 436
+     - R2
+     - as shifted in
+   * - 6
+     - ``core_clk``
+     - 435
+     - R2
      - inverted
-   * - 4, 6, 8, 10
+   * - 7
      - ``core_clk``
-     - 438
+     - 458
+     - R0 (303 flops), then R3
      - as shifted in
+   * - 8
+     - ``core_clk``
+     - 459
+     - R3
+     - inverted
+   * - 9
+     - ``core_clk``
+     - 458
+     - R3
+     - as shifted in
+   * - 10
+     - ``core_clk``
+     - 429
+     - R5
+     - inverted
+   * - 11
+     - ``core_clk``
+     - 428
+     - R5 (268 flops), then R4
+     - as shifted in
+
+The ``core_clk`` chains follow the region gates, so that no scan hop runs from one region's tree
+into another's. Nine chains cannot hold six regions at 500 flops each, so R0 shares three chains
+with R3 and R5 two with R4. Chain 7 runs through R0 and then R3, and chain 11 through R5 and then
+R4, each crossing once from the region whose clock arrives later into the earlier one (mean FF
+arrivals at the clock stage of run full3: R0 148.6, R3 139.6, R5 144.0, R4 143.5 ps). Release 1.0
+stitched by location only, and its chains ran through several regions each, so the scan pattern
+that a tester loads into a given flop differs between the two releases. The netlist view ``tical.v`` and the
+chain report of the scan simulation give the order of every chain.
 
 In ``shift`` all four clocks run at 100 MHz, ``test_mode`` and ``scan_en`` are held high, and the
 tester holds ``rst_n`` and ``presetn`` high while it shifts. ``test_mode`` opens every region gate

@@ -508,8 +508,11 @@ The height is rounded to whole rows (0.27 um) and the width to whole sites (0.05
 estimate of about 6,000 um2 of cells gives about 19,330 um2, a core of about 197 x 98 um (near 200 x
 100 um). The outline was sized from the first synthesis area (see `First synthesis`_) and was
 fixed at the RTL freeze as a die of 200.34 x 101.25 um with a core of 198.18 x 99.09 um, the outline
-that 48% gives for the frozen netlist. The floorplan script places these figures as they are and
-reports the utilization that they give.
+that 48% gives for the frozen netlist. Release 1.1 sweeps the cells that drive nothing after
+synthesis, which takes 39 um2 of cells out and would leave that core at 47.80%. Its outline is
+derived again from the swept netlist, 6,109.5 um2 of cells: 366 rows by 3,660 sites, a core of
+197.64 x 98.82 um at 48.06% and a die of 199.80 x 100.98 um. The floorplan script places these
+figures as they are and reports the utilization that they give.
 
 Data flows west to east along eight horizontal lane bands, lane 0 at the north, which keeps the +-1
 and +-2 taps within a band or two vertically. The wrap buses span the bands from lanes 0 and 1 to
