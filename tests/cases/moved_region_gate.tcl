@@ -5,6 +5,12 @@
 # driver pin to each load pin, across on M6 and up or down on M5 with via
 # stacks at both ends. Extraction only needs the shapes and their pins, not a
 # clean layout.
+#
+# The wire to the moved gate itself takes a detour on thin metal: across on
+# M2 to the far side of the core, up or down on M3, and back on M2 to the
+# gate. On the release 1.1 layout the plain L on M6 and M5 raised the gate's
+# latency only from 31.4 to 62.8 ps, and an L on M2 and M3 to 95.9 ps, both
+# inside the 120 ps limit that the case must break.
 
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
@@ -68,7 +74,27 @@ proc climb { encoder vias } {
   }
 }
 
-proc rewire { net } {
+# From the driver across on M2 to the core edge away from the gate, up or
+# down on M3 to the gate's row, and back across on M2 to the gate's pin
+proc detour { encoder driver start_x start_y load end_x end_y } {
+  global tech core
+  set far_x [expr { $end_x > $start_x ? [$core xMin] : [$core xMax] }]
+  $encoder newPath [$tech findLayer M1] ROUTED
+  $encoder addPoint $start_x $start_y
+  $encoder addITerm $driver
+  climb $encoder {VIA12}
+  $encoder addPoint $far_x $start_y
+  climb $encoder {VIA23}
+  $encoder addPoint $far_x $end_y
+  climb $encoder {VIA23}
+  $encoder addPoint $end_x $end_y
+  climb $encoder {VIA12}
+  $encoder addITerm $load
+  puts [format "detour of %.1f um on M2 and M3" [expr { (abs($far_x - $start_x) + abs($end_y - $start_y) \
+    + abs($end_x - $far_x)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]]
+}
+
+proc rewire { net {detour_pin ""} } {
   global tech
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -87,6 +113,10 @@ proc rewire { net } {
   $encoder begin [odb::dbWire_create $net]
   foreach load $loads {
     lassign [pin_point $load] end_x end_y
+    if { $load == $detour_pin } {
+      detour $encoder $driver $start_x $start_y $load $end_x $end_y
+      continue
+    }
     $encoder newPath [$tech findLayer M1] ROUTED
     $encoder addPoint $start_x $start_y
     $encoder addITerm $driver
@@ -105,7 +135,7 @@ proc rewire { net } {
   puts "[$net getName]: [llength $loads] loads wired again"
 }
 
-rewire [[$gate findITerm CLK] getNet]
+rewire [[$gate findITerm CLK] getNet] [$gate findITerm CLK]
 rewire [[$gate findITerm GCLK] getNet]
 
 write_db $::env(CASE_DB)
