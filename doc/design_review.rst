@@ -207,7 +207,7 @@ run yet".
        figures. Repair buffers what remains.
      - scan shift simulation, hold buffers on scan paths counted on the final database by
        endpoint class
-     - held: in run full3 chain 7 runs from R0 into R3 and chain 11 from R5 into R4, each crossing once (clock stage at FF: R0 148.6 ps after R3 139.6 ps, R5 144.0 ps after R4 143.5 ps). The final database has 111 hold buffers on scan paths, against 1,169 in release 1.0
+     - held: in run full3 chain 7 runs from R0 into R3 and chain 11 from R5 into R4, each crossing once (clock stage at FF: R0 148.6 ps after R3 139.6 ps, R5 144.0 ps after R4 143.5 ps). In run release2 the scan shift simulation flushed each of the 12 chains in exactly its length. The final database has 111 hold buffers on scan paths, against 1,169 in release 1.0
    * - 20
      - ``make hold-buffers`` compared the databases before and after the clock stage's repair
        only. If the flop margin falls there, scan-hop repair moves to the route and ECO stages,

@@ -491,8 +491,8 @@ tester holds ``rst_n`` and ``presetn`` high while it shifts. ``test_mode`` opens
 and bypasses the reset synchronizers. Each chain holds the flops of one clock only, so no chain
 needs a lockup latch. The kit's scan flop has only a QN output, and each stage takes the previous
 flop's QN, so every stage inverts. A chain of odd length therefore returns the pattern inverted.
-In run full2 the scan shift simulation shifted a pattern through each of the 12 chains and saw it at
-``scan_out`` after exactly the chain's length.
+In run release2 the scan shift simulation shifted a pattern through each of the 12 chains and saw
+it at ``scan_out`` after exactly the chain's length.
 
 Each ``scan_out`` leaves through an AND gate with ``test_mode``. It holds 0 in functional use and
 carries the chain only while ``test_mode`` is high, because the last flops of each chain hold data

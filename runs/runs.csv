@@ -14,3 +14,4 @@ full2,92ab32b,sign-off,+42.9,0,+1.0 (FF),0,0,9717,clean checkout of e6d6327 by m
 hold1,92ab32b,hold ECO round (probe),+42.7,0,+10.3 (FF),,0,,probe on full2 9_eco.odb: hold round run below the 10 ps margin; 18 hold buffers; 1221 nets rerouted; not judged by sign-off
 release1,92ab32b,release (make release),+42.9,0,+1.0 (FF),0,0,9717,clean checkout of e5c602d (tag v1.0); databases byte-identical to full2; rebuilt 9/9; signoff --release SIGNOFF PASS
 full3,92ab32b,sign-off,+32.5,0,+13.5 (FF),0,0,9610,flow of 477af88 in the working build with keys from committed files; chains by clock region; swept netlist on the new outline; one ECO round (slew and hold); SIGNOFF PASS both modes
+release2,92ab32b,release (make release),+32.5,0,+13.5 (FF),0,0,9610,fresh clone of 84e573f; every stage rebuilt; own step failed on the clock report bad input; again at a92b8d2 with no stage rerun; rebuilt 9/9; record 21/21; signoff --release SIGNOFF PASS
