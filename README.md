@@ -113,7 +113,7 @@ Open:
 - The DRC deck ran on the windows that the command draws, and its 15,054 markers in the classes that
   the stock blocks also break were not judged one by one.
 - CI passed in 22 minutes (1,343 s) on a clean clone of `584adb3` with an empty HOME, niced beside
-  the release run (`ci: 6 passed, 0 failed`), against an aim of 20. Global placement alone takes
+  the release run (`ci: 6 passed, 0 failed`), and in 26 on `a92b8d2`, against an aim of 20. Global placement alone takes
   about 13 to 15.
 - The locked limits plan 100,000 cells, where the requirements speak of about 50,000 placed
   instances. Sign-off's size check passes against either (47,518 placed in run release2), so the
@@ -156,7 +156,8 @@ In run release2, `make release` from a fresh clone with an empty `build/` took 2
 on 8 threads (synthesis 4 min, global placement 15, clock tree 10, route 65, ECO round 46), then
 the views 17 min, `signoff run --record` 22 to 24 min, own checks and simulations 30 to 35 min, and
 `signoff run --release` 20 min. `.ci/run` passed on a clean clone of `584adb3` in 22 minutes with
-an empty HOME, niced beside the release run (`ci: 6 passed, 0 failed`).
+an empty HOME, niced beside the release run (`ci: 6 passed, 0 failed`), and on `a92b8d2` in 26
+minutes (1,533 s) beside the release run's `signoff run --release`.
 
 ## Hand-off views
 
