@@ -159,11 +159,29 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/tical.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci ci-function ci-early ci-own docs-check
+.PHONY: ci ci-function ci-function-over-range ci-eco-patch ci-early ci-own docs-check
 
 ci-function:
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function
+
+ci-function-over-range: eco-copy
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function-over-range
+
+# The ECO's netlist comparison on the stitched database: the unchanged
+# netlist must give an empty patch, and a damaged copy its known one. The
+# case with a new register runs in the ECO's sign-off steps, on the routed
+# database, whose outputs have their own buffers.
+ECO_CASES_WORK = $(BUILD)/cases/eco_patch
+
+ci-eco-patch: $(STAMPS)/stitch
+	mkdir -p $(ECO_CASES_WORK)
+	NETLIST_DB=$(BUILD)/5_stitched.odb NETLIST=$(ECO_CASES_WORK)/stitched.v $(OPENROAD) eco/over_range/write_netlist.tcl \
+	  > $(ECO_CASES_WORK)/netlists.log
+	NETLIST_DB=$(BUILD)/1_synth.odb NETLIST=$(ECO_CASES_WORK)/synth.v $(OPENROAD) eco/over_range/write_netlist.tcl \
+	  >> $(ECO_CASES_WORK)/netlists.log
+	tests/cases/eco_patch_cases.sh $(ECO_CASES_WORK)/stitched.v $(ECO_CASES_WORK)/synth.v $(ECO_CASES_WORK) placed
 
 ci-early: $(STAMPS)/stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitched.odb --out $(SIGNOFF_OUT)/ci-early
@@ -181,6 +199,7 @@ ci:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-selftest > $(SIGNOFF_OUT)/ci-proofs.log 2>&1 & proofs_job=$$!; \
+	$(MAKE) --no-print-directory ci-function-over-range > $(SIGNOFF_OUT)/ci-function-over-range.log 2>&1 & eco_function_job=$$!; \
 	  passed=0; failed=0; \
 	  count() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$1 failed"; fi; }; \
 	  if $(MAKE) --no-print-directory docs-check; then count docs-check 0; else count docs-check 1; fi; \
@@ -189,28 +208,41 @@ ci:
 	    if $(MAKE) --no-print-directory stitch; then \
 	      $(MAKE) --no-print-directory ci-early > $(SIGNOFF_OUT)/ci-early.log 2>&1 & early_job=$$!; \
 	      if $(MAKE) --no-print-directory ci-flow; then count ci-flow 0; else count ci-flow 1; fi; \
+	      if $(MAKE) --no-print-directory ci-eco-patch > $(SIGNOFF_OUT)/ci-eco-patch.log 2>&1; then count ci-eco-patch 0; \
+	      else count ci-eco-patch 1; fi; \
 	      if wait $$early_job; then count ci-early 0; else count ci-early 1; fi; \
-	    else count ci-flow 1; count ci-early 1; fi; \
+	    else count ci-flow 1; count ci-eco-patch 1; count ci-early 1; fi; \
 	    if wait $$own_job; then count ci-own 0; else count ci-own 1; fi; \
-	  else count ci-flow 1; count ci-early 1; count ci-own 1; fi; \
+	  else count ci-flow 1; count ci-eco-patch 1; count ci-early 1; count ci-own 1; fi; \
 	  if wait $$function_job; then count ci-function 0; else count ci-function 1; fi; \
 	  if wait $$proofs_job; then count mutant-proofs 0; else count mutant-proofs 1; fi; \
-	  for log in ci-own ci-early ci-function ci-proofs; do \
+	  if wait $$eco_function_job; then count ci-function-over-range 0; else count ci-function-over-range 1; fi; \
+	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-eco-patch; do \
 	    if [ -f $(SIGNOFF_OUT)/$$log.log ]; then echo "== $$log"; cat $(SIGNOFF_OUT)/$$log.log; fi; \
 	  done; \
 	  echo "ci: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 include flow/backend.mk
 include flow/views.mk
+include eco/over_range/eco.mk
 
 # Release
-# Everything that make signoff builds and checks, then the command with its
-# release bars, under which nothing may stand open.
+# Release 1.2 is the over-range ECO on the release 1.1 database. Its release
+# builds both databases and their views, compares the rebuilt release 1.1
+# views with those committed for it, and runs the ECO's own checks beside the
+# command with its release bars on the ECO's configuration, under which
+# nothing may stand open. The record that the release bars compare with is
+# made by make eco-signoff and committed. Release 1.1 is built from its tag.
 .PHONY: release
 
-release: signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out $(SIGNOFF_OUT)/release | tee $(LOGS)/13_release.log
-	grep -q '^SIGNOFF PASS' $(LOGS)/13_release.log
+release: $(ECO_STAMPS)/eco_views $(STAMPS)/views
+	signoff run $(SIGNOFF_CONFIG) --only rebuilt --out $(SIGNOFF_OUT)/release_1.1_views | tee $(LOGS)/13_release_1.1_views.log
+	grep -q '^PASS  rebuilt' $(LOGS)/13_release_1.1_views.log
+	$(MAKE) --no-print-directory eco-own > $(ECO_LOGS)/5_release_own.log 2>&1 & own_job=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out $(ECO_SIGNOFF_OUT)_release | tee $(ECO_LOGS)/5_release.log; \
+	own_status=0; wait $$own_job || own_status=$$?; \
+	grep 'eco own step' $(ECO_LOGS)/5_release_own.log; \
+	test $$own_status -eq 0 && grep -q '^SIGNOFF PASS' $(ECO_LOGS)/5_release.log
 
 # Pin map of the final database, and its check on a copy with a pin moved
 # into the core

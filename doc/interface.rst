@@ -175,10 +175,14 @@ All registers are 32 bits wide at word addresses. The identification register is
 ``core_clk``, so an access to it takes about eight ``pclk`` cycles with ``pready`` low until the core
 answers. Unused bits read 0 and writes to them are ignored.
 
+This is version 2 of the register map, reported in ``ID``. Version 1 (release 1.1) has no
+over-range flags, so there ``STATUS`` bits 7:6 read 0 and a ``COMMAND`` write of 0x20 ends with
+``pslverr``. Firmware can read the version to learn which map it faces.
+
 ========= =============== ====== =====================================================================
 Address   Name            Access Fields
 ========= =============== ====== =====================================================================
-0x000     ``ID``          RO     [31:16] 0x71CA, [15:8] version 1, [7:0] ``TAPS``
+0x000     ``ID``          RO     [31:16] 0x71CA, [15:8] version 2, [7:0] ``TAPS``
 0x004     ``CONFIG``      RW     [1:0] ``READ_OFFSET`` (0 to 2), reset 0
 0x008     ``STATUS``      RO     see below
 0x00C     ``COMMAND``     WO     see below; reads return 0
@@ -191,29 +195,32 @@ Address   Name            Access Fields
 
 ``STATUS`` fields (reset value in brackets):
 
-====== =============== ===========================================================================
-Bits   Field           Meaning
-====== =============== ===========================================================================
-0      ``RUNNING``     the channel is started, aligning, locked or draining [0]
-1      ``LOCKED``      the half-banks are paired and valid vectors flow [0]
-2      ``SLIP``        sticky: a FIFO read distance left its window while locked [0]
-3      ``LOAD_BUSY``   a load or its swap is in progress [0]
-4      ``CAP_ARMED``   capture is armed and not done [0]
-5      ``CAP_DONE``    512 vectors have been captured since the last arm [0]
-12:8   ``ACTIVE_SET``  set in use; 31 is the identity after reset [31]
-====== =============== ===========================================================================
+====== ===================== ====================================================================================
+Bits   Field                 Meaning
+====== ===================== ====================================================================================
+0      ``RUNNING``           the channel is started, aligning, locked or draining [0]
+1      ``LOCKED``            the half-banks are paired and valid vectors flow [0]
+2      ``SLIP``              sticky: a FIFO read distance left its window while locked [0]
+3      ``LOAD_BUSY``         a load or its swap is in progress [0]
+4      ``CAP_ARMED``         capture is armed and not done [0]
+5      ``CAP_DONE``          512 vectors have been captured since the last arm [0]
+6      ``TRIM_OVER_RANGE``   sticky: a trimmed sample of a valid vector was -2048 or 2047 [0]
+7      ``OUT_OVER_RANGE``    sticky: a lane of ``out_data`` was -2048 or 2047 while ``out_valid`` was high [0]
+12:8   ``ACTIVE_SET``        set in use; 31 is the identity after reset [31]
+====== ===================== ====================================================================================
 
-``COMMAND`` fields; a write must set exactly one bit:
+``COMMAND`` fields; a write must set exactly one of bits 5:0:
 
-====== =============== ===========================================================================
-Bits   Field           Action
-====== =============== ===========================================================================
-0      ``LOAD``        load the set in bits 12:8
-1      ``ARM``         arm capture from the next valid vector
-2      ``DISARM``      stop capture
-3      ``CLEAR_SLIP``  clear ``STATUS.SLIP``
-4      ``STANDBY``     enter standby
-====== =============== ===========================================================================
+====== ===================== ====================================================================================
+Bits   Field                 Action
+====== ===================== ====================================================================================
+0      ``LOAD``              load the set in bits 12:8
+1      ``ARM``               arm capture from the next valid vector
+2      ``DISARM``            stop capture
+3      ``CLEAR_SLIP``        clear ``STATUS.SLIP``
+4      ``STANDBY``           enter standby
+5      ``CLEAR_OVER_RANGE``  clear ``STATUS.TRIM_OVER_RANGE`` and ``STATUS.OUT_OVER_RANGE``
+====== ===================== ====================================================================================
 
 Errors
 ~~~~~~
@@ -223,7 +230,7 @@ An access ends with ``pslverr`` high and changes nothing in these cases (read da
 - an address that is not in the table, or with ``paddr[1:0]`` not zero
 - a write to ``ID``, ``STATUS`` or ``CAP_DATA``
 - a write to ``CONFIG`` while ``STATUS.RUNNING`` is 1, or with ``READ_OFFSET`` 3
-- a ``COMMAND`` write with no bit or more than one bit set
+- a ``COMMAND`` write that sets none or more than one of bits 5:0 (0x20 is accepted, 0x21 is not)
 - ``LOAD`` while ``LOAD_BUSY`` is 1, or with a set above 23
 - ``STANDBY`` while ``RUNNING`` or ``LOAD_BUSY`` is 1
 - a read of ``CAP_DATA`` while ``CAP_ARMED`` is 1
@@ -278,6 +285,53 @@ pointer and its read pointer. While locked, a distance outside ``D-1`` to ``D+1`
 ``STATUS.SLIP``. Near the capture window of the pointer synchronizer the distance can alternate
 between ``D`` and ``D+1`` in a quiet run, which is why the window is three entries wide.
 
+Over-range flags
+~~~~~~~~~~~~~~~~
+
+Two sticky bits in ``STATUS`` tell firmware that the channel has reached full scale.
+``TRIM_OVER_RANGE`` is set by a trimmed sample of -2048 or 2047 in a valid vector, and
+``OUT_OVER_RANGE`` by a lane of ``out_data`` at -2048 or 2047 while ``out_valid`` is high. Only the
+12-bit value counts, so a sample that lands on 2047 without clipping sets the flag as well. Only
+valid vectors count, so the vectors before lock, the alignment vector and the drain after a stop
+never set either flag. The two flags can differ, because skew correction can pull a sample off full
+scale or push one onto it. For example a trimmed 2047 in lane 7 sets ``TRIM_OVER_RANGE``, but a
+negative tap on lane 0 of the next vector can bring output lane 7 down to 1997, which leaves
+``OUT_OVER_RANGE`` clear.
+
+A full-scale sample sets its flag at a fixed ``core_clk`` edge, called its set edge here, which is
+counted from the edge ``F`` that launches the sample's vector on ``out_data`` with ``out_valid``
+high. The flag reads 1 in the core from the set edge on.
+
+=================== ======================================================= ==========
+Flag                Sample                                                  Set edge
+=================== ======================================================= ==========
+``OUT_OVER_RANGE``  a lane at full scale in the vector launched at ``F``    ``F+2``
+``TRIM_OVER_RANGE`` a trimmed sample at full scale in that vector           ``F-2``
+=================== ======================================================= ==========
+
+``TRIM_OVER_RANGE`` is set before the vector leaves the block because the trim output is four
+stages ahead of ``out_data``.
+
+``COMMAND.CLEAR_OVER_RANGE`` clears both flags. The core executes the write in one cycle, and the
+clear takes effect at the ``core_clk`` edge ``C`` that ends it. A set and a clear at the same edge
+leave the flag set. So ``OUT_OVER_RANGE`` stays clear for vectors launched up to edge ``C-3`` and
+is set again by one launched at ``C-2`` or later, and ``TRIM_OVER_RANGE`` stays clear for vectors
+launched up to ``C+1`` and is set again by one launched at ``C+2`` or later.
+
+Edge ``C`` cannot be seen at the ports, but it lies after the ``pclk`` edge that samples the write's
+access phase (``psel`` and ``penable`` high) and before the ``pclk`` edge that samples ``pready``
+high. A ``STATUS`` read takes its value at a ``core_clk`` edge inside the same two ``pclk`` edges of
+its own transfer, and it sees every set made at an earlier edge. A testbench can therefore count a
+sample whose set edge is at or before the first of these ``pclk`` edges as cleared, one whose set
+edge is at or after the second as setting the flag again, and accept either value for a sample in
+between.
+
+``rst_n`` clears both flags and ``presetn`` leaves them as they are, as with ``SLIP``. After
+``rst_n`` both flags stay 0 until a full-scale sample of a valid vector, even when the channel was
+at full scale as the reset came. Standby leaves the flags as they are, but only ``rst_n`` ends
+standby, so firmware must read them before it writes ``STANDBY``. A stopped channel never sets
+either flag.
+
 Requests that meet
 ------------------
 
@@ -300,4 +354,5 @@ access in the first ``pclk`` cycle after ``presetn``       served normally
 access in the first ``pclk`` cycle after ``rst_n``         ``pslverr`` until the ``pclk`` side has seen the core out of reset
 ``acq_run`` high in the first cycle after ``rst_n``        the channel starts in the next cycle
 ``CONFIG`` write in the cycle in which the channel starts   ``pslverr``, because the start has already copied ``READ_OFFSET``
+``CLEAR_OVER_RANGE`` and a flag set at the same edge       the flag stays set
 ========================================================== ==================================================

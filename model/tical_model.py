@@ -15,6 +15,10 @@ CAPTURE_VECTORS = 512
 CAPTURE_WORDS = 3
 TAP_OFFSETS = (-1, +1, -2, +2, -3)
 
+# Set edges of the over-range flags, counted from the core_clk edge that launches the vector on out_data
+TRIM_OVER_RANGE_EDGE = -2
+OUT_OVER_RANGE_EDGE = +2
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -36,6 +40,10 @@ def tap_bits(taps):
 def check_taps(taps):
     if taps not in (3, 4, 5):
         raise ValueError(f"TAPS must be 3, 4 or 5, not {taps}")
+
+
+def full_scale(sample):
+    return sample in (-2048, 2047)
 
 
 def trim(x, offset, gain):
@@ -162,6 +170,44 @@ class Stream:
 
     def outputs(self, first, last):
         return {index: self.output(index) for index in range(first, last + 1)}
+
+    def trim_over_range(self, index):
+        return any(full_scale(sample) for sample in self.trimmed(index))
+
+    def out_over_range(self, index):
+        return any(full_scale(sample) for sample in self.output(index))
+
+
+class OverRangeFlags:
+    """STATUS.TRIM_OVER_RANGE and STATUS.OUT_OVER_RANGE, one core_clk edge at a time.
+
+    Only valid vectors set a flag, each at its own edge relative to the edge that launches the
+    vector on out_data. A set wins over a clear at the same edge, and rst_n clears both.
+    """
+
+    def __init__(self):
+        self.trim = False
+        self.out = False
+        self.trim_sets = set()
+        self.out_sets = set()
+
+    def add_valid(self, stream, index, launch_edge):
+        if stream.trim_over_range(index):
+            self.trim_sets.add(launch_edge + TRIM_OVER_RANGE_EDGE)
+        if stream.out_over_range(index):
+            self.out_sets.add(launch_edge + OUT_OVER_RANGE_EDGE)
+
+    def edge(self, number, clear=False, reset=False):
+        if reset:
+            self.trim = False
+            self.out = False
+        else:
+            self.trim = (self.trim and not clear) or number in self.trim_sets
+            self.out = (self.out and not clear) or number in self.out_sets
+        return self.trim, self.out
+
+    def status_bits(self):
+        return (int(self.out) << 7) | (int(self.trim) << 6)
 
 
 def align(marker_a, marker_b, first_a, first_b, cycles=10000):
@@ -320,6 +366,48 @@ def self_test():
     expect("output V-1 lane 1", stream.output(2)[1], 100)
     expect("output V lane 1, new taps on old trim", stream.output(3)[1], 100)
     expect("output V+1 lane 1", stream.output(4)[1], 75)
+
+    # over-range flags: vector 2 is full scale after trim and stays there, vector 4 is trimmed to
+    # full scale and pulled off it by lane 7's forward tap, and vector 6 reaches full scale only
+    # through lane 1's tap on lane 0
+    coefficients = [[0] * 3 for _ in range(LANES)]
+    coefficients[7][1] = -half
+    coefficients[1][0] = half
+    raw = [[0] * LANES for _ in range(9)]
+    raw[2][3] = -2048
+    raw[4][7] = 2047
+    raw[5][0] = 100
+    raw[6][0] = 14
+    raw[6][1] = 2040
+    stream = Stream(raw, 3)
+    stream.use_set(0, CoefficientSet(3, coefficients=coefficients))
+    expect("full scale", [full_scale(value) for value in (-2048, -2047, 2046, 2047)], [True, False, False, True])
+    expect("trim over range", [stream.trim_over_range(index) for index in range(1, 8)], [False, True, False, True, False, False, False])
+    expect("out over range", [stream.out_over_range(index) for index in range(1, 8)], [False, True, False, False, False, True, False])
+    expect("lane 7 pulled off full scale", stream.output(4)[7], 1997)
+    expect("lane 1 pushed to full scale", stream.output(6)[1], 2047)
+
+    # valid vectors 2 to 6 launched on out_data at edges 102 to 106, so vector 1 (before lock) and
+    # vector 7 (drain) do not count
+    flags = OverRangeFlags()
+    for index in range(2, 7):
+        flags.add_valid(stream, index, 100 + index)
+    history = {number: flags.edge(number, clear=number == 104, reset=number == 115) for number in range(95, 117)}
+    expect("flags before the first set", history[99], (False, False))
+    expect("trim flag at edge F-2 of vector 2", history[100], (True, False))
+    expect("trim flag of vector 4 at edge 102", history[103], (True, False))
+    expect("clear at edge 104 beside the out set of vector 2", history[104], (False, True))
+    expect("out set of vector 6 at edge 108", history[108], (False, True))
+    expect("flags hold until rst_n", history[114], (False, True))
+    expect("rst_n clears both", history[115], (False, False))
+
+    # a clear at the set edge leaves the flag set, one edge later clears it
+    flags = OverRangeFlags()
+    flags.add_valid(stream, 6, 106)
+    history = {number: flags.edge(number, clear=number in (108, 110)) for number in range(104, 110)}
+    expect("clear at the set edge", history[108], (False, True))
+    expect("status bits", flags.status_bits(), 0x80)
+    expect("clear after the set edge", flags.edge(110, clear=True), (False, False))
 
     # marker pairing
     def markers(*indices):

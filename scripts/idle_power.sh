@@ -14,6 +14,7 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform_dir=${PLATFORM_DIR:-$flow_home/platforms/asap7}
 kit_models=$platform_dir/verilog/stdcell
 func_sdc=constraints/tical_func.sdc
+bench=${BENCH:-tb/tical_tb.sv}
 
 fail() {
   echo "IDLE POWER FAIL: $*"
@@ -32,6 +33,7 @@ out=${WORK_DIR:-build/power}/$name
 [ $selftest -eq 1 ] || rm -rf "$out"
 mkdir -p "$out"
 
+[ -f "$bench" ] || fail "bench $bench not found"
 for tool in openroad verilator awk python3; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
@@ -163,7 +165,7 @@ EOF
 # Netlist simulation
 build() {
   local cells=$out/cells
-  local sources=(tb/tical_tb.sv "$out/tical.v" "$cells"/*.v "$cells/power_window.sv" tests/models/* macros/*.sv
+  local sources=("$bench" "$out/tical.v" "$cells"/*.v "$cells/power_window.sv" tests/models/* macros/*.sv
     "$kit_models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v)
   rm -rf "$out/obj"
   if ! timeout 5400 verilator --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore \

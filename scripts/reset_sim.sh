@@ -149,7 +149,9 @@ esac
 
 # Build
 mkdir -p "$work"
-if ! timeout 1200 iverilog -g2012 -DTAPS="$taps" -DSCAN_CHAINS="$chains" -s tical_reset_tb -o "$work/reset_sim.vvp" \
+# The register map version that ID must read: 1, or 2 with the over-range ECO
+id_version=${ID_VERSION:-1}
+if ! timeout 1200 iverilog -g2012 -DTAPS="$taps" -DSCAN_CHAINS="$chains" -DID_VERSION="$id_version" -s tical_reset_tb -o "$work/reset_sim.vvp" \
       tests/reset_sim/tical_reset_tb.sv "${sources[@]}" > "$work/build.log" 2>&1; then
   grep -v -e 'ifnone with an edge-sensitive path' -e 'constant selects in always_' -e 'Timing checks are not supported' \
     "$work/build.log" | grep -m 10 -e 'error' -e 'sorry' -e 'Unknown'

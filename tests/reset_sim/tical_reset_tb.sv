@@ -9,8 +9,11 @@ module tical_reset_tb;
 `ifndef SCAN_CHAINS
   `define SCAN_CHAINS 12
 `endif
+`ifndef ID_VERSION
+  `define ID_VERSION 1
+`endif
 
-  localparam logic [31:0] ID_VALUE = {16'h71CA, 8'd1, 8'(`TAPS)};
+  localparam logic [31:0] ID_VALUE = {16'h71CA, 8'(`ID_VERSION), 8'(`TAPS)};
   localparam logic [31:0] STATUS_RESET = 32'h0000_1F00;
   localparam real RELEASE_NS = 80.2;
   localparam int LATENCY_LIMIT = 15;

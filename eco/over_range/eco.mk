@@ -1,0 +1,233 @@
+# Functional ECO of release 1.2: over-range flags
+#
+# The RTL and bench of release 1.1 stay as they are. The patches here are
+# applied to a copy, the copy is synthesized with the frozen synthesis
+# script, and the ECO stages change the release 1.1 database (build/flow/
+# final.odb) into build/eco/over_range/flow/final.odb.
+
+ECO_SOURCE  := eco/over_range
+ECO         := build/eco/over_range
+ECO_COPY    := $(ECO)/src
+ECO_SYNTH   := $(ECO)/synth
+ECO_BUILD   := $(ECO)/flow
+ECO_STAMPS  := $(ECO_BUILD)/stamps
+ECO_LOGS    := $(ECO_BUILD)/logs
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_PATCHES := $(wildcard $(ECO_SOURCE)/rtl.patch $(ECO_SOURCE)/tb.patch)
+
+eco_run = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && /usr/bin/time -f '$(1) %e s, %M KB' -a -o $(ECO_LOGS)/times.txt env
+
+# Stamps carry an eco_ prefix, since the views' sub-make runs with BUILD set
+# to this folder and clears the release stages' stamps that it finds there.
+
+# Content keys, as for the release 1.1 stages
+# Synthesis keys on the RTL patch and the RTL alone, so that a change to the
+# bench patch rebuilds the copy but not the ECO.
+ECO_COPY_KEY  := $(call key,$(ECO_PATCHES) $(RTL) $(wildcard tb/* macros/* tests/cases/*),copy)
+ECO_RTL_KEY   := $(call key,$(wildcard $(ECO_SOURCE)/rtl.patch) $(RTL) $(wildcard macros/*),rtl)
+ECO_SYNTH_KEY := $(call key,flow/config.mk flow/sweep.tcl flow/unloaded.tcl flow/synth_count.tcl flow/clock_source.tcl \
+  $(FUNC_SDC),$(ECO_RTL_KEY) $(FLOW_HOME) $(DONT_USE_CELLS))
+
+$(shell mkdir -p $(ECO_STAMPS))
+eco_keep_if = $(shell test "`cat $(ECO_STAMPS)/$(1) 2>/dev/null`" = "$(2)" && test -f $(3) || rm -f $(ECO_STAMPS)/$(1))
+
+$(call eco_keep_if,eco_copy,$(ECO_COPY_KEY),$(ECO_COPY)/tb/tical_tb.sv)
+$(call eco_keep_if,eco_synth,$(ECO_SYNTH_KEY),$(ECO_SYNTH)/1_synth_flat.v)
+
+.PHONY: eco-copy eco-synth
+
+eco-copy: $(ECO_STAMPS)/eco_copy
+eco-synth: $(ECO_STAMPS)/eco_synth
+
+# Patched copy
+$(ECO_STAMPS)/eco_copy:
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb macros tests $(ECO_COPY)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < $$patch; done
+	echo $(ECO_COPY_KEY) > $@
+
+# Synthesis of the copy with the release's settings, then the sweep
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_SYNTH)/orfs \
+  VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_COPY)/rtl/*.sv | sort | tr '\n' ' ')" \
+  SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  NUM_CORES=$(NUM_CORES)
+ECO_ORFS_RESULTS := $(ECO_SYNTH)/orfs/results/asap7/tical/base
+
+$(ECO_STAMPS)/eco_synth: | $(ECO_STAMPS)/eco_copy
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH) $(ECO_LOGS)
+	$(call eco_run,synth) $(ECO_ORFS) synth
+	cp $(ECO_ORFS_RESULTS)/1_synth.odb $(ECO_SYNTH)/1_synth_kept.odb
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_SYNTH)/1_synth.v
+	BUILD_DIR=$(ECO_SYNTH) $(OPENROAD) flow/sweep.tcl | tee $(ECO_LOGS)/1_sweep.log
+	BUILD_DIR=$(ECO_SYNTH) REPORT_DIR=$(ECO_REPORTS) $(OPENROAD) flow/synth_count.tcl | tee $(ECO_LOGS)/1_synth_count.log
+	NETLIST_DB=$(ECO_SYNTH)/1_synth.odb NETLIST=$(ECO_SYNTH)/1_synth_flat.v $(OPENROAD) $(ECO_SOURCE)/write_netlist.tcl
+	echo $(ECO_SYNTH_KEY) > $@
+
+# ECO stages on the release 1.1 database
+# New routes stay on M2 to M6, so that M7 keeps the release's wires.
+START_DB          := $(BUILD)/final.odb
+START_SPEF        := $(BUILD)/9_eco_hold.spef
+ECO_SIGNAL_LAYERS := M2-M6
+ECO_ROUTE_ATTEMPTS := 6
+# The new paths are repaired on global-route estimates, which in this flow
+# have read 20 to 45 ps worse than extraction after detailed routing. 10 ps
+# covers a new net whose route comes out longer than its estimate.
+ECO_REPAIR_SETUP_MARGIN := 10
+ECO_LIBERTY = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+ECO_ENV = START_DB=$(START_DB) START_SPEF=$(START_SPEF) ECO_BUILD=$(ECO_BUILD) ECO_REPORTS=$(ECO_REPORTS) \
+  ECO_PLAN=$(ECO_BUILD)/plan.json ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_SOURCE=$(ECO_SOURCE) \
+  ECO_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN)
+
+ECO_PLAN_KEY   := $(call key,$(ECO_SOURCE)/netlist_patch.py $(ECO_SOURCE)/write_netlist.tcl,$(ECO_SYNTH_KEY) $(FINAL_KEY) $(ECO_LIBERTY))
+ECO_INSERT_KEY := $(call key,$(ECO_SOURCE)/insert.tcl $(ECO_SOURCE)/spef_filter.py flow/clock_source.tcl flow/regions.tcl \
+  flow/unloaded.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(ECO_PLAN_KEY) $(ECO_SIGNAL_LAYERS) \
+  $(TREE_LAYERS) $(LAYER_ADJUSTMENT) $(ECO_REPAIR_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_LIBS) $(FAST_LIBS))
+ECO_ROUTE_KEY  := $(call key,$(ECO_SOURCE)/route.tcl,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS))
+ECO_FINAL_KEY  := $(call key,$(ECO_SOURCE)/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_ROUTE_KEY) $(FILL_CELLS) $(GDS_FILES))
+
+$(call eco_keep_if,eco_plan,$(ECO_PLAN_KEY),$(ECO_BUILD)/plan.json)
+$(call eco_keep_if,eco_insert,$(ECO_INSERT_KEY),$(ECO_BUILD)/1_insert.odb)
+$(call eco_keep_if,eco_route,$(ECO_ROUTE_KEY),$(ECO_BUILD)/2_route.odb)
+$(call eco_keep_if,eco_final,$(ECO_FINAL_KEY),$(ECO_BUILD)/final.gds)
+
+.PHONY: eco-plan eco-insert eco-route eco-final
+
+eco-plan: $(ECO_STAMPS)/eco_plan
+eco-insert: $(ECO_STAMPS)/eco_insert
+eco-route: $(ECO_STAMPS)/eco_route
+eco-final: $(ECO_STAMPS)/eco_final
+
+# Netlist comparison by register name
+$(ECO_STAMPS)/eco_plan: | $(ECO_STAMPS)/eco_synth $(STAMPS)/final
+	mkdir -p $(ECO_BUILD)
+	NETLIST_DB=$(START_DB) NETLIST=$(ECO_BUILD)/start.v $(OPENROAD) $(ECO_SOURCE)/write_netlist.tcl > $(ECO_LOGS)/0_start_netlist.log
+	$(call eco_run,plan) python3 $(ECO_SOURCE)/netlist_patch.py --old $(ECO_BUILD)/start.v --new $(ECO_SYNTH)/1_synth_flat.v \
+	  --liberty $(ECO_LIBERTY) $(MACRO_LIBS) --out $(ECO_BUILD)/plan.json --report $(ECO_REPORTS)/plan.txt \
+	  | tee $(ECO_LOGS)/0_plan.log
+	echo $(ECO_PLAN_KEY) > $@
+
+# Patch, clock and scan joins, repair of the new paths, placement
+$(ECO_STAMPS)/eco_insert: | $(ECO_STAMPS)/eco_plan
+	$(call eco_run,insert) $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/insert.tcl | tee $(ECO_LOGS)/1_insert.log
+	echo $(ECO_INSERT_KEY) > $@
+
+# Incremental routing
+# An attempt that stops on a pin without an access point (DRT-1231) names
+# the pin's net, which then loses its wire too in the next attempt.
+$(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
+	rm -f $(ECO_REPORTS)/eco_retry_nets.txt $(ECO_BUILD)/2_route.odb
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  status=0; \
+	  /usr/bin/time -f "route_$$attempt %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/route.tcl > $(ECO_LOGS)/2_route_$$attempt.log 2>&1 \
+	    || status=$$?; \
+	  tail -n 4 $(ECO_LOGS)/2_route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ]; then echo "ECO route attempt $$attempt failed"; exit 1; fi; \
+	done; \
+	test -f $(ECO_BUILD)/2_route.odb
+	echo $(ECO_ROUTE_KEY) > $@
+
+# Fill and GDS, as at release 1.1
+$(ECO_STAMPS)/eco_final: | $(ECO_STAMPS)/eco_route
+	$(call eco_run,final) QT_QPA_PLATFORM=offscreen $(ECO_ENV) FILL_CELLS='$(FILL_CELLS)' $(OPENROAD) $(ECO_SOURCE)/final.tcl \
+	  | tee $(ECO_LOGS)/3_final.log
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(ECO_BUILD)/final.lyt --lef-files $(LEFS) --reference-dir $(ECO_BUILD)
+	$(call eco_run,gds) GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tical -rd in_def=$(ECO_BUILD)/final.def \
+	  -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= -rd out_file=$(ECO_BUILD)/final.gds \
+	  -rd tech_file=$(ECO_BUILD)/final.lyt -rm $(STREAM_SCRIPT) | tee $(ECO_LOGS)/3_gds.log
+	echo $(ECO_FINAL_KEY) > $@
+
+# Views of release 1.2
+# The views' sub-make writes its logs under this folder. The run that the
+# committed views name is the ECO trial whose views were committed.
+ECO_VIEWS     := $(ECO)/views
+ECO_VIEWS_RUN := eco2
+ECO_VIEWS_KEY := $(call key,flow/views.mk flow/views.tcl flow/shift_case.tcl scripts/clock_report.tcl \
+  constraints/tical_func.sdc constraints/tical_shift.sdc,$(ECO_FINAL_KEY) $(ECO_VIEWS_RUN))
+$(call eco_keep_if,eco_views,$(ECO_VIEWS_KEY),$(ECO_VIEWS)/tical_clock_trunk.txt)
+ECO_VIEW_SETTINGS = LOGS=$(ECO_LOGS) VIEWS=$(ECO_VIEWS) VIEWS_WORK=$(ECO_BUILD)/views VIEWS_DB=$(ECO_BUILD)/final.odb \
+  VIEWS_GDS=$(ECO_BUILD)/final.gds VIEWS_RUN=$(ECO_VIEWS_RUN) VIEWS_FINAL_KEY=$(shell printf %.12s $(ECO_FINAL_KEY))
+
+.PHONY: eco-views eco-commit-views
+
+eco-views: $(ECO_STAMPS)/eco_views
+
+$(ECO_STAMPS)/eco_views: | $(ECO_STAMPS)/eco_final
+	$(MAKE) --no-print-directory write-views $(ECO_VIEW_SETTINGS)
+	echo $(ECO_VIEWS_KEY) > $@
+
+eco-commit-views:
+	$(MAKE) --no-print-directory commit-views $(ECO_VIEW_SETTINGS) COMMITTED_VIEWS=views/over_range
+
+# Sign-off of release 1.2
+# The command with the ECO's configuration, then the project's own checks on
+# the ECO database, each as at release 1.1. The clock stage's slew check is
+# not run again, since the ECO keeps the clock stage's database. The
+# idle-power ratio simulates the routed netlist with the patched bench,
+# since the release 1.1 bench expects register map version 1.
+ECO_SIGNOFF_CONFIG := signoff/tical_over_range.toml
+ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/tical_over_range
+ECO_CHECKS = CHECK_DB=$(ECO_BUILD)/final.odb OWN_WORK=$(ECO_BUILD)/own_checks CHECK_VIEWS=$(ECO_VIEWS) \
+  BENCH=$(ECO_COPY)/tb/tical_tb.sv \
+  VIEWS_CHECK_WORK=$(ECO_BUILD)/views_check CHECK_SPEF=$(ECO_BUILD)/2_route.spef
+ECO_OWN_STEPS := eco-frozen-except eco-patch-cases eco-own-checks eco-pin-map eco-scan-sim eco-reset-sim \
+  eco-hold-buffer-count
+
+.PHONY: eco-signoff eco-own eco-patch-cases eco-frozen-except eco-write-except eco-signoff-command eco-own-checks eco-pin-map eco-scan-sim eco-reset-sim eco-hold-buffer-count
+
+eco-signoff: $(ECO_STAMPS)/eco_views $(STAMPS)/views
+	status=0; \
+	for step in eco-signoff-command $(ECO_OWN_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "eco signoff step $$step passed"; \
+	  else status=1; echo "eco signoff step $$step failed"; fi; \
+	done; \
+	exit $$status
+
+eco-own: $(ECO_STAMPS)/eco_views
+	status=0; \
+	for step in $(ECO_OWN_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "eco own step $$step passed"; \
+	  else status=1; echo "eco own step $$step failed"; fi; \
+	done; \
+	exit $$status
+
+# The configuration's frozen exceptions against the insertion stage's list
+eco-frozen-except: $(ECO_STAMPS)/eco_insert
+	python3 $(ECO_SOURCE)/frozen_except.py $(ECO_REPORTS)/eco_cells.txt $(ECO_SIGNOFF_CONFIG)
+
+# The netlist comparison's cases on the release 1.1 database
+eco-patch-cases: $(ECO_STAMPS)/eco_plan
+	mkdir -p $(ECO_BUILD)/patch_cases
+	NETLIST_DB=$(BUILD)/1_synth.odb NETLIST=$(ECO_BUILD)/patch_cases/synth.v $(OPENROAD) $(ECO_SOURCE)/write_netlist.tcl \
+	  > $(ECO_BUILD)/patch_cases/netlist.log
+	tests/cases/eco_patch_cases.sh $(ECO_BUILD)/start.v $(ECO_BUILD)/patch_cases/synth.v $(ECO_BUILD)/patch_cases
+
+eco-write-except: $(ECO_STAMPS)/eco_insert
+	python3 $(ECO_SOURCE)/frozen_except.py $(ECO_REPORTS)/eco_cells.txt $(ECO_SIGNOFF_CONFIG) --write
+
+eco-signoff-command:
+	mkdir -p $(ECO_LOGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(ECO_SIGNOFF_OUT) | tee $(ECO_LOGS)/4_signoff.log
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks-selftest $(ECO_CHECKS)
+
+eco-pin-map:
+	$(MAKE) --no-print-directory pin-map-selftest PIN_MAP_DB=$(ECO_BUILD)/final.odb PIN_MAP_WORK=$(ECO_BUILD)/own_checks/pin_map
+
+eco-scan-sim:
+	$(MAKE) --no-print-directory scan-sim-final FINAL_DB=$(ECO_BUILD)/final.odb
+
+eco-reset-sim:
+	$(MAKE) --no-print-directory reset-sim-final FINAL_DB=$(ECO_BUILD)/final.odb ID_VERSION=2
+
+eco-hold-buffer-count:
+	$(MAKE) --no-print-directory hold-buffer-count $(ECO_CHECKS) \
+	  HOLD_STAGE_DBS='$(HOLD_STAGE_DBS) over_range=$(ECO_BUILD)/final.odb'
