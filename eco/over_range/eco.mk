@@ -17,9 +17,6 @@ ECO_PATCHES := $(wildcard $(ECO_SOURCE)/rtl.patch $(ECO_SOURCE)/tb.patch)
 
 eco_run = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && /usr/bin/time -f '$(1) %e s, %M KB' -a -o $(ECO_LOGS)/times.txt env
 
-# Stamps carry an eco_ prefix, since the views' sub-make runs with BUILD set
-# to this folder and clears the release stages' stamps that it finds there.
-
 # Content keys, as for the release 1.1 stages
 # Synthesis keys on the RTL patch and the RTL alone, so that a change to the
 # bench patch rebuilds the copy but not the ECO.
@@ -145,14 +142,16 @@ $(ECO_STAMPS)/eco_final: | $(ECO_STAMPS)/eco_route
 	echo $(ECO_FINAL_KEY) > $@
 
 # Views of release 1.2
-# The views' sub-make writes its logs under this folder. The run that the
-# committed views name is the ECO trial whose views were committed.
+# The views' sub-make writes its logs under this folder, and its stamps in a
+# folder of their own, since every make clears a release 1.1 stamp whose key
+# it finds stale. The run that the committed views name is the ECO trial
+# whose views were committed.
 ECO_VIEWS     := $(ECO)/views
 ECO_VIEWS_RUN := eco2
 ECO_VIEWS_KEY := $(call key,flow/views.mk flow/views.tcl flow/shift_case.tcl scripts/clock_report.tcl \
   constraints/tical_func.sdc constraints/tical_shift.sdc,$(ECO_FINAL_KEY) $(ECO_VIEWS_RUN))
 $(call eco_keep_if,eco_views,$(ECO_VIEWS_KEY),$(ECO_VIEWS)/tical_clock_trunk.txt)
-ECO_VIEW_SETTINGS = LOGS=$(ECO_LOGS) VIEWS=$(ECO_VIEWS) VIEWS_WORK=$(ECO_BUILD)/views VIEWS_DB=$(ECO_BUILD)/final.odb \
+ECO_VIEW_SETTINGS = STAMPS=$(ECO_BUILD)/views_stamps LOGS=$(ECO_LOGS) VIEWS=$(ECO_VIEWS) VIEWS_WORK=$(ECO_BUILD)/views VIEWS_DB=$(ECO_BUILD)/final.odb \
   VIEWS_GDS=$(ECO_BUILD)/final.gds VIEWS_RUN=$(ECO_VIEWS_RUN) VIEWS_FINAL_KEY=$(shell printf %.12s $(ECO_FINAL_KEY))
 
 .PHONY: eco-views eco-commit-views
