@@ -13,8 +13,7 @@ write_db $::env(ECO_BUILD)/final.odb
 write_def $::env(ECO_BUILD)/final.def
 
 # Pictures
-# The whole die, and the box around the added cells with 5 um around it,
-# the added cells highlighted.
+# The whole die, and the box around the added cells with 5 um around it
 set file [open $::env(ECO_REPORTS)/eco_cells.txt]
 set added {}
 foreach line [split [read $file] \n] {
@@ -33,13 +32,12 @@ foreach name $added {
   set box [$inst getBBox]
   lappend xs [$box xMin] [$box xMax]
   lappend ys [$box yMin] [$box yMax]
-  gui::select Inst $name "" "" 1 0
 }
 save_image -resolution 0.1 $::env(ECO_REPORTS)/final.png
 set margin [expr { 5 * $dbu }]
-set area [list [expr { ([tcl::mathop::min {*}$xs] - $margin) / double($dbu) }] \
-  [expr { ([tcl::mathop::min {*}$ys] - $margin) / double($dbu) }] \
-  [expr { ([tcl::mathop::max {*}$xs] + $margin) / double($dbu) }] \
-  [expr { ([tcl::mathop::max {*}$ys] + $margin) / double($dbu) }]]
+set area [list [expr { ([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu) }] \
+  [expr { ([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu) }] \
+  [expr { ([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu) }] \
+  [expr { ([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu) }]]
 puts "ECO area: $area um"
 save_image -area $area -resolution 0.02 $::env(ECO_REPORTS)/eco_area.png
