@@ -152,6 +152,21 @@ except = [
 ]
 reason = "each removed start cell fed only cones that the patch replaced (the ID version bits, STATUS bits 7:6 and the COMMAND check), and each new flop joins a leaf net of its region tree as a new sink"
 
+# Targets of the ECO
+# The start database has 48,068 signal nets (the NETS section of its DEF),
+# so 2% is 961. Fill is not counted among the cells added.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 961
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Hand-off views of release 1.2
 [[rebuilt]]
 committed = "views/over_range/tical.lef"

@@ -230,3 +230,11 @@ eco-reset-sim:
 eco-hold-buffer-count:
 	$(MAKE) --no-print-directory hold-buffer-count $(ECO_CHECKS) \
 	  HOLD_STAGE_DBS='$(HOLD_STAGE_DBS) over_range=$(ECO_BUILD)/final.odb'
+
+# Placement pictures for the run record: the die and the two busiest areas
+# of added cells
+.PHONY: eco-picture
+
+eco-picture:
+	$(PYTHON_EXE) $(ECO_SOURCE)/picture.py $(ECO_BUILD)/final.def $(BUILD)/final.def $(ECO_REPORTS)/eco_cells.txt \
+	  $(ECO_REPORTS)/eco_placement $(LEFS)
