@@ -6,7 +6,8 @@ through it: area and pins against the floorplan, timing budgets across boundarie
 clock and power plans, and the design's own hazards. Only faults that could be shown with a failing
 case are kept. Findings 1 to 11 came from that check and 12 to 15 from a second reading of the plan.
 Findings 16 to 20 came from a review of the release 1.1 plan (chains by clock region, a sweep of
-cells without a load, and hold margin at the memories).
+cells without a load, and hold margin at the memories), and findings 21 to 24 from a review of the
+release 1.2 plan (the over-range flags, made as a functional ECO on the release 1.1 database).
 The plan (Tomtit-TICAL design plan) and the specification (Tomtit-TICAL interface) carry the fixes
 below.
 
@@ -216,3 +217,47 @@ run yet".
      - Hold buffers of every stage are counted on the final database, by endpoint class.
      - ``make hold-buffer-count`` on the release run's final database
      - held: ``make hold-buffer-count`` files the hold buffers of the clock, route, ECO and hold ECO stages on the final database by endpoint class. Run full3: 858 in all, 111 on scan paths (105 from the clock stage, 6 from the route stage)
+   * - 21
+     - Full-scale input, channel running, ``rst_n`` low for 0.5 ns: R1 gets two edges in reset.
+       ``raw_valid`` resets, but the trim stage's valid pipeline has no reset and still shows 1
+       when R1 closes. A trim detect register would capture 1 at the second edge and hold it, so
+       ``TRIM_OVER_RANGE`` would be set from the third edge on, after the reset cleared it, and a
+       clear could not remove it. A detect register with only a reset samples the frozen valid
+       again at the next start, before lock.
+     - high
+     - The trim detect register is reset by the core reset and cleared by ``load_all`` like the
+       trim stage's flags, and R0 takes it only while the channel is locked or draining.
+     - ``flag_states`` (patched bench): 0.5 ns ``rst_n`` at full scale across a core edge and
+       between edges, flags read after the reset and across the next start
+     - held: ``flag_states`` passes on the patched RTL in sign-off's bench of the ECO configuration (run eco2), with both flags 0 after each short reset and after the next start and lock, and set by the first full-scale valid vector
+   * - 22
+     - The ``COMMAND`` check in the ``pclk`` side now tests ``pwdata[5]``, so the gates of the
+       old check, and the old cones of the core's read data bits 7:6, are removed. The frozen
+       check's placement kind fails on any start cell moved or removed, and an exception list of
+       new flops and fill alone misses them.
+     - medium
+     - The ECO script writes the name of every start cell that it removes, and each is listed
+       under ``except`` with the reason that the patch replaced it.
+     - the ECO configuration's ``frozen`` check in the release run, and ``make eco-frozen-except``
+     - held: run eco2 removed 15 start cells (12 in the core's read data of ``STATUS`` bits 7:6, 3 in the ``pclk`` side's ``COMMAND`` check and ``ID``), the insertion stage listed them, and ``make eco-frozen-except`` and sign-off's ``frozen`` check passed with exactly those and the 4 new flops excepted
+   * - 23
+     - Release 1.1's ECO stage destroys every net of every cell within 2 um of a placed cell to
+       avoid DRT-1231: 203 nets for 2 cells in run release2, 1,221 for 31 cells in probe hold1.
+       100 to 200 new cells over R1, R0 and the ``pclk`` logic would pass 950 nets, 2% of the
+       start database's.
+     - medium
+     - Only nets whose pins changed lose their wires. Nets that DRT-1231 names are destroyed on a
+       retry and count against the 2%.
+     - ``nets_rerouted`` of the ECO configuration's ``frozen`` check, and the ECO route log's
+       retries
+     - held: in run eco2 658 nets with changed pins lost their wires, the router needed no retry (no DRT-1231), and sign-off counts 781 nets rerouted against the 961 that 2% allows
+   * - 24
+     - R0 holds 13 two-stage synchronizers, each stitched first stage then second stage. A new
+       flop inserted at the nearest hop may land between the two stages, so that the first stage
+       feeds two flops and the crossings check fails.
+     - medium
+     - New flops join only between the stitch's chain units, never between a flop and the second
+       stage behind it.
+     - sign-off ``crossings`` on the ECO database in both modes, scan shift simulation with the
+       new chain order
+     - RESULT24

@@ -535,10 +535,50 @@ Registers
 ---------
 
 The register map, with its fields, reset values and error rules, is given in the specification
-(Tomtit-TICAL interface, section Registers). Each block decodes ``paddr[11:0]`` on its own, so the
+(Tomtit-TICAL interface, section Registers). Release 1.2 carries register map version 2, and
+``ID[15:8]`` tells firmware which map it faces. Version 2 adds two sticky over-range flags in
+``STATUS`` (``TRIM_OVER_RANGE`` in bit 6, ``OUT_OVER_RANGE`` in bit 7) and ``CLEAR_OVER_RANGE`` in
+``COMMAND`` bit 5. A ``COMMAND`` write must now set exactly one of bits 5:0, so 0x20 is accepted
+where version 1 answered ``pslverr``. Nothing else at the ports or in the map changed. Firmware
+written for version 1 sees bits 7:6 of ``STATUS`` read 0 until a full-scale sample arrives, and
+may ignore them. Each block decodes ``paddr[11:0]`` on its own, so the
 chip's APB decoder gives each of the four blocks its own ``psel``. An access to a core register
 holds ``pready`` low for about eight ``pclk`` cycles, and the chip's APB fabric must accept that
 wait.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's database with the over-range flags added as a functional ECO: 372
+cells were added and 15 removed, and no other cell moved (run eco2, judged by sign-off's frozen
+check against release 1.1's database). The outline, pins, pin order, power grid and clock tree
+are release 1.1's, and M7 is unchanged. The new flops are four more sinks on existing leaf nets of
+the R0 and R1 trees. For the chip team the views compare as follows.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change
+   * - ``tical.lef``
+     - none apart from the header (same outline, pins and obstructions)
+   * - ``tical_*.lib``
+     - arcs recharacterized on the ECO database. The port arcs move by fractions of a picosecond
+       to a few picoseconds, since the trim and output nets took new loads.
+   * - ``tical_func.sdc``, ``tical_shift.sdc``
+     - the reference pin that stands for the mean ``core_clk`` arrival at the core's ports is now
+       ``trim/lane[5].trim_lane/integer_carry[5]`` instead of lane 4's ``integer_carry[4]``, because
+       the new sinks moved the mean. The budgets are unchanged.
+   * - ``tical_clock_trunk.txt``
+     - the same trunk and gates. The arrivals of each region tree moved by at most 0.6 ps.
+   * - ``tical.gds``, ``tical.v``, SPEF
+     - rebuilt from the ECO database
+   * - scan chains
+     - the four new flops each join one chain: chain lengths grow by one in the chains of R0 and
+       R1 that take them (see Scan)
+
+The release 1.1 views stay committed in ``views/``, and release 1.2's in ``views/over_range/``.
 
 Hand-off views
 --------------

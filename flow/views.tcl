@@ -26,6 +26,43 @@ foreach net [$block getNets] {
   }
 }
 
+# Derates on library cells
+# write_sdc lists the SRAM cells' derates in the order in which the cells lie
+# in memory, which differs from session to session. They are put in order of
+# cell name, an underscore ahead of a digit, so that a rebuilt view equals
+# the committed one.
+proc order_cell_derates { file } {
+  set channel [open $file r]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set first -1
+  set last -1
+  set groups {}
+  for { set index 0 } { $index < [llength $lines] } { incr index } {
+    set line [lindex $lines $index]
+    if { [regexp {^set_timing_derate -cell_delay .* \[get_lib_cells \{([^\}]*)\}\]$} $line -> cell] } {
+      if { $first < 0 } {
+        set first $index
+      } elseif { $last != $index - 1 } {
+        utl::error FLW 83 "$file has its cell derates in more than one block"
+      }
+      set last $index
+      dict lappend groups [string map {_ " "} $cell] $line
+    }
+  }
+  if { $first < 0 } {
+    return
+  }
+  set ordered {}
+  foreach key [lsort [dict keys $groups]] {
+    lappend ordered {*}[dict get $groups $key]
+  }
+  set lines [lreplace $lines $first $last {*}$ordered]
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
 # Header of a text view
 # The views are compared with the committed ones after every rebuild, so the
 # header names the run and the final stage's content key, never a date, a
@@ -91,6 +128,7 @@ switch $view {
     }
     set file $views_dir/tical_$::env(MODE).sdc
     write_sdc -no_timestamp $file
+    order_cell_derates $file
     add_header $file "$::env(MODE) constraints as read on the final database (ps, fF)" "#" ""
   }
 
