@@ -17,6 +17,7 @@
     "build/eco/over_range/src/rtl/tical_ctrl.sv",
     "build/eco/over_range/src/rtl/tical_fifo_mem.sv",
     "build/eco/over_range/src/rtl/tical_reset_sync.sv",
+    "build/eco/over_range/src/rtl/tical_sign_mismatch.sv",
     "build/eco/over_range/src/rtl/tical_skew.sv",
     "build/eco/over_range/src/rtl/tical_skew_lane.sv",
     "build/eco/over_range/src/rtl/tical_sync.sv",

@@ -81,7 +81,7 @@ ECO_ENV = START_DB=$(START_DB) START_SPEF=$(START_SPEF) ECO_BUILD=$(ECO_BUILD) E
   ECO_PLAN=$(ECO_BUILD)/plan.json ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_SOURCE=$(ECO_SOURCE) \
   ECO_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN)
 
-ECO_PLAN_KEY   := $(call key,$(ECO_SOURCE)/netlist_patch.py $(ECO_SOURCE)/write_netlist.tcl,$(ECO_SYNTH_KEY) $(FINAL_KEY) $(ECO_LIBERTY))
+ECO_PLAN_KEY   := $(call key,$(ECO_SOURCE)/netlist_patch.py $(ECO_SOURCE)/write_netlist.tcl $(ECO_SOURCE)/rtl.patch,$(ECO_SYNTH_KEY) $(FINAL_KEY) $(ECO_LIBERTY))
 ECO_INSERT_KEY := $(call key,$(ECO_SOURCE)/insert.tcl $(ECO_SOURCE)/spef_filter.py flow/clock_source.tcl flow/regions.tcl \
   flow/unloaded.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(ECO_PLAN_KEY) $(ECO_SIGNAL_LAYERS) \
   $(TREE_LAYERS) $(LAYER_ADJUSTMENT) $(ECO_REPAIR_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_LIBS) $(FAST_LIBS))
@@ -105,6 +105,7 @@ $(ECO_STAMPS)/eco_plan: | $(ECO_STAMPS)/eco_synth $(STAMPS)/final
 	mkdir -p $(ECO_BUILD)
 	NETLIST_DB=$(START_DB) NETLIST=$(ECO_BUILD)/start.v $(OPENROAD) $(ECO_SOURCE)/write_netlist.tcl > $(ECO_LOGS)/0_start_netlist.log
 	$(call eco_run,plan) python3 $(ECO_SOURCE)/netlist_patch.py --old $(ECO_BUILD)/start.v --new $(ECO_SYNTH)/1_synth_flat.v \
+	  --new-synth $(ECO_SYNTH)/1_synth.v --patch $(ECO_SOURCE)/rtl.patch \
 	  --liberty $(ECO_LIBERTY) $(MACRO_LIBS) --out $(ECO_BUILD)/plan.json --report $(ECO_REPORTS)/plan.txt \
 	  | tee $(ECO_LOGS)/0_plan.log
 	echo $(ECO_PLAN_KEY) > $@

@@ -212,6 +212,19 @@ diff -ruN a/rtl/tical_ctrl.sv b/rtl/tical_ctrl.sv
 +  assign trim_over_range_set = trim_full_scale && (state == LOCKED || state == DRAINING);
 +
  endmodule
+diff -ruN a/rtl/tical_sign_mismatch.sv b/rtl/tical_sign_mismatch.sv
+--- a/rtl/tical_sign_mismatch.sv
++++ b/rtl/tical_sign_mismatch.sv
+@@ -0,0 +1,9 @@
++// Bits 10:0 of a sample against its sign bit, one XOR for each bit
++module tical_sign_mismatch (
++  input  logic [11:0] sample,
++  output logic [10:0] mismatch
++);
++
++  assign mismatch = sample[10:0] ^ {11{sample[11]}};
++
++endmodule
 diff -ruN a/rtl/tical_trim.sv b/rtl/tical_trim.sv
 --- a/rtl/tical_trim.sv
 +++ b/rtl/tical_trim.sv
@@ -223,7 +236,7 @@ diff -ruN a/rtl/tical_trim.sv b/rtl/tical_trim.sv
    input  logic [95:0]  raw_in,
    input  logic         valid_in,
    input  logic         swap_in,
-@@ -12,12 +13,16 @@
+@@ -12,12 +13,15 @@
    input  logic [191:0] trim_pending,
    output logic [95:0]  trim_out,
    output logic         valid_out,
@@ -236,22 +249,26 @@ diff -ruN a/rtl/tical_trim.sv b/rtl/tical_trim.sv
    logic [2:0] valid_stage;
    logic [2:0] swap_stage;
 +  logic [7:0] lane_full_scale;
-+  (* keep *)
 +  logic [87:0] sign_mismatch;
  
    assign load = swap_in | load_all;
  
-@@ -45,4 +50,23 @@
+@@ -45,4 +49,28 @@
    assign valid_out = valid_stage[2];
    assign swap_out = swap_stage[2];
  
 +  // Over-range detect
 +  // Each trim_out bit may take only one more gate input, because these nets
 +  // carry the skew matrix. A lane is full scale when bits 10:0 all differ from
-+  // its sign, and sign_mismatch is kept so that synthesis leaves exactly that
-+  // one XOR on each bit. The ECO buffers the sign bit.
++  // its sign. The comparison is a module of its own, whose boundary synthesis
++  // keeps, so that the AND over it cannot be folded onto both polarities of
++  // each bit. The ECO buffers the sign bit.
 +  for (genvar m = 0; m < 8; m++) begin : lane_range
-+    assign sign_mismatch[11*m +: 11] = trim_out[12*m +: 11] ^ {11{trim_out[12*m+11]}};
++    tical_sign_mismatch sign (
++      .sample   (trim_out[12*m +: 12]),
++      .mismatch (sign_mismatch[11*m +: 11])
++    );
++
 +    assign lane_full_scale[m] = &sign_mismatch[11*m +: 11];
 +  end
 +
