@@ -128,7 +128,7 @@ start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M7"]
 except = [
-  # start cells that only the replaced cones used: 15
+  # start cells that only the replaced cones used: 107
   "apb.core_side._1452_",
   "apb.core_side._1454_",
   "apb.core_side._1455_",
@@ -141,16 +141,108 @@ except = [
   "apb.core_side._1464_",
   "apb.core_side._1466_",
   "apb.core_side._1467_",
+  "apb.pclk_side._386_",
+  "apb.pclk_side._393_",
+  "apb.pclk_side._397_",
+  "apb.pclk_side._399_",
+  "apb.pclk_side._400_",
+  "apb.pclk_side._401_",
+  "apb.pclk_side._402_",
+  "apb.pclk_side._404_",
+  "apb.pclk_side._405_",
+  "apb.pclk_side._406_",
+  "apb.pclk_side._407_",
+  "apb.pclk_side._409_",
+  "apb.pclk_side._410_",
+  "apb.pclk_side._411_",
+  "apb.pclk_side._412_",
+  "apb.pclk_side._413_",
+  "apb.pclk_side._415_",
+  "apb.pclk_side._416_",
+  "apb.pclk_side._417_",
+  "apb.pclk_side._418_",
+  "apb.pclk_side._419_",
+  "apb.pclk_side._420_",
+  "apb.pclk_side._421_",
+  "apb.pclk_side._422_",
+  "apb.pclk_side._423_",
+  "apb.pclk_side._424_",
+  "apb.pclk_side._425_",
+  "apb.pclk_side._429_",
+  "apb.pclk_side._431_",
+  "apb.pclk_side._433_",
+  "apb.pclk_side._434_",
+  "apb.pclk_side._435_",
+  "apb.pclk_side._441_",
+  "apb.pclk_side._443_",
+  "apb.pclk_side._445_",
+  "apb.pclk_side._447_",
+  "apb.pclk_side._448_",
+  "apb.pclk_side._449_",
+  "apb.pclk_side._450_",
+  "apb.pclk_side._451_",
+  "apb.pclk_side._452_",
+  "apb.pclk_side._453_",
+  "apb.pclk_side._455_",
+  "apb.pclk_side._457_",
+  "apb.pclk_side._458_",
+  "apb.pclk_side._459_",
+  "apb.pclk_side._461_",
+  "apb.pclk_side._462_",
+  "apb.pclk_side._464_",
+  "apb.pclk_side._466_",
+  "apb.pclk_side._468_",
+  "apb.pclk_side._470_",
+  "apb.pclk_side._474_",
+  "apb.pclk_side._476_",
+  "apb.pclk_side._478_",
   "apb.pclk_side._480_",
   "apb.pclk_side._482_",
   "apb.pclk_side._483_",
+  "apb.pclk_side._484_",
+  "apb.pclk_side._486_",
+  "apb.pclk_side._488_",
+  "apb.pclk_side._490_",
+  "apb.pclk_side._492_",
+  "apb.pclk_side._494_",
+  "apb.pclk_side._496_",
+  "apb.pclk_side._497_",
+  "apb.pclk_side._498_",
+  "apb.pclk_side._499_",
+  "apb.pclk_side._576_",
+  "apb.pclk_side._578_",
+  "apb.pclk_side._579_",
+  "apb.pclk_side._580_",
+  "apb.pclk_side._581_",
+  "apb.pclk_side._582_",
+  "apb.pclk_side._585_",
+  "apb.pclk_side._586_",
+  "apb.pclk_side._587_",
+  "apb.pclk_side._588_",
+  "apb.pclk_side._589_",
+  "apb.pclk_side._600_",
+  "apb.pclk_side._605_",
+  "apb.pclk_side._606_",
+  "apb.pclk_side._607_",
+  "apb.pclk_side._608_",
+  "apb.pclk_side._609_",
+  "apb.pclk_side._610_",
+  "apb.pclk_side.place1993",
+  "input3446",
+  "input3447",
+  "input3448",
+  "input3449",
+  "input3454",
+  "input3455",
+  "input3456",
+  "input3457",
   # new flops, new sinks of the clock tree: 4
   "apb.core_side.out_over_range$_SDFF_PP0_",
   "apb.core_side.trim_over_range$_SDFF_PP0_",
   "ctrl.out_full_scale$_DFF_P_",
   "trim.full_scale$_SDFF_PP0_",
 ]
-reason = "each removed start cell fed only cones that the patch replaced (the ID version bits, STATUS bits 7:6 and the COMMAND check), and each new flop joins a leaf net of its region tree as a new sink"
+reason = "each removed start cell fed only cones that the patch replaced: 87 in the pclk side, whose read data, pready, pslverr and state follow the COMMAND check and ID, 12 in the core's read data of STATUS bits 7:6, and the input buffers of paddr bits 1:0 and 11:6, which only those cones read; each new flop joins a leaf net of its region tree as a new sink"
 
 # Targets of the ECO
 # The start database has 48,068 signal nets (the NETS section of its DEF),
