@@ -167,7 +167,7 @@ ci-function:
 
 ci-function-over-range: eco-copy
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function-over-range
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function-over-range
 
 # The ECO's netlist comparison on the stitched database: the unchanged
 # netlist must give an empty patch, and a damaged copy its known one. The

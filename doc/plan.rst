@@ -772,3 +772,37 @@ bench passes all ten runs with 98.1% of lines and 96.5% of branches covered, 28 
 mutants are caught, and run full1 took the full-size design from synthesis to a GDS that passes
 ``signoff run`` in both modes. From here on, an RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.
+
+Over-range flags as a functional ECO
+------------------------------------
+
+After release 1.1 the chip team asked for two sticky over-range flags (register map version 2,
+given in the specification). The change is made on release 1.1's signed-off database and not by
+a new build, so the frozen RTL and every script that builds that database stay as they are. The
+RTL patch and the bench patch live in ``eco/over_range/`` and are applied to a copy.
+
+The logic follows the clock regions. The trim detect sits in R1 beside the trim output registers
+and compares bits 10:0 of each lane with its sign bit in a small module of its own
+(``tical_sign_mismatch``), so that synthesis keeps one XOR on each trim output bit. The trim output
+nets carry the skew matrix, so each may take one new gate input and no more. The detect register
+is reset by the core reset and cleared by ``load_all``, because a short ``rst_n`` can leave the trim
+stage's valid frozen at 1 when R1 closes, and R0 takes it only while the channel is locked or
+draining. The output detect sits in R0 beside ``out_valid``, and both sticky bits sit in the core
+side of the register port with the other status bits.
+
+The ECO script compares the resynthesized netlist with the database by register name. Random
+vectors on the registers and ports find most differences, and every root whose cone touches a
+patched module is proved equal or different by SAT, since a difference such as the new
+``COMMAND`` check shows only for one address and one data bit. The changed cones are copied into
+the database, the start cells that only they used are removed, and each new cell is placed beside
+its loads with every start cell locked. A new flop is placed beside the nearest flop of its own
+region tree, joins that flop's clock leaf and scan enable, and enters a chain of its region
+between two of the stitch's chain units, never between a synchronizer's two stages. The new
+paths are repaired with every start cell and net marked do-not-touch, on global-route estimates
+for the nets whose pins changed and release 1.1's extraction for the rest. Only the nets whose
+pins changed lose their wires, the new routes stay below M7, and a net on which the router stops
+for want of an access point (DRT-1231) is rerouted in a second attempt.
+
+The ECO's targets are release 1.1's, and in addition no start cell moved, at most 400 cells added,
+at most 2% of the start database's 48,068 nets rerouted and M7 unchanged, which sign-off's frozen
+check and goals judge.

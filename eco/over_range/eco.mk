@@ -112,21 +112,36 @@ $(ECO_STAMPS)/eco_plan: | $(ECO_STAMPS)/eco_synth $(STAMPS)/final
 
 # Patch, clock and scan joins, repair of the new paths, placement
 $(ECO_STAMPS)/eco_insert: | $(ECO_STAMPS)/eco_plan
+	rm -f $(ECO_LOGS)/2_route_*.log
 	$(call eco_run,insert) $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/insert.tcl | tee $(ECO_LOGS)/1_insert.log
 	echo $(ECO_INSERT_KEY) > $@
 
 # Incremental routing
 # An attempt that stops on a pin without an access point (DRT-1231) names
-# the pin's net, which then loses its wire too in the next attempt.
+# the pin, whose net then loses its wire too in the next attempt. The
+# insertion stage clears the route logs, so the logs found here all belong
+# to the current insertion, and a make that is run again after a failure
+# resumes with the nets that the earlier attempts named.
+ECO_RETRY_LIST = $(ECO_REPORTS)/eco_retry_nets.txt
+eco_retry_pins = sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(1)
+
 $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
-	rm -f $(ECO_REPORTS)/eco_retry_nets.txt $(ECO_BUILD)/2_route.odb
-	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	rm -f $(ECO_RETRY_LIST) $(ECO_BUILD)/2_route.odb
+	touch $(ECO_RETRY_LIST)
+	pins="$$(cat $(ECO_LOGS)/2_route_*.log 2>/dev/null | $(call eco_retry_pins,-))"; \
+	if [ -n "$$pins" ]; then \
+	  ECO_BUILD=$(ECO_BUILD) RETRY_LIST=$(ECO_RETRY_LIST) PINS="$$pins" $(OPENROAD) $(ECO_SOURCE)/pin_nets.tcl; \
+	fi
+	first=$$(( $$(ls $(ECO_LOGS)/2_route_*.log 2>/dev/null | wc -l) + 1 )); \
+	for attempt in $$(seq $$first $(ECO_ROUTE_ATTEMPTS)); do \
 	  status=0; \
-	  /usr/bin/time -f "route_$$attempt %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/route.tcl > $(ECO_LOGS)/2_route_$$attempt.log 2>&1 \
-	    || status=$$?; \
+	  /usr/bin/time -f "route_$$attempt %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/route.tcl \
+	    > $(ECO_LOGS)/2_route_$$attempt.log 2>&1 || status=$$?; \
 	  tail -n 4 $(ECO_LOGS)/2_route_$$attempt.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ]; then echo "ECO route attempt $$attempt failed"; exit 1; fi; \
+	  pins="$$($(call eco_retry_pins,$(ECO_LOGS)/2_route_$$attempt.log))"; \
+	  if [ -z "$$pins" ]; then echo "ECO route attempt $$attempt failed"; exit 1; fi; \
+	  ECO_BUILD=$(ECO_BUILD) RETRY_LIST=$(ECO_RETRY_LIST) PINS="$$pins" $(OPENROAD) $(ECO_SOURCE)/pin_nets.tcl; \
 	done; \
 	test -f $(ECO_BUILD)/2_route.odb
 	echo $(ECO_ROUTE_KEY) > $@
