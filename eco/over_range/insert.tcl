@@ -574,6 +574,15 @@ proc legalize { } {
       lappend unlocked $inst
     }
   }
+  # A new cell that abuts a start cell can cover the access points of the
+  # start cell's pins while their nets keep their wires, and the router then
+  # stops on such a pin (DRT-1231). In run eco3 that happened twice in one
+  # trim lane, so each new cell keeps one site clear on either side.
+  set names {}
+  foreach inst $new_cells {
+    lappend names [$inst getName]
+  }
+  set_placement_padding -instances [get_cells $names] -left 1 -right 1
   detailed_placement
   foreach inst $unlocked {
     $inst setPlacementStatus PLACED
