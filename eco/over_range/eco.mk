@@ -128,11 +128,12 @@ eco_retry_pins = sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access p
 $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 	rm -f $(ECO_RETRY_LIST) $(ECO_BUILD)/2_route.odb
 	touch $(ECO_RETRY_LIST)
-	pins="$$(cat $(ECO_LOGS)/2_route_*.log 2>/dev/null | $(call eco_retry_pins,-))"; \
+	pins="$$(cat $(ECO_LOGS)/2_route_*.log 2>/dev/null | $(call eco_retry_pins,-) || true)"; \
 	if [ -n "$$pins" ]; then \
 	  ECO_BUILD=$(ECO_BUILD) RETRY_LIST=$(ECO_RETRY_LIST) PINS="$$pins" $(OPENROAD) $(ECO_SOURCE)/pin_nets.tcl; \
 	fi
-	first=$$(( $$(ls $(ECO_LOGS)/2_route_*.log 2>/dev/null | wc -l) + 1 )); \
+	logs=$$(ls $(ECO_LOGS)/2_route_*.log 2>/dev/null | wc -l || true); \
+	first=$$(( logs + 1 )); \
 	for attempt in $$(seq $$first $(ECO_ROUTE_ATTEMPTS)); do \
 	  status=0; \
 	  /usr/bin/time -f "route_$$attempt %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/route.tcl \
