@@ -15,3 +15,6 @@ hold1,92ab32b,hold ECO round (probe),+42.7,0,+10.3 (FF),,0,,probe on full2 9_eco
 release1,92ab32b,release (make release),+42.9,0,+1.0 (FF),0,0,9717,clean checkout of e5c602d (tag v1.0); databases byte-identical to full2; rebuilt 9/9; signoff --release SIGNOFF PASS
 full3,92ab32b,sign-off,+32.5,0,+13.5 (FF),0,0,9610,flow of 477af88 in the working build with keys from committed files; chains by clock region; swept netlist on the new outline; one ECO round (slew and hold); SIGNOFF PASS both modes
 release2,92ab32b,release (make release),+32.5,0,+13.5 (FF),0,0,9610,fresh clone of 84e573f; every stage rebuilt; own step failed on the clock report bad input; again at a92b8d2 with no stage rerun; rebuilt 9/9; record 21/21; signoff --release SIGNOFF PASS
+eco1,92ab32b + eco/over_range,ECO route,-38.0,,+15.8 (FF),,0,,first ECO trial on release2's database; 236 cells added; new paths repaired without wire; flow extraction
+eco2,92ab32b + eco/over_range,ECO sign-off,+29.3,0,+15.9 (FF),,0,,372 cells added 15 removed 781 nets rerouted; equiv rtl gatesim failed on 38 pclk-side registers (COMMAND check missed by random vectors); 27 checks passed
+eco3,92ab32b + eco/over_range,ECO route,,,,,,,SAT proofs in the comparison; 338 cells added 107 removed; detailed route stopped twice on DRT-1231 at scan pins next to new cells

@@ -10,27 +10,46 @@ placed instances and nine SRAM macros.
 
 ![Routed tical, run release2](runs/img/routed_release2.png)
 
-Release 1.1 keeps the RTL of release 1.0 (frozen at commit `92ab32b`) and every target, and changes
-the flow: synthesis sweeps the cells that drive nothing, the outline is derived again at 48% for
-the swept netlist, the `core_clk` scan chains are stitched inside the clock region trees, and hold
-is repaired with a margin per endpoint class and again on the routed database whenever it is under
-11 ps. Run full3 built that flow stage by stage, with keys from committed files, and its text views
-and sign-off record are committed (`15b1338`, `84e573f`).
+## Releases
 
-Release 1.1 is commit `a92b8d2`, tagged `v1.1`. Run release2 (`runs/release2.rst`) ran `make
-release` on 8 threads from a fresh clone of `84e573f` with an empty `build/`: every stage was
-rebuilt, `signoff run --record` gave `SIGNOFF PASS` (29 passed) with the nine committed text views
-equal to the rebuilt ones and `runs/signoff.csv` unchanged, and one own step failed, the clock
-report's bad input, which no longer broke the gate-latency limit on the new layout. That case was
-made harder in `a92b8d2`, which changes no stage's inputs, and `make release` ran again in the same
-clone at `a92b8d2`: no stage ran again, every `make signoff` step passed, and `signoff run
---release` gave `SIGNOFF PASS` (30 passed, `rebuilt` 9 of 9, `record` 21 of 21). `signoff/pending` is empty in both modes (`func` and `shift`).
+| Release | Tag | What it is | Built by |
+| --- | --- | --- | --- |
+| 1.2 | not tagged yet | release 1.1's database with register map version 2 (two sticky over-range flags in `STATUS`, `CLEAR_OVER_RANGE` in `COMMAND`), made as a functional ECO | `make release`: builds release 1.1's database, applies the ECO, writes both sets of views, and runs sign-off on `signoff/tical_over_range.toml` with `--release` |
+| 1.1 | `v1.1` (`a92b8d2`) | the frozen RTL of `92ab32b` on release 1.1's flow: swept netlist, outline at 48%, chains by clock region, hold at least +8 ps at FF | `make release` at the tag |
+| 1.0 | `v1.0` (`e5c602d`) | the first signed-off build | `make release` at the tag |
 
-Release 1.0 is commit `e5c602d`, tagged `v1.0`: run release1 (`runs/release1.rst`) built it from
-a clean checkout to `SIGNOFF PASS` under `--release`. Its figures are in release 1.1's run record
-beside the new ones.
+Release 1.2 leaves the RTL (`rtl/`), the bench (`tb/`, `tests/cases/`), the configuration
+`signoff/tical.toml` and every script that builds release 1.1's database as they were, so `make`
+still builds that database: in run release3's clean clone `build/flow/final.def` came out equal to
+run release2's, and the rebuilt release 1.1 text views equal those committed in `views/`
+(`signoff run signoff/tical.toml --only rebuilt`: 9 of 9). The change is in
+`eco/over_range/`: an RTL patch and a bench patch, which `make` applies to a copy in
+`build/eco/over_range/src`, and the ECO stages on release 1.1's database. The copy is synthesized
+with the frozen synthesis script, the new netlist is compared with the database by register name
+(roots in the patched modules proved equal by SAT), the changed cones are copied in and placed
+beside their loads with every start cell locked, the new flops join their region's clock leaves
+and scan chains, the new paths are repaired, and only the nets whose pins changed are routed again.
+The ECO's configuration `signoff/tical_over_range.toml` includes the same locked limits, names the
+patched copies and the new netlist, and holds a `[frozen]` table against release 1.1's database.
 
-## Targets
+## Release 1.2 in progress
+
+This commit holds release 1.2's RTL and bench patches, the ECO stages and the ECO's configuration,
+but not yet its committed views, sign-off record or tag. Four trials have run on release 1.1's
+database in the working build (record draft in `runs/release3.rst` once landed):
+
+| Run | Cells added / removed | Nets rerouted | Result |
+| --- | --- | --- | --- |
+| eco1 | 236 / 15 | 570 with changed pins | routed clean; setup -38.0 ps at SS in the flow's extraction (new gates repaired without wire; detect gates hung on the matrix's buffer tree) |
+| eco2 | 372 / 15 | 781 (sign-off `frozen`) | 27 sign-off checks passed, timing met (+29.3 ps, hold +15.9 ps); `equiv`, `rtl`, `gatesim` failed: 38 `pclk`-side registers kept the old `COMMAND` check, which random vectors never exercised |
+| eco3 | 338 / 107 | 715 with changed pins | comparison with SAT proofs; detailed route stopped twice on DRT-1231 at scan pins that new cells abutted |
+| eco4 | 336 / 107 | 713 with changed pins | new cells with one clear site on either side; routing |
+
+Run release3, a clean clone of this work with an empty `build/`, has rebuilt release 1.1's
+database and views (equal to release2's and to `views/`) and is running the same ECO stages.
+Until both land, release 1.2 is not signed off, and `v1.1` stays the signed-off release.
+
+## Targets of release 1.1
 
 Figures are from run release2 (`runs/release2.rst`): the RTL of commit `92ab32b` and the flow of
 commit `477af88`, judged by `signoff run` with every check (`runs/signoff.csv`) and by our own
@@ -58,7 +77,7 @@ and IR figures that touch the SRAMs rest on their typical-only views and are est
 | No unknown control output after reset | none | none, every output known (`scan_out` included) | four-state reset simulation |
 | Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record` (`rebuilt` 9 of 9; frozen, antenna, levels, faults and record not applicable), and SIGNOFF PASS under `--release`, 30 passed | `signoff run`, `runs/signoff.csv` |
 
-## Status
+## Status of release 1.1
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table with every finding's
@@ -123,64 +142,67 @@ Open:
 
 The project needs the installed `signoff` command (sign-off is its verdict), OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog,
-KLayout, Python 3 with docutils, and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. Build output
-goes to `build/`, which may be a link to a scratch folder.
+KLayout (and the klayout module of `$PYTHON_EXE` for the ECO's pictures), Python 3 with docutils,
+and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. Build output goes to `build/`, which may be a
+link to a scratch folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants, the mutant proofs with their self-test, flow through stitching, floorplan and constraint checks, `signoff --early`, own checks |
-| `make place` | synthesis, floorplan, scan swap, global placement, chain stitching, detailed placement |
-| `make final` | clock tree, routing, the ECO round (and a hold round only if one is left), fill and GDS |
-| `make views` | the hand-off views in `build/views` |
-| `make signoff` | everything above, then `signoff run` with `--record`, our own checks with their bad-input cases, and the scan and reset simulations on the final netlist |
-| `make release` | `make signoff`, then `signoff run --release` |
-| `make commit-views` | copies the text views of the current run into `views/` |
-| `make check-views`, `make pin-map` | the views check and the pin map on the current build (`-selftest` adds the bad inputs) |
+| `make ci` | the test command: function checks with coverage and mutants for both configurations (release 1.1's RTL and the ECO's patched copy), the mutant proofs with their self-test, flow through stitching, floorplan and constraint checks, the ECO comparison's cases on the stitched database, `signoff --early`, own checks |
+| `make place`, `make final`, `make views` | release 1.1's database and views (synthesis to detailed placement; clock tree, route, ECO round, fill and GDS; hand-off views in `build/views`) |
+| `make eco-copy`, `make eco-synth` | the patched copy of the RTL and bench in `build/eco/over_range/src`, and its synthesis with the frozen script |
+| `make eco-final`, `make eco-views` | the ECO on release 1.1's database (comparison, insertion and repair, incremental route, fill and GDS) and its views in `build/eco/over_range/views` |
+| `make signoff`, `make eco-signoff` | `signoff run --record` on `signoff/tical.toml` or `signoff/tical_over_range.toml`, then the own checks with their bad inputs and the scan and reset simulations on that release's final database |
+| `make release` | release 1.2: both databases and both sets of views, the rebuilt release 1.1 views against `views/`, the ECO's own checks, and `signoff run --release` on the ECO's configuration |
+| `make commit-views`, `make eco-commit-views` | copy the text views of the current run into `views/` or `views/over_range/` |
+| `make eco-write-except`, `make eco-frozen-except` | write the frozen check's exceptions from the insertion stage's list, or check them against it |
+| `make eco-picture` | placement pictures of the ECO: the die and the two busiest areas, added cells in red, removed ones in blue |
+| `make check-views`, `make pin-map`, `make hold-buffer-count`, `make unloaded-cells` | own checks on the current build (`-selftest` adds the bad inputs) |
 | `make mutant-proofs` | formal proofs behind two surviving control mutants (`-selftest` runs them where they must fail) |
-| `make hold-buffer-count` | hold buffers of every stage on the final database by endpoint class, with the verdict against 250 on scan paths |
-| `make unloaded-cells` | standard cells without a load on the final database (`-selftest` adds a database with an old `scan_out` buffer) |
-| `make hold-buffers`, `make wrap-bus-timing` | reports on the routed database: each stage's hold buffers timed before and after its repair, the forward wrap buses' slack |
-| `bash tb/run.sh` | the bench's ten runs on the RTL |
+| `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL; `build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve on the patched RTL |
 
-A stage of the flow runs again only when the content of its inputs changes, so a build in a
-`build/` left from another commit redoes only the stages whose inputs differ.
+A stage runs again only when the content of its inputs changes, so a build in a `build/` left
+from another commit redoes only the stages whose inputs differ.
 
 To build a release, check out its tag into a clean folder and run `make release` on 8 threads
 (`NUM_CORES` is 8 by default, and the flow repeats its results only at a fixed thread count):
 
     git clone <repository> tical && cd tical
-    git checkout v1.1        # or v1.0
+    git checkout v1.2        # or v1.1, v1.0
     make release
 
-In run release2, `make release` from a fresh clone with an empty `build/` took 2 h 23 min to GDS
-on 8 threads (synthesis 4 min, global placement 15, clock tree 10, route 65, ECO round 46), then
-the views 17 min, `signoff run --record` 22 to 24 min, own checks and simulations 30 to 35 min, and
-`signoff run --release` 20 min. `.ci/run` passed on a clean clone of `584adb3` in 22 minutes with
-an empty HOME, niced beside the release run (`ci: 6 passed, 0 failed`), and on `a92b8d2` in 26
-minutes (1,533 s) beside the release run's `signoff run --release`.
+In run release2, `make release` of release 1.1 from a fresh clone took 2 h 23 min to GDS on 8
+threads, the views 17 min, `signoff run --record` 22 to 24 min, own checks 30 to 35 min and
+`signoff run --release` 20 min.
 
 ## Hand-off views
 
-`make views` writes `build/views`: `tical.gds`, the abstract `tical.lef`, Liberty models for
-`func` at SS, TT and FF and for `shift` at SS and FF (`tical_func_ss.lib` and so on, each from a
-session of its own), the netlist `tical.v`, SPEF, the SDC of both modes, and the `core_clk` trunk
-description `tical_clock_trunk.txt`. The text views of run full3 are committed in `views/`, each with a header that names its generator, the run and the final stage's content key, and `signoff run` compares them with the ones it builds (`[[rebuilt]]`). `make check-views` reads the abstract and
-each model under a one-instance top and times the ports with the block's budgets. The integration
-notes (`doc/integration.rst`) say how to use them.
+`make views` writes release 1.1's views to `build/views`, and `make eco-views` release 1.2's to
+`build/eco/over_range/views`: `tical.gds`, the abstract `tical.lef`, Liberty models for `func` at
+SS, TT and FF and for `shift` at SS and FF (each from a session of its own), the netlist
+`tical.v`, SPEF, the SDC of both modes, and the `core_clk` trunk description
+`tical_clock_trunk.txt`. The text views are committed, release 1.1's in `views/` (run full3) and
+release 1.2's in `views/over_range/`, each with a header that names its generator, the run and the
+final stage's content key, and each configuration's `[[rebuilt]]` compares them with the ones
+just built. `make check-views` reads the abstract and each model under a one-instance top and
+times the ports with the block's budgets. The integration notes (`doc/integration.rst`) say how to
+use them and what release 1.2 changed.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog of `tical`, one module per file |
+| `rtl/` | SystemVerilog of `tical` as frozen for releases 1.0 and 1.1, one module per file |
+| `eco/over_range/` | release 1.2: the RTL and bench patches, the netlist comparison, the ECO stages, their make rules, and the scripts for the frozen exceptions and the pictures |
 | `macros/` | our own model of the register-file macro |
-| `model/` | Python reference model and the generator of `tests/cases/` |
-| `tb/` | the self-checking bench |
+| `model/` | Python reference model (register map version 2) and the generator of `tests/cases/` |
+| `tb/` | the self-checking bench of release 1.1, as locked |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
 | `scripts/` | own checks and reports: floorplan rules, reset and scan simulations, clock report and trunk description, clock slew, views check, pin map, idle power, SLVT share, utilization, cells without a load, hold buffers, wrap buses, worst paths |
-| `tests/` | bad-input cases of the own checks, simulation benches and models, formal proofs behind surviving mutants |
-| `views/` | the committed text views, compared by sign-off with the ones each run builds |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `tests/` | bad-input cases of the own checks and of the ECO comparison, simulation benches and models, formal proofs behind surviving mutants |
+| `views/` | the committed text views, release 1.2's in `views/over_range/` |
+| `designs/` | the design description of the ECO's patched copy, for its sign-off configuration |
+| `signoff/` | the two sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, plan, review table and integration notes |
 | `runs/` | run table, the sign-off record (`signoff.csv`, written by `signoff run --record`) and run records |
