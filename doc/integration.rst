@@ -549,11 +549,12 @@ wait.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's database with the over-range flags added as a functional ECO: 372
-cells were added and 15 removed, and no other cell moved (run eco2, judged by sign-off's frozen
-check against release 1.1's database). The outline, pins, pin order, power grid and clock tree
+Release 1.2 is release 1.1's database with the over-range flags added as a functional ECO: in
+run eco4, 336 cells are added and 107 removed, and no other cell moves. Sign-off's frozen check
+judges this against release 1.1's database. The outline, pins, pin order, power grid and clock tree
 are release 1.1's, and M7 is unchanged. The new flops are four more sinks on existing leaf nets of
-the R0 and R1 trees. For the chip team the views compare as follows.
+the R0 and R1 trees. For the chip team the views compare as follows (figures of run eco2, whose
+layout differs from eco4's only in the patched cones).
 
 .. list-table:: Views of release 1.2 against release 1.1
    :header-rows: 1
