@@ -60,8 +60,16 @@ Run eco4 and run release3
 -------------------------
 
 Run eco4 is eco3 with the padding: 336 cells added (328 from the comparison and 8 sign-bit
-inverters), 107 start cells removed, 713 nets with changed pins. It was routing when this record
-was written.
+inverters), 107 start cells removed, 713 nets with changed pins. Its first attempt stopped on the
+same pin as eco3's, after 36 minutes::
+
+  [ERROR DRT-1231] Pin trim/lane\[2\].trim_lane/integer_sum\[10\]$_DFF_P_/SE does not have access point
+
+so a new cell beside the flop was not the cause. The pin's net (``net4126``, a scan-enable net)
+kept its wire, and the router stopped when it had to reach the pin again in its third iteration.
+The make loop read the pin from the log and started a second attempt with that net rerouted as
+well, which was running when this record was written. Run eco3's second attempt had then stopped
+on ``trim/lane[2].trim_lane/integer_carry[13]$_DFF_P_/SI``, so a third attempt may follow.
 
 Run release3 is a fresh clone of ``2b0eac6`` with an empty ``build/`` (``/var/cache`` folder of its
 own), built on 8 threads. ``make views`` there rebuilt release 1.1's database, whose DEF equals run
@@ -70,5 +78,6 @@ committed ones only in the order of the SRAM cells' derates, which ``write_sdc``
 ``flow/views.tcl`` now orders them by cell name, which reproduces the committed views byte for
 byte, and after that change the clone's rebuilt release 1.1 views passed ``signoff run
 signoff/tical.toml --only rebuilt`` with 9 of 9. The clone was fast-forwarded to each new commit
-of the ECO scripts and its ECO stages started again, and it runs run eco4's stages beside the
-working build.
+of the ECO scripts and its ECO stages started again. It ran run eco4's stages beside the working
+build with the same counts (336 cells added, 107 removed, 713 nets), stopped on the same pin in
+its first attempt, and was in its second attempt when this record was written.

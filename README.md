@@ -43,11 +43,62 @@ database in the working build (record draft in `runs/release3.rst` once landed):
 | eco1 | 236 / 15 | 570 with changed pins | routed clean; setup -38.0 ps at SS in the flow's extraction (new gates repaired without wire; detect gates hung on the matrix's buffer tree) |
 | eco2 | 372 / 15 | 781 (sign-off `frozen`) | 27 sign-off checks passed, timing met (+29.3 ps, hold +15.9 ps); `equiv`, `rtl`, `gatesim` failed: 38 `pclk`-side registers kept the old `COMMAND` check, which random vectors never exercised |
 | eco3 | 338 / 107 | 715 with changed pins | comparison with SAT proofs; detailed route stopped twice on DRT-1231 at scan pins that new cells abutted |
-| eco4 | 336 / 107 | 713 with changed pins | new cells with one clear site on either side; routing |
+| eco4 | 336 / 107 | 713 with changed pins | new cells with one clear site on either side; the route stopped again at the first of eco3's two pins, so abutment was not the cause; its second attempt, with that pin's net rerouted too, was running at this commit |
 
-Run release3, a clean clone of this work with an empty `build/`, has rebuilt release 1.1's
-database and views (equal to release2's and to `views/`) and is running the same ECO stages.
-Until both land, release 1.2 is not signed off, and `v1.1` stays the signed-off release.
+Run release3, a clean clone with an empty `build/`, rebuilt release 1.1's database and views
+(its DEF equal to run release2's, its text views equal to `views/`) and ran the same ECO stages
+as eco4, with the same counts and the same stop on DRT-1231. Release 1.2 is therefore not signed
+off and not tagged: its views in `views/over_range/` are run eco2's and do not match the current
+scripts, `runs/signoff.csv` has no row for `tical_over_range`, and `v1.1` stays the signed-off
+release. What is left is the route to converge (each retry costs a whole detailed route of 35 to
+40 minutes on 8 threads), then the ECO's views, `make eco-signoff` for the record, and `make
+release` from a clean checkout of the commit that holds them.
+
+### Open items of release 1.2
+
+- Release 1.2 is not signed off and not tagged (see above). The ECO was judged by sign-off only
+  on run eco2 (27 checks passed, `equiv`, `rtl` and `gatesim` failed, since fixed in the
+  comparison); runs eco3 and eco4 have not reached sign-off.
+- Release 1.2 changed four files that release 1.1 also uses, none of which feeds its database:
+  `flow/views.tcl` puts the SRAM cells' derates of the SDC views in order of cell name, since
+  `write_sdc` wrote them in memory order and the release clone's first SDC views differed from
+  the committed ones in that order alone (with the fix they equal them byte for byte);
+  `scripts/idle_power.sh` takes the bench from `BENCH`, since release 1.1's bench expects
+  register map version 1; and `scripts/reset_sim.sh` with its bench takes the ID version from
+  `ID_VERSION` (1 by default). The Makefile's `release` now builds release 1.2.
+- The comparison proves by SAT only the roots whose cones touch a module of a patched file. A
+  patch that rewired the top between unchanged modules would escape it; this patch only adds
+  wires, and sign-off's `equiv` proves the final netlist whole.
+- Each trim output bit takes one XOR, connected to the flop's own output as an XOR or an XNOR,
+  and each lane's sign bit takes one inverter that drives its eleven XORs. The out_data bits take
+  the output detect's gates directly, two inputs on some bits.
+- The comparison reused the `paddr` port nets for the new `pclk` cones, so the input buffers of
+  `paddr` bits 1:0 and 11:6 lost their loads and were removed. Those ports now drive the new
+  gates directly, and their budgets are met (sign-off `slack`).
+- Each DRT-1231 retry costs a whole detailed route of 35 to 40 minutes on 8 threads, and the
+  pins that stopped runs eco3 and eco4 are scan pins of trim lane 2 flops whose nets kept their
+  wires. A clear site beside each new cell did not prevent it. A cheaper cure, such as routing
+  the changed nets in a session of their own and splicing their wires in, was not tried.
+- Mutants of the new logic: sign-off drew one into it, which `flag_states` catches. Of 25 mutants
+  written by hand into the new logic, 21 are caught. Four survive: dropping any one of the trim
+  detect's three protections (core reset, `load_all`, the locked-or-draining qualifier) alone
+  changes no port, and a clear that wins over a set at the same edge cannot be seen inside the
+  specification's clear window. A set edge off by a few cycles can also pass, since a `STATUS`
+  read samples somewhere in a 40 ns window.
+- From release 1.1, still open: the hold buffer count is a report, not a gate; the joined-chain
+  direction is a setting read from one clock stage; the SRAM pins took 623 hold buffers; wire
+  length rose 9% at release 1.1, not measured net by net; one pin (`output3646/A`) at 304.9 ps of
+  slew at SS inside sign-off's 320 ps; the comment in `flow/floorplan.tcl` that says 47.82%
+  (measured 47.80%); mutants 106 and 107 counted as survivors (proved equivalent by `make
+  mutant-proofs` under the stated conditions); `TAPS` 4 or 5 would need more chains than the 12
+  scan ports; the placer forms no lane bands; the DRC deck's 15,054 markers in the stock blocks'
+  classes were not judged one by one; and the locked limits plan 100,000 cells where the
+  requirements speak of about 50,000 placed instances.
+- CI (`.ci/run`, now with the ECO configuration's lock, design, bench and mutants and the
+  comparison's cases) passed on a clean clone of `ee75ed1` with an empty HOME, `ci: 8 passed, 0
+  failed`, in 50 minutes, beside two detailed routes of 8 threads each. It was not timed alone, and
+  the aim is 20. The commits after `ee75ed1` change the ECO's insertion and route loop, which CI
+  does not run, and documents, which `make docs-check` parses.
 
 ## Targets of release 1.1
 
