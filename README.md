@@ -70,8 +70,8 @@ release` from a clean checkout of the commit that holds them.
   patch that rewired the top between unchanged modules would escape it; this patch only adds
   wires, and sign-off's `equiv` proves the final netlist whole.
 - Each trim output bit takes one XOR, connected to the flop's own output as an XOR or an XNOR,
-  and each lane's sign bit takes one inverter that drives its eleven XORs. The out_data bits take
-  the output detect's gates directly, two inputs on some bits.
+  and each lane's sign bit takes one inverter that drives its eleven XORs. The `out_data` bits take the output detect's gates directly; their new loads were not
+  counted bit by bit.
 - The comparison reused the `paddr` port nets for the new `pclk` cones, so the input buffers of
   `paddr` bits 1:0 and 11:6 lost their loads and were removed. Those ports now drive the new
   gates directly, and their budgets are met (sign-off `slack`).
