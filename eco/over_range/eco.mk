@@ -71,6 +71,9 @@ START_DB          := $(BUILD)/final.odb
 START_SPEF        := $(BUILD)/9_eco_hold.spef
 ECO_SIGNAL_LAYERS := M2-M6
 ECO_ROUTE_ATTEMPTS := 6
+# Iterations of each detailed route attempt: the first eight, ahead of the
+# router's slow stubborn-tile passes (11 minutes each on 6 threads here).
+ECO_ROUTE_ITERATIONS := 8
 # The new paths are repaired on global-route estimates, which in this flow
 # have read 20 to 45 ps worse than extraction after detailed routing. 10 ps
 # covers a new net whose route comes out longer than its estimate.
@@ -85,7 +88,8 @@ ECO_PLAN_KEY   := $(call key,$(ECO_SOURCE)/netlist_patch.py $(ECO_SOURCE)/write_
 ECO_INSERT_KEY := $(call key,$(ECO_SOURCE)/insert.tcl $(ECO_SOURCE)/spef_filter.py flow/clock_source.tcl flow/regions.tcl \
   flow/unloaded.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(ECO_PLAN_KEY) $(ECO_SIGNAL_LAYERS) \
   $(TREE_LAYERS) $(LAYER_ADJUSTMENT) $(ECO_REPAIR_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_LIBS) $(FAST_LIBS))
-ECO_ROUTE_KEY  := $(call key,$(ECO_SOURCE)/route.tcl,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS))
+ECO_ROUTE_KEY  := $(call key,$(ECO_SOURCE)/route.tcl $(ECO_SOURCE)/held_route.py $(ECO_SOURCE)/route_timing.tcl \
+  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ITERATIONS))
 ECO_FINAL_KEY  := $(call key,$(ECO_SOURCE)/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_ROUTE_KEY) $(FILL_CELLS) $(GDS_FILES))
 
 $(call eco_keep_if,eco_plan,$(ECO_PLAN_KEY),$(ECO_BUILD)/plan.json)
@@ -112,39 +116,60 @@ $(ECO_STAMPS)/eco_plan: | $(ECO_STAMPS)/eco_synth $(STAMPS)/final
 
 # Patch, clock and scan joins, repair of the new paths, placement
 $(ECO_STAMPS)/eco_insert: | $(ECO_STAMPS)/eco_plan
-	rm -f $(ECO_LOGS)/2_route_*.log
+	rm -f $(ECO_LOGS)/2_route_*.log $(ECO_LOGS)/2_hold_*.log
 	$(call eco_run,insert) $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/insert.tcl | tee $(ECO_LOGS)/1_insert.log
 	echo $(ECO_INSERT_KEY) > $@
 
 # Incremental routing
-# An attempt that stops on a pin without an access point (DRT-1231) names
-# the pin, whose net then loses its wire too in the next attempt. The
-# insertion stage clears the route logs, so the logs found here all belong
-# to the current insertion, and a make that is run again after a failure
-# resumes with the nets that the earlier attempts named.
+# held_route.py writes a scratch copy of the inserted database in which only
+# the nets to be routed are plain nets: those whose pins changed, those that
+# an earlier attempt named, and any other net that lost its wire. A net
+# whose pins equal the start's gets the start's wire back, and every other
+# net holds its wire as special wires, so the router can neither rip up nor
+# need an unchanged net. The routed wires are then spliced into the
+# inserted database, whose other nets keep their wires untouched.
+# An attempt that stops on a pin without an access point (DRT-1231), or
+# whose violations after ECO_ROUTE_ITERATIONS iterations name held nets,
+# prints those nets as "Retry net:" lines, and the next attempt routes them
+# too. The insertion stage clears the route logs, so the logs found here
+# all belong to the current insertion, and a make that is run again after a
+# failure resumes with the nets that the earlier attempts named.
 ECO_RETRY_LIST = $(ECO_REPORTS)/eco_retry_nets.txt
-eco_retry_pins = sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(1)
+OPENROAD_PYTHON = openroad -python -no_init
+ECO_HELD = $(OPENROAD_PYTHON) $(ECO_SOURCE)/held_route.py
 
 $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
-	rm -f $(ECO_RETRY_LIST) $(ECO_BUILD)/2_route.odb
-	touch $(ECO_RETRY_LIST)
-	pins="$$(cat $(ECO_LOGS)/2_route_*.log 2>/dev/null | $(call eco_retry_pins,-) || true)"; \
-	if [ -n "$$pins" ]; then \
-	  ECO_BUILD=$(ECO_BUILD) RETRY_LIST=$(ECO_RETRY_LIST) PINS="$$pins" $(OPENROAD) $(ECO_SOURCE)/pin_nets.tcl; \
-	fi
+	rm -f $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_route_scratch*.odb
 	logs=$$(ls $(ECO_LOGS)/2_route_*.log 2>/dev/null | wc -l || true); \
 	first=$$(( logs + 1 )); \
 	for attempt in $$(seq $$first $(ECO_ROUTE_ATTEMPTS)); do \
+	  { cat $(ECO_LOGS)/2_route_*.log 2>/dev/null || true; } | sed -n 's/^Retry net: //p' | sort -u > $(ECO_RETRY_LIST); \
+	  sort -u $(ECO_REPORTS)/eco_nets.txt $(ECO_RETRY_LIST) | sed '/^$$/d' > $(ECO_REPORTS)/eco_route_request.txt; \
+	  /usr/bin/time -f "hold_$$attempt %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
+	    $(ECO_HELD) hold $(ECO_BUILD)/1_insert.odb $(START_DB) $(ECO_REPORTS)/eco_route_request.txt \
+	    $(ECO_BUILD)/2_route_scratch.odb $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPORTS)/eco_restored_nets.txt \
+	    > $(ECO_LOGS)/2_hold_$$attempt.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_hold_$$attempt.log; exit 1; }; \
+	  grep '^held_route:' $(ECO_LOGS)/2_hold_$$attempt.log; \
 	  status=0; \
-	  /usr/bin/time -f "route_$$attempt %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/route.tcl \
+	  /usr/bin/time -f "route_$$attempt %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) \
+	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) $(ECO_SOURCE)/route.tcl \
 	    > $(ECO_LOGS)/2_route_$$attempt.log 2>&1 || status=$$?; \
-	  tail -n 4 $(ECO_LOGS)/2_route_$$attempt.log; \
+	  grep '^ECO route:\|^Detailed route stopped' $(ECO_LOGS)/2_route_$$attempt.log || true; \
+	  tail -n 2 $(ECO_LOGS)/2_route_$$attempt.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
-	  pins="$$($(call eco_retry_pins,$(ECO_LOGS)/2_route_$$attempt.log))"; \
-	  if [ -z "$$pins" ]; then echo "ECO route attempt $$attempt failed"; exit 1; fi; \
-	  ECO_BUILD=$(ECO_BUILD) RETRY_LIST=$(ECO_RETRY_LIST) PINS="$$pins" $(OPENROAD) $(ECO_SOURCE)/pin_nets.tcl; \
+	  if [ $$status -ne 3 ]; then echo "ECO route attempt $$attempt failed"; exit 1; fi; \
+	  echo "ECO route attempt $$attempt: $$(grep -c '^Retry net: ' $(ECO_LOGS)/2_route_$$attempt.log) held nets to route as well"; \
 	done; \
-	test -f $(ECO_BUILD)/2_route.odb
+	test -f $(ECO_BUILD)/2_route_scratch_routed.odb
+	$(call eco_run,splice) $(ECO_HELD) splice $(ECO_BUILD)/1_insert.odb $(START_DB) $(ECO_REPORTS)/eco_routed_nets.txt \
+	  $(ECO_REPORTS)/eco_restored_nets.txt $(ECO_BUILD)/2_route_scratch_routed.odb $(ECO_BUILD)/2_route.odb \
+	  > $(ECO_LOGS)/2_splice.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_splice.log; exit 1; }
+	grep '^held_route:' $(ECO_LOGS)/2_splice.log
+	wc -l < $(ECO_REPORTS)/eco_routed_nets.txt > $(ECO_REPORTS)/eco_rerouted.txt
+	rm -f $(ECO_BUILD)/2_route_scratch.odb
+	$(call eco_run,route_timing) $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/route_timing.tcl > $(ECO_LOGS)/2_route_timing.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/2_route_timing.log; exit 1; }
+	grep '^ECO route:' $(ECO_LOGS)/2_route_timing.log
 	echo $(ECO_ROUTE_KEY) > $@
 
 # Fill and GDS, as at release 1.1

@@ -1,90 +1,93 @@
-# ECO routing: the nets whose pins changed, and those that the router names
+# ECO detailed routing in the scratch database of held_route.py
+#
+# In that database only the nets to be routed are plain nets; every other
+# net holds its wire as special wires, which the router can neither rip up
+# nor move. The router runs ECO_ROUTE_ITERATIONS iterations. Where it stops
+# on a pin without an access point (DRT-1231), or leaves violations that
+# name a held net, those held nets are printed as "Retry net:" lines and the
+# script ends with status 3, so that the make loop routes them too in the
+# next attempt. Violations between routed nets alone, or ones that name no
+# held net, end it with status 1.
 
 source flow/stage_reports.tcl
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(ECO_BUILD)/1_insert.odb
-set ::clock_tree_built 1
-source flow/read_constraints.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
-# The start nets' guides reach M7, so the router takes the release's layers.
-# The new nets' guides, from the insertion stage, stay on M2 to M6.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TREE_LAYERS)
+read_db $::env(ECO_BUILD)/2_route_scratch.odb
 set block [ord::get_db_block]
+# The changed start nets' guides may reach M7, so the router takes the
+# release's layers. The new nets' guides, from the insertion stage, stay on
+# M2 to M6.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TREE_LAYERS)
 set reports $::env(ECO_REPORTS)
 
-# Nets to route
-# The insertion stage lists the nets whose pins changed. A net that the
-# router stopped on in an earlier attempt (DRT-1231, a pin without an access
-# point while the net kept its wire) is in the retry list.
-proc read_names { path } {
-  if { ![file exists $path] } {
-    return {}
+proc retry { names } {
+  foreach name [lsort -unique $names] {
+    puts "Retry net: $name"
   }
-  set file [open $path]
-  set names [split [string trim [read $file]] \n]
-  close $file
-  return [lsearch -all -inline -not -exact $names {}]
+  exit 3
 }
 
-set changed [read_names $reports/eco_nets.txt]
-set retry [read_names $reports/eco_retry_nets.txt]
-set rerouted 0
-foreach name [lsort -unique [concat $changed $retry]] {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    continue
+proc held_net_of_pin { pin } {
+  global block
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+  if { $inst == "NULL" } {
+    return ""
   }
-  incr rerouted
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  set term [$inst findITerm [string range $pin [expr { $split + 1 }] end]]
+  if { $term == "NULL" || [$term getNet] == "NULL" } {
+    return ""
   }
+  return [[$term getNet] getName]
 }
-puts "ECO route: [llength $changed] nets with changed pins, [llength $retry] from earlier attempts, $rerouted rerouted"
 
 set drc_report $reports/2_route_drc.rpt
-if { [catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
+file delete -force $drc_report
+if { [catch { detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 } message] } {
   puts "Detailed route stopped: $message"
+  if { [regexp {Pin (\S+) does not have access point} $message -> pin] } {
+    set name [held_net_of_pin $pin]
+    if { $name != "" } {
+      retry [list $name]
+    }
+  }
+  utl::error FLW 120 "Detailed route failed, and no held net could be read from: $message"
+}
+
+# Violations: the held nets that they name
+if { ![file exists $drc_report] } {
+  utl::error FLW 123 "No router report $drc_report"
+}
+set channel [open $drc_report]
+set text [read $channel]
+close $channel
+set violations [llength [regexp -all -inline -line {^\s*violation type} $text]]
+if { $violations > 0 } {
   set names {}
-  if { [regexp {DRT-1231} $message] || [regexp {access point} $message] } {
-    if { [regexp {net ([^ ]+?)\.?$} $message -> name] } {
-      lappend names $name
-    } elseif { [regexp {([^ ]+)/([^ /]+) } $message -> inst_name pin_name] } {
-      set inst [$block findInst $inst_name]
-      if { $inst != "NULL" && [$inst findITerm $pin_name] != "NULL" } {
-        lappend names [[[$inst findITerm $pin_name] getNet] getName]
+  foreach line [split $text \n] {
+    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      set name ""
+      if { [regexp {^net:(.+)$} $source -> net_name] } {
+        set name $net_name
+      } elseif { [regexp {^iterm:(.+)$} $source -> pin] } {
+        set name [held_net_of_pin $pin]
+      }
+      if { $name == "" } {
+        continue
+      }
+      set net [$block findNet $name]
+      if { $net != "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        lappend names $name
       }
     }
   }
-  if { [llength $names] == 0 } {
-    utl::error FLW 120 "Detailed route failed, and no net could be read from: $message"
+  puts "ECO route: $violations violations after $::env(ECO_ROUTE_ITERATIONS) iterations, naming [llength [lsort -unique $names]] held nets"
+  if { [llength $names] > 0 } {
+    retry $names
   }
-  set file [open $reports/eco_retry_nets.txt a]
-  puts $file [join $names \n]
-  close $file
-  puts "ECO route: retry with the wires of [join $names {, }] taken out"
-  exit 3
+  utl::error FLW 124 "The router left $violations violations that name no held net, listed in $drc_report"
 }
-write_db $::env(ECO_BUILD)/2_route.odb
+write_db $::env(ECO_BUILD)/2_route_scratch_routed.odb
 check_route $drc_report
-
-# Timing with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(ECO_BUILD)/2_route.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $::env(ECO_BUILD)/2_route.spef
-}
-timing_report $reports/2_route.rpt "After the ECO route, extracted parasitics"
-clock_report $reports/2_clock_tree.rpt "Clock tree after the ECO route, extracted parasitics, slow corner"
-puts [format "ECO route: worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-
-set file [open $reports/eco_rerouted.txt w]
-puts $file $rerouted
-close $file

@@ -1,0 +1,330 @@
+# ECO routing with the unchanged nets held as special wires
+#
+#   openroad -python -no_init held_route.py hold INSERT_DB START_DB NETS SCRATCH_DB ROUTED_LIST RESTORED_LIST
+#   openroad -python -no_init held_route.py splice INSERT_DB START_DB ROUTED_LIST RESTORED_LIST ROUTED_DB OUT_DB
+#
+# hold: in a scratch copy of the inserted database,
+# - a net whose pins equal the start database's (same cells, masters and
+#   pins) but which has lost its wire gets the start's wire back. The
+#   insertion connects new loads to a trim output net before it moves them
+#   to the flop's own output, and the incremental global route then drops
+#   the net's wire although its pins end as they began;
+# - the nets of NETS (pins changed, or named by the router) and every other
+#   net with two or more pins and no wire are to be routed, and lose their
+#   wires;
+# - every other net with a wire gets that wire as special wires of the same
+#   shapes (segments with their extensions, vias at their origins) and becomes
+#   a special net, so that the detailed router sees it as fixed metal and can
+#   neither rip it up nor need its pins. It keeps no guide.
+# The lists of routed and restored nets are written for the splice.
+#
+# splice: the wires of the restored nets are copied from the start database,
+# and those of the routed nets from the routed scratch database, into the
+# inserted database, opcode by opcode, and each copy is compared shape by
+# shape with its source. Every other net of the inserted database is left
+# as it is, so the held nets keep the start's wires.
+#
+# A net to be routed that the router left without a wire, a shape that
+# differs after a copy, or an opcode that the copy does not know stops the
+# script with a non-zero status.
+
+import sys
+import odb
+
+
+def fail(message):
+    print(f"held_route: {message}", flush=True)
+    sys.exit(1)
+
+
+def read_names(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        fail(f"no block in {path}")
+    return db, chip.getBlock()
+
+
+def rect_deltas(wire, index):
+    """A patch's corners relative to the current point: the RECT opcode's
+    word and the three operands after it."""
+    return tuple(wire.getData(index + offset) for offset in range(4))
+
+
+def decoded(wire):
+    """The wire's opcodes with names in place of database objects, for
+    comparing a copy with its source."""
+    D = odb.dbWireDecoder
+    decoder = D()
+    decoder.begin(wire)
+    items = []
+    op = decoder.next()
+    while op != D.END_DECODE:
+        layer = decoder.getLayer()
+        item = [op, layer.getName() if layer is not None else None]
+        if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+            item.append(decoder.getWireType())
+            if op != D.PATH:
+                item.append(decoder.getJunctionValue())
+        elif op == D.POINT:
+            item.append(tuple(decoder.getPoint()))
+        elif op == D.POINT_EXT:
+            item.append(tuple(decoder.getPoint_ext()))
+        elif op == D.TECH_VIA:
+            item.append(decoder.getTechVia().getName())
+        elif op == D.VIA:
+            item.append(decoder.getVia().getName())
+        elif op == D.RECT:
+            item.append(rect_deltas(wire, decoder.getJunctionId()))
+        elif op == D.ITERM:
+            term = decoder.getITerm()
+            item.append((term.getInst().getName(), term.getMTerm().getName()))
+        elif op == D.BTERM:
+            item.append(decoder.getBTerm().getName())
+        elif op == D.RULE:
+            item.append(decoder.getRule().getName())
+        items.append(tuple(item))
+        op = decoder.next()
+    return items
+
+
+def wire_shapes(wire):
+    """The wire's metal: ('seg', layer, box), ('via', name, x, y, tech) and
+    ('rect', layer, box) for each patch."""
+    shapes = []
+    itr = odb.dbWirePathItr()
+    itr.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while itr.getNextPath(path):
+        while itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                shapes.append(("via", via.getName(), x, y, shape.getTechVia() is not None))
+            else:
+                shapes.append(("seg", shape.getTechLayer().getName(),
+                               shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    D = odb.dbWireDecoder
+    decoder = D()
+    decoder.begin(wire)
+    point = None
+    op = decoder.next()
+    while op != D.END_DECODE:
+        if op == D.POINT:
+            point = decoder.getPoint()
+        elif op == D.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif op == D.RECT:
+            if point is None:
+                fail(f"a patch of net {wire.getNet().getName()} comes before any point")
+            dx1, dy1, dx2, dy2 = rect_deltas(wire, decoder.getJunctionId())
+            x, y = point
+            shapes.append(("rect", decoder.getLayer().getName(),
+                           x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2), y + max(dy1, dy2)))
+        op = decoder.next()
+    return shapes
+
+
+def pins(net):
+    """The net's pins as (cell, master, pin) and ports, in order."""
+    terms = sorted((term.getInst().getName(), term.getInst().getMaster().getName(), term.getMTerm().getName())
+                   for term in net.getITerms())
+    return terms, sorted(term.getName() for term in net.getBTerms())
+
+
+def write_names(path, names):
+    with open(path, "w") as handle:
+        for name in names:
+            handle.write(name + "\n")
+
+
+def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list):
+    db, block = load(insert_db)
+    tech = db.getTech()
+    _, start_block = load(start_db)
+    listed = set(read_names(nets_file))
+    route = set()
+    restored = []
+    found = 0
+    for net in block.getNets():
+        name = net.getName()
+        if name in listed:
+            found += 1
+            route.add(name)
+            continue
+        if net.isSpecial() or net.getWire() is not None or net.getITermCount() + net.getBTermCount() < 2:
+            continue
+        start_net = start_block.findNet(name)
+        if start_net is not None and start_net.getWire() is not None and pins(start_net) == pins(net):
+            copy_wire(start_net.getWire(), net, block, tech)
+            if decoded(net.getWire()) != decoded(start_net.getWire()):
+                fail(f"net {name}: the restored wire differs from the start's")
+            restored.append(name)
+        else:
+            route.add(name)
+    if found != len(listed):
+        fail(f"{len(listed) - found} of the {len(listed)} listed nets are not in {insert_db}")
+
+    held = 0
+    held_shapes = 0
+    for net in block.getNets():
+        name = net.getName()
+        wire = net.getWire()
+        if name in route:
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+            continue
+        if net.isSpecial():
+            continue
+        net.clearGuides()
+        if wire is None:
+            continue
+        shapes = wire_shapes(wire)
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for shape in shapes:
+            if shape[0] == "via":
+                _, via_name, x, y, is_tech = shape
+                via = tech.findVia(via_name) if is_tech else block.findVia(via_name)
+                if via is None:
+                    fail(f"via {via_name} of net {name} not found")
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                _, layer_name, x1, y1, x2, y2 = shape
+                odb.dbSBox_create(swire, tech.findLayer(layer_name), x1, y1, x2, y2, "NONE")
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+        held_shapes += len(shapes)
+    odb.write_db(db, scratch_db)
+    write_names(routed_list, sorted(route))
+    write_names(restored_list, sorted(restored))
+    print(f"held_route: {len(route)} nets to route ({found} listed, {len(route) - found} without a wire), "
+          f"{len(restored)} wires restored from the start, {held} nets held as special wires "
+          f"({held_shapes} shapes)", flush=True)
+
+
+def copy_wire(source, target_net, block, tech):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(target_net))
+    junctions = {}
+    D = odb.dbWireDecoder
+    op = decoder.next()
+    while op != D.END_DECODE:
+        if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+            rule = None
+            if decoder.peek() == D.RULE:
+                kind = op
+                layer = decoder.getLayer()
+                wire_type = decoder.getWireType()
+                value = decoder.getJunctionValue() if op != D.PATH else None
+                decoder.next()
+                rule = decoder.getRule()
+                target_rule = block.findNonDefaultRule(rule.getName())
+                if target_rule is None:
+                    fail(f"rule {rule.getName()} not in the target block")
+                rule_args = (target_rule,)
+            else:
+                kind = op
+                layer = decoder.getLayer()
+                wire_type = decoder.getWireType()
+                value = decoder.getJunctionValue() if op != D.PATH else None
+                rule_args = ()
+            target_layer = tech.findLayer(layer.getName()) if layer is not None else None
+            if kind == D.PATH:
+                encoder.newPath(target_layer, wire_type, *rule_args)
+            elif kind == D.JUNCTION:
+                encoder.newPath(junctions[value], wire_type, *rule_args)
+            elif kind == D.SHORT:
+                encoder.newPathShort(junctions[value], target_layer, wire_type, *rule_args)
+            else:
+                encoder.newPathVirtualWire(junctions[value], target_layer, wire_type, *rule_args)
+        elif op == D.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif op == D.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, ext)
+        elif op == D.TECH_VIA:
+            via = tech.findVia(decoder.getTechVia().getName())
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif op == D.VIA:
+            name = decoder.getVia().getName()
+            via = block.findVia(name)
+            if via is None:
+                via = odb.dbVia_copy(block, decoder.getVia())
+            junctions[decoder.getJunctionId()] = encoder.addVia(via)
+        elif op == D.RECT:
+            encoder.addRect(*rect_deltas(source, decoder.getJunctionId()))
+        elif op == D.ITERM:
+            iterm = decoder.getITerm()
+            inst = block.findInst(iterm.getInst().getName())
+            target = inst.findITerm(iterm.getMTerm().getName()) if inst is not None else None
+            if target is None:
+                fail(f"pin {iterm.getInst().getName()}/{iterm.getMTerm().getName()} not in the target block")
+            encoder.addITerm(target)
+        elif op == D.BTERM:
+            target = block.findBTerm(decoder.getBTerm().getName())
+            if target is None:
+                fail(f"port {decoder.getBTerm().getName()} not in the target block")
+            encoder.addBTerm(target)
+        else:
+            fail(f"opcode {op} of net {target_net.getName()} is not copied")
+        op = decoder.next()
+    encoder.end()
+
+
+def splice(insert_db, start_db, routed_list, restored_list, routed_db, out_db):
+    db, block = load(insert_db)
+    tech = db.getTech()
+    _, start_block = load(start_db)
+    _, routed_block = load(routed_db)
+    counts = {}
+    for kind, source_block, names in (("restored", start_block, read_names(restored_list)),
+                                      ("routed", routed_block, read_names(routed_list))):
+        copied = 0
+        shapes = 0
+        for name in names:
+            source_net = source_block.findNet(name)
+            target_net = block.findNet(name)
+            if source_net is None or target_net is None:
+                fail(f"{kind} net {name} missing")
+            if target_net.getWire() is not None:
+                odb.dbWire_destroy(target_net.getWire())
+            source = source_net.getWire()
+            if source is None:
+                if kind == "routed" and source_net.getITermCount() + source_net.getBTermCount() < 2:
+                    continue
+                fail(f"{kind} net {name} has no wire")
+            copy_wire(source, target_net, block, tech)
+            if decoded(source) != decoded(target_net.getWire()) or wire_shapes(source) != wire_shapes(target_net.getWire()):
+                fail(f"net {name}: the copied wire differs from its source")
+            copied += 1
+            shapes += len(wire_shapes(source))
+        counts[kind] = (copied, shapes)
+    odb.write_db(db, out_db)
+    print(f"held_route: {counts['restored'][0]} wires restored from the start ({counts['restored'][1]} shapes) "
+          f"and {counts['routed'][0]} routed wires ({counts['routed'][1]} shapes) copied, each equal shape by shape",
+          flush=True)
+
+
+def main():
+    if len(sys.argv) == 8 and sys.argv[1] == "hold":
+        hold(*sys.argv[2:8])
+    elif len(sys.argv) == 8 and sys.argv[1] == "splice":
+        splice(*sys.argv[2:8])
+    else:
+        fail("usage: held_route.py hold INSERT_DB START_DB NETS SCRATCH_DB ROUTED_LIST RESTORED_LIST"
+             " | splice INSERT_DB START_DB ROUTED_LIST RESTORED_LIST ROUTED_DB OUT_DB")
+
+
+main()
