@@ -71,8 +71,10 @@ START_DB          := $(BUILD)/final.odb
 START_SPEF        := $(BUILD)/9_eco_hold.spef
 ECO_SIGNAL_LAYERS := M2-M6
 ECO_ROUTE_ATTEMPTS := 6
-# Iterations of each detailed route attempt: the first eight, ahead of the
-# router's slow stubborn-tile passes (11 minutes each on 6 threads here).
+# The router's last iteration in each attempt (-droute_end_iter): iterations
+# 0 to 8, the last of them the first stubborn-tile pass, which took 11
+# minutes on 6 threads in a trial. Its later stubborn-tile passes took as
+# long each and cleared few violations, which naming the held nets clears.
 ECO_ROUTE_ITERATIONS := 8
 # The new paths are repaired on global-route estimates, which in this flow
 # have read 20 to 45 ps worse than extraction after detailed routing. 10 ps
@@ -89,7 +91,7 @@ ECO_INSERT_KEY := $(call key,$(ECO_SOURCE)/insert.tcl $(ECO_SOURCE)/spef_filter.
   flow/unloaded.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(ECO_PLAN_KEY) $(ECO_SIGNAL_LAYERS) \
   $(TREE_LAYERS) $(LAYER_ADJUSTMENT) $(ECO_REPAIR_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_LIBS) $(FAST_LIBS))
 ECO_ROUTE_KEY  := $(call key,$(ECO_SOURCE)/route.tcl $(ECO_SOURCE)/held_route.py $(ECO_SOURCE)/route_timing.tcl \
-  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ITERATIONS))
+  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ITERATIONS) $(LEFS))
 ECO_FINAL_KEY  := $(call key,$(ECO_SOURCE)/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_ROUTE_KEY) $(FILL_CELLS) $(GDS_FILES))
 
 $(call eco_keep_if,eco_plan,$(ECO_PLAN_KEY),$(ECO_BUILD)/plan.json)
@@ -131,15 +133,20 @@ $(ECO_STAMPS)/eco_insert: | $(ECO_STAMPS)/eco_plan
 # An attempt that stops on a pin without an access point (DRT-1231), or
 # whose violations after ECO_ROUTE_ITERATIONS iterations name held nets,
 # prints those nets as "Retry net:" lines, and the next attempt routes them
-# too. The insertion stage clears the route logs, so the logs found here
-# all belong to the current insertion, and a make that is run again after a
-# failure resumes with the nets that the earlier attempts named.
+# too. The insertion stage clears the route logs, and so does a change of
+# the route stage's key, so the logs found here all belong to the current
+# insertion and scripts, and a make that is run again after a failure
+# resumes with the nets that the earlier attempts named.
 ECO_RETRY_LIST = $(ECO_REPORTS)/eco_retry_nets.txt
 OPENROAD_PYTHON = openroad -python -no_init
 ECO_HELD = $(OPENROAD_PYTHON) $(ECO_SOURCE)/held_route.py
 
 $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 	rm -f $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_route_scratch*.odb
+	mkdir -p $(ECO_LOGS)
+	if [ "$$(cat $(ECO_LOGS)/2_route.key 2>/dev/null || true)" != "$(ECO_ROUTE_KEY)" ]; then \
+	  rm -f $(ECO_LOGS)/2_route_*.log $(ECO_LOGS)/2_hold_*.log; echo $(ECO_ROUTE_KEY) > $(ECO_LOGS)/2_route.key; \
+	fi
 	logs=$$(ls $(ECO_LOGS)/2_route_*.log 2>/dev/null | wc -l || true); \
 	first=$$(( logs + 1 )); \
 	for attempt in $$(seq $$first $(ECO_ROUTE_ATTEMPTS)); do \
@@ -147,7 +154,7 @@ $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 	  sort -u $(ECO_REPORTS)/eco_nets.txt $(ECO_RETRY_LIST) | sed '/^$$/d' > $(ECO_REPORTS)/eco_route_request.txt; \
 	  /usr/bin/time -f "hold_$$attempt %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
 	    $(ECO_HELD) hold $(ECO_BUILD)/1_insert.odb $(START_DB) $(ECO_REPORTS)/eco_route_request.txt \
-	    $(ECO_BUILD)/2_route_scratch.odb $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPORTS)/eco_restored_nets.txt \
+	    $(ECO_BUILD)/2_route_scratch.odb $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPORTS)/eco_restored_nets.txt $(LEFS) \
 	    > $(ECO_LOGS)/2_hold_$$attempt.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_hold_$$attempt.log; exit 1; }; \
 	  grep '^held_route:' $(ECO_LOGS)/2_hold_$$attempt.log; \
 	  status=0; \

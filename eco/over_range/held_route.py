@@ -1,6 +1,6 @@
 # ECO routing with the unchanged nets held as special wires
 #
-#   openroad -python -no_init held_route.py hold INSERT_DB START_DB NETS SCRATCH_DB ROUTED_LIST RESTORED_LIST
+#   openroad -python -no_init held_route.py hold INSERT_DB START_DB NETS SCRATCH_DB ROUTED_LIST RESTORED_LIST LEF...
 #   openroad -python -no_init held_route.py splice INSERT_DB START_DB ROUTED_LIST RESTORED_LIST ROUTED_DB OUT_DB
 #
 # hold: in a scratch copy of the inserted database,
@@ -16,7 +16,12 @@
 #   shapes (segments with their extensions, vias at their origins) and becomes
 #   a special net, so that the detailed router sees it as fixed metal and can
 #   neither rip it up nor need its pins. It keeps no guide.
-# The lists of routed and restored nets are written for the splice.
+# The scratch database is then written as DEF and read back into a new
+# database from the LEF files, with the routed nets' guides copied over, so
+# that it carries none of the start's access points: the router crashed on
+# a scratch database written straight from the inserted one, in its last
+# step (dbITerm::setAccessPoint, SIGSEGV). The lists of routed and restored
+# nets are written for the splice.
 #
 # splice: the wires of the restored nets are copied from the start database,
 # and those of the routed nets from the routed scratch database, into the
@@ -28,6 +33,7 @@
 # differs after a copy, or an opcode that the copy does not know stops the
 # script with a non-zero status.
 
+import os
 import sys
 import odb
 
@@ -146,7 +152,7 @@ def write_names(path, names):
             handle.write(name + "\n")
 
 
-def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list):
+def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list, lefs):
     db, block = load(insert_db)
     tech = db.getTech()
     _, start_block = load(start_db)
@@ -203,12 +209,43 @@ def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list)
         net.setSpecial()
         held += 1
         held_shapes += len(shapes)
-    odb.write_db(db, scratch_db)
+    # DEF round trip, guides copied by net name
+    def_file = scratch_db + ".def"
+    if not odb.write_def(block, def_file):
+        fail(f"could not write {def_file}")
+    fresh = odb.dbDatabase.create()
+    for lef in lefs:
+        odb.read_lef(fresh, lef)
+    if fresh.getTech() is None or fresh.getNumberOfMasters() == 0:
+        fail(f"no technology or cells read from {' '.join(lefs)}")
+    if odb.read_def(fresh.getTech(), def_file) is None:
+        fail(f"could not read {def_file}")
+    fresh_block = fresh.getChip().getBlock()
+    fresh_tech = fresh.getTech()
+    guides = 0
+    for name in sorted(route):
+        net = block.findNet(name)
+        fresh_net = fresh_block.findNet(name)
+        if fresh_net is None:
+            fail(f"net {name} lost in the DEF round trip")
+        for guide in net.getGuides():
+            via_layer = guide.getViaLayer()
+            copy = odb.dbGuide_create(fresh_net, fresh_tech.findLayer(guide.getLayer().getName()),
+                                      fresh_tech.findLayer(via_layer.getName()) if via_layer is not None else None,
+                                      guide.getBox(), guide.isCongested())
+            copy.setIsConnectedToTerm(guide.isConnectedToTerm())
+            copy.setIsJumper(guide.isJumper())
+            guides += 1
+    held_after = sum(1 for net in fresh_block.getNets() if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"))
+    if held_after != held:
+        fail(f"{held} nets held, but {held_after} special signal nets after the DEF round trip")
+    odb.write_db(fresh, scratch_db)
+    os.remove(def_file)
     write_names(routed_list, sorted(route))
     write_names(restored_list, sorted(restored))
     print(f"held_route: {len(route)} nets to route ({found} listed, {len(route) - found} without a wire), "
           f"{len(restored)} wires restored from the start, {held} nets held as special wires "
-          f"({held_shapes} shapes)", flush=True)
+          f"({held_shapes} shapes), {guides} guides copied", flush=True)
 
 
 def copy_wire(source, target_net, block, tech):
@@ -318,12 +355,12 @@ def splice(insert_db, start_db, routed_list, restored_list, routed_db, out_db):
 
 
 def main():
-    if len(sys.argv) == 8 and sys.argv[1] == "hold":
-        hold(*sys.argv[2:8])
+    if len(sys.argv) > 8 and sys.argv[1] == "hold":
+        hold(*sys.argv[2:8], sys.argv[8:])
     elif len(sys.argv) == 8 and sys.argv[1] == "splice":
         splice(*sys.argv[2:8])
     else:
-        fail("usage: held_route.py hold INSERT_DB START_DB NETS SCRATCH_DB ROUTED_LIST RESTORED_LIST"
+        fail("usage: held_route.py hold INSERT_DB START_DB NETS SCRATCH_DB ROUTED_LIST RESTORED_LIST LEF..."
              " | splice INSERT_DB START_DB ROUTED_LIST RESTORED_LIST ROUTED_DB OUT_DB")
 
 
