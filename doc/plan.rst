@@ -800,8 +800,12 @@ region tree, joins that flop's clock leaf and scan enable, and enters a chain of
 between two of the stitch's chain units, never between a synchronizer's two stages. The new
 paths are repaired with every start cell and net marked do-not-touch, on global-route estimates
 for the nets whose pins changed and release 1.1's extraction for the rest. Only the nets whose
-pins changed lose their wires, the new routes stay below M7, and a net on which the router stops
-for want of an access point (DRT-1231) is rerouted in a second attempt.
+pins changed lose their wires, and a net whose pins end as they began keeps its start wire. They
+are routed in a scratch copy of the database in which every other net holds its wire as special
+wires, so that the router can neither rip up an unchanged net nor need its pins, and the routed
+wires are spliced back. The new routes stay below M7. A held net on which the router stops for
+want of an access point (DRT-1231), or that its violations name after nine iterations, is routed
+too in the next attempt and counts against the limit below.
 
 The ECO's targets are release 1.1's, and in addition no start cell moved, at most 400 cells added,
 at most 2% of the start database's 48,068 nets rerouted and M7 unchanged, which sign-off's frozen
