@@ -1,6 +1,8 @@
 Release 1.2: over-range ECO, runs eco1 to eco4 and release3
 ===========================================================
 
+The runs that follow, eco5 and release4, are recorded in ``runs/release4.rst``.
+
 Release 1.2 adds register map version 2 (two sticky over-range flags) to release 1.1's signed-off
 database as a functional ECO. The RTL, bench and scripts of release 1.1 are unchanged, and
 ``eco/over_range/`` holds the RTL and bench patches and the ECO stages. Every run below starts from
@@ -50,8 +52,9 @@ on another pin of the same trim lane::
   [ERROR DRT-1231] Pin trim/lane\[2\].trim_lane/integer_sum\[10\]$_DFF_P_/SE does not have access point
   [ERROR DRT-1231] Pin trim/lane\[2\].trim_lane/integer_carry\[13\]$_DFF_P_/SI does not have access point
 
-Both pins belong to start flops that a new cell abutted, and both nets kept their wires. The
-router's error reaches the script only as its message id, so the first attempt ended without a
+Both nets kept their wires. These were taken at the time for pins that a new cell abutted; a
+later look at run eco4's inserted database found no new cell within 3 um of the first flop, so
+that reading was wrong (see run eco5 in ``runs/release4.rst``). The router's error reaches the script only as its message id, so the first attempt ended without a
 net to retry. The make loop now reads the pin from the attempt's log and finds its net, and a
 make that is run again resumes with the nets that earlier attempts named. Each retry costs a whole
 detailed route, so eco4 legalizes the new cells with one clear site on either side.

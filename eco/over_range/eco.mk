@@ -282,8 +282,16 @@ eco-hold-buffer-count:
 
 # Placement pictures for the run record: the die and the two busiest areas
 # of added cells
-.PHONY: eco-picture
+.PHONY: eco-picture eco-route-picture
 
 eco-picture:
 	$(PYTHON_EXE) $(ECO_SOURCE)/picture.py $(ECO_BUILD)/final.def $(BUILD)/final.def $(ECO_REPORTS)/eco_cells.txt \
 	  $(ECO_REPORTS)/eco_placement $(LEFS)
+
+# Routed picture of the busiest area of added cells (area 1 of eco-picture),
+# 24 x 14 um around its centre
+ECO_ROUTE_PICTURE_AREA ?= 161 81 185 95
+
+eco-route-picture:
+	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO_BUILD) AREA='$(ECO_ROUTE_PICTURE_AREA)' OUT=$(ECO_REPORTS)/eco_routed_area1.png \
+	  $(OPENROAD) $(ECO_SOURCE)/route_picture.tcl

@@ -1,5 +1,5 @@
 # tical abstract, occupied layers bloated
-# written by flow/views.tcl (make views) from run eco2, final stage key 5eb7feddf597
+# written by flow/views.tcl (make views) from run eco5, final stage key 902135f178d3
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
