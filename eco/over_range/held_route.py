@@ -12,6 +12,13 @@
 # - the nets of NETS (pins changed, or named by the router) and every other
 #   net with two or more pins and no wire are to be routed, and lose their
 #   wires;
+# - a held wire that overlaps a new cell's pin or obstruction, or comes
+#   nearer to one than the layer's spacing, is routed too: the router takes
+#   a special wire and a cell's pin both as fixed and judges no violation
+#   between them, and ASAP7's cells have pins on M2, where start wires run
+#   over the sites that the new cells took (run eco5 found 33 such shorts
+#   at sign-off's lvs). Twice the layer's minimum spacing is taken, so that
+#   end-of-line rules are covered as well;
 # - every other net with a wire gets that wire as special wires of the same
 #   shapes (segments with their extensions, vias at their origins) and becomes
 #   a special net, so that the detailed router sees it as fixed metal and can
@@ -152,10 +159,80 @@ def write_names(path, names):
             handle.write(name + "\n")
 
 
+BIN = 2000
+
+
+def cell_shapes(block, start_block):
+    """Pins and obstructions of the cells that the start lacks, binned by
+    place: {(layer, bx, by): [(x1, y1, x2, y2, cell)]}."""
+    bins = {}
+    for inst in block.getInsts():
+        if start_block.findInst(inst.getName()) is not None:
+            continue
+        transform = inst.getTransform()
+        boxes = []
+        for mterm in inst.getMaster().getMTerms():
+            for mpin in mterm.getMPins():
+                boxes.extend(mpin.getGeometry())
+        boxes.extend(inst.getMaster().getObstructions())
+        for box in boxes:
+            layer = box.getTechLayer()
+            if layer is None:
+                continue
+            corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            x1, x2 = sorted(corner.x() for corner in corners)
+            y1, y2 = sorted(corner.y() for corner in corners)
+            for bx in range(x1 // BIN, x2 // BIN + 1):
+                for by in range(y1 // BIN, y2 // BIN + 1):
+                    bins.setdefault((layer.getName(), bx, by), []).append((x1, y1, x2, y2, inst.getName()))
+    return bins
+
+
+def wire_boxes(shapes, tech, block):
+    """Every box of a wire's shapes, vias by their layers: (layer, x1, y1, x2, y2)."""
+    boxes = []
+    for shape in shapes:
+        if shape[0] == "via":
+            _, name, x, y, is_tech = shape
+            via = tech.findVia(name) if is_tech else block.findVia(name)
+            for box in via.getBoxes():
+                boxes.append((box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y,
+                              box.xMax() + x, box.yMax() + y))
+        else:
+            boxes.append(shape[1:6])
+    return boxes
+
+
+def conflict(boxes, bins, spacing):
+    """The first new cell whose shapes overlap one of the boxes, or lie
+    nearer than the layer's gap, or None."""
+    for layer, x1, y1, x2, y2 in boxes:
+        gap = spacing.get(layer)
+        if gap is None:
+            continue
+        seen = set()
+        for bx in range((x1 - gap) // BIN, (x2 + gap) // BIN + 1):
+            for by in range((y1 - gap) // BIN, (y2 + gap) // BIN + 1):
+                for cx1, cy1, cx2, cy2, cell in bins.get((layer, bx, by), ()):
+                    if (cx1, cy1, cx2, cy2) in seen:
+                        continue
+                    seen.add((cx1, cy1, cx2, cy2))
+                    if x1 - gap < cx2 and cx1 < x2 + gap and y1 - gap < cy2 and cy1 < y2 + gap:
+                        return cell
+    return None
+
+
 def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list, lefs):
     db, block = load(insert_db)
     tech = db.getTech()
     _, start_block = load(start_db)
+    bins = cell_shapes(block, start_block)
+    spacing = {}
+    for layer in tech.getLayers():
+        if layer.getType() in ("ROUTING", "CUT") and layer.getName() in {key[0] for key in bins}:
+            spacing[layer.getName()] = 2 * layer.getSpacing()
     listed = set(read_names(nets_file))
     route = set()
     restored = []
@@ -178,6 +255,19 @@ def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list,
             route.add(name)
     if found != len(listed):
         fail(f"{len(listed) - found} of the {len(listed)} listed nets are not in {insert_db}")
+
+    # Held wires that meet a new cell's shapes
+    crossing = []
+    for net in block.getNets():
+        name = net.getName()
+        wire = net.getWire()
+        if name in route or net.isSpecial() or wire is None:
+            continue
+        cell = conflict(wire_boxes(wire_shapes(wire), tech, block), bins, spacing)
+        if cell is not None:
+            crossing.append(name)
+            route.add(name)
+    write_names(scratch_db + ".crossing.txt", sorted(crossing))
 
     held = 0
     held_shapes = 0
@@ -241,9 +331,11 @@ def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list,
         fail(f"{held} nets held, but {held_after} special signal nets after the DEF round trip")
     odb.write_db(fresh, scratch_db)
     os.remove(def_file)
+    restored = [name for name in restored if name not in route]
     write_names(routed_list, sorted(route))
     write_names(restored_list, sorted(restored))
-    print(f"held_route: {len(route)} nets to route ({found} listed, {len(route) - found} without a wire), "
+    print(f"held_route: {len(route)} nets to route ({found} listed, {len(crossing)} whose wires meet new cells, "
+          f"{len(route) - found - len(crossing)} without a wire), "
           f"{len(restored)} wires restored from the start, {held} nets held as special wires "
           f"({held_shapes} shapes), {guides} guides copied", flush=True)
 

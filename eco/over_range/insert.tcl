@@ -90,6 +90,33 @@ proc find_inst { name } {
   return $inst
 }
 
+# An input port reaches the logic through the buffer that the flow put on it,
+# and sign-off's port_buffers rule wants it so. A patch load that the plan
+# hangs on an input port's net goes on that buffer's output instead, which
+# carries the same value.
+proc port_buffer_output { net } {
+  set input 0
+  foreach term [$net getBTerms] {
+    if { [$term getIoType] == "INPUT" } {
+      set input 1
+    }
+  }
+  if { !$input } {
+    return $net
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if { [$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+          return [$out getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
 proc plan_net { reference } {
   set block [ord::get_db_block]
   if { [dict exists $reference db] } {
@@ -97,7 +124,7 @@ proc plan_net { reference } {
     if { $net == "NULL" } {
       utl::error FLW 101 "The plan names net [dict get $reference db], which the database lacks"
     }
-    return $net
+    return [port_buffer_output $net]
   }
   set name [dict get $reference new]
   set net [$block findNet $name]
