@@ -35,30 +35,32 @@ patched copies and the new netlist, and holds a `[frozen]` table against release
 ## Release 1.2 in progress
 
 This commit holds release 1.2's RTL and bench patches, the ECO stages and the ECO's configuration,
-but not yet its committed views, sign-off record or tag. Four trials have run on release 1.1's
-database in the working build (record draft in `runs/release3.rst` once landed):
+but not yet its sign-off record or tag. Six trials have run on release 1.1's database in the
+working build (records in `runs/release3.rst` and `runs/release4.rst`):
 
 | Run | Cells added / removed | Nets rerouted | Result |
 | --- | --- | --- | --- |
 | eco1 | 236 / 15 | 570 with changed pins | routed clean; setup -38.0 ps at SS in the flow's extraction (new gates repaired without wire; detect gates hung on the matrix's buffer tree) |
 | eco2 | 372 / 15 | 781 (sign-off `frozen`) | 27 sign-off checks passed, timing met (+29.3 ps, hold +15.9 ps); `equiv`, `rtl`, `gatesim` failed: 38 `pclk`-side registers kept the old `COMMAND` check, which random vectors never exercised |
-| eco3 | 338 / 107 | 715 with changed pins | comparison with SAT proofs; detailed route stopped twice on DRT-1231 at scan pins that new cells abutted |
-| eco4 | 336 / 107 | 713 with changed pins | new cells with one clear site on either side; the route stopped again at the first of eco3's two pins, so abutment was not the cause; its second attempt, with that pin's net rerouted too, was running at this commit |
+| eco3 | 338 / 107 | 715 with changed pins | comparison with SAT proofs; detailed route stopped twice on DRT-1231 at scan pins of nets that kept their wires |
+| eco4 | 336 / 107 | 713 with changed pins | new cells with one clear site on either side; the route stopped again at the first of eco3's two pins |
+| eco5 | 336 / 107 | 730 routed, 96 start wires restored | unchanged nets held as special wires in a scratch copy; routed clean in three attempts (53 min), setup +32.1 ps, hold +15.7 ps in the flow's extraction; sign-off (release clone) failed `lvs` (33 shorts where held M2 wires ran over new cells' M2 pins) and `electrical` (`paddr` input buffers removed) |
+| eco6 | running at this commit | | patch loads on input ports moved to the port buffers' outputs; held wires that come within twice the spacing of a new cell's shapes are routed too |
 
-Run release3, a clean clone with an empty `build/`, rebuilt release 1.1's database and views
-(its DEF equal to run release2's, its text views equal to `views/`) and ran the same ECO stages
-as eco4, with the same counts and the same stop on DRT-1231. Release 1.2 is therefore not signed
-off and not tagged: its views in `views/over_range/` are run eco2's and do not match the current
-scripts, `runs/signoff.csv` has no row for `tical_over_range`, and `v1.1` stays the signed-off
-release. What is left is the route to converge (each retry costs a whole detailed route of 35 to
-40 minutes on 8 threads), then the ECO's views, `make eco-signoff` for the record, and `make
-release` from a clean checkout of the commit that holds them.
+Run release3 (a clean clone with an empty `build/`) rebuilt release 1.1's database and views:
+its DEF equals run release2's and its text views equal `views/`. The same clone has since run each
+ECO trial beside the working build, and for run eco5 its final DEF and all nine text views
+equalled the working build's. `views/over_range/` holds run eco5's views, which eco6 will
+replace. The 19 `tical_over_range` rows in `runs/signoff.csv` are run eco2's, written by its
+`signoff run --record` and committed with the comparison's SAT proofs; the record run of the
+release will replace them. `v1.1` stays the signed-off release.
 
 ### Open items of release 1.2
 
-- Release 1.2 is not signed off and not tagged (see above). The ECO was judged by sign-off only
-  on run eco2 (27 checks passed, `equiv`, `rtl` and `gatesim` failed, since fixed in the
-  comparison); runs eco3 and eco4 have not reached sign-off.
+- Release 1.2 is not signed off and not tagged (see above). Sign-off judged run eco2 (27 checks
+  passed; `equiv`, `rtl` and `gatesim` failed, since fixed in the comparison) and, in part, run
+  eco5 in the release clone (stopped after `lvs`: `parasitics`, `electrical` and `lvs` failed,
+  every other check run by then passed, among them `frozen`, `slack`, `equiv` and `bench`).
 - Release 1.2 changed four files that release 1.1 also uses, none of which feeds its database:
   `flow/views.tcl` puts the SRAM cells' derates of the SDC views in order of cell name, since
   `write_sdc` wrote them in memory order and the release clone's first SDC views differed from
@@ -75,10 +77,14 @@ release` from a clean checkout of the commit that holds them.
 - The comparison reused the `paddr` port nets for the new `pclk` cones, so the input buffers of
   `paddr` bits 1:0 and 11:6 lost their loads and were removed. Those ports now drive the new
   gates directly, and their budgets are met (sign-off `slack`).
-- Each DRT-1231 retry costs a whole detailed route of 35 to 40 minutes on 8 threads, and the
-  pins that stopped runs eco3 and eco4 are scan pins of trim lane 2 flops whose nets kept their
-  wires. A clear site beside each new cell did not prevent it. A cheaper cure, such as routing
-  the changed nets in a session of their own and splicing their wires in, was not tried.
+- Routing: the old route loop stopped on DRT-1231 at pins of nets that kept their wires (runs
+  eco3 and eco4, 33 to 36 minutes an attempt). The route now holds every unchanged net as
+  special wires in a scratch copy made through DEF (the router crashed at its end on a copy
+  written straight from the database), routes the changed nets there for iterations 0 to 8, names
+  the held nets that leftover violations or DRT-1231 point at for the next attempt, and splices
+  the routed wires back, each compared with its source opcode by opcode. The router judges no
+  violation between two fixed shapes, so held wires that meet a new cell's pins are found by the
+  ECO's own geometric check (twice the layer's minimum spacing), which run eco5 lacked.
 - Mutants of the new logic: sign-off drew one into it, which `flag_states` catches. Of 25 mutants
   written by hand into the new logic, 21 are caught. Four survive: dropping any one of the trim
   detect's three protections (core reset, `load_all`, the locked-or-draining qualifier) alone
