@@ -17,8 +17,10 @@
 #   a special wire and a cell's pin both as fixed and judges no violation
 #   between them, and ASAP7's cells have pins on M2, where start wires run
 #   over the sites that the new cells took (run eco5 found 33 such shorts
-#   at sign-off's lvs). Twice the layer's minimum spacing is taken, so that
-#   end-of-line rules are covered as well;
+#   at sign-off's lvs). A wire nearer to a cell's shape than the layer's
+#   minimum spacing counts, and so does one that faces it end to end along
+#   the layer's direction nearer than twice that, for the end-of-line rules
+#   (M2: 31 nm end to end);
 # - every other net with a wire gets that wire as special wires of the same
 #   shapes (segments with their extensions, vias at their origins) and becomes
 #   a special net, so that the detailed router sees it as fixed metal and can
@@ -205,21 +207,28 @@ def wire_boxes(shapes, tech, block):
     return boxes
 
 
-def conflict(boxes, bins, spacing):
+def conflict(boxes, bins, rules):
     """The first new cell whose shapes overlap one of the boxes, or lie
-    nearer than the layer's gap, or None."""
+    nearer than the layer's minimum spacing, or face a box end to end along
+    the layer's direction nearer than twice that (the end-of-line rules), or
+    None."""
     for layer, x1, y1, x2, y2 in boxes:
-        gap = spacing.get(layer)
-        if gap is None:
+        rule = rules.get(layer)
+        if rule is None:
             continue
+        side, end, horizontal = rule
         seen = set()
-        for bx in range((x1 - gap) // BIN, (x2 + gap) // BIN + 1):
-            for by in range((y1 - gap) // BIN, (y2 + gap) // BIN + 1):
+        for bx in range((x1 - end) // BIN, (x2 + end) // BIN + 1):
+            for by in range((y1 - end) // BIN, (y2 + end) // BIN + 1):
                 for cx1, cy1, cx2, cy2, cell in bins.get((layer, bx, by), ()):
                     if (cx1, cy1, cx2, cy2) in seen:
                         continue
                     seen.add((cx1, cy1, cx2, cy2))
-                    if x1 - gap < cx2 and cx1 < x2 + gap and y1 - gap < cy2 and cy1 < y2 + gap:
+                    if x1 - side < cx2 and cx1 < x2 + side and y1 - side < cy2 and cy1 < y2 + side:
+                        return cell
+                    if horizontal is True and y1 < cy2 and cy1 < y2 and x1 - end < cx2 and cx1 < x2 + end:
+                        return cell
+                    if horizontal is False and x1 < cx2 and cx1 < x2 and y1 - end < cy2 and cy1 < y2 + end:
                         return cell
     return None
 
@@ -229,10 +238,12 @@ def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list,
     tech = db.getTech()
     _, start_block = load(start_db)
     bins = cell_shapes(block, start_block)
-    spacing = {}
+    rules = {}
     for layer in tech.getLayers():
         if layer.getType() in ("ROUTING", "CUT") and layer.getName() in {key[0] for key in bins}:
-            spacing[layer.getName()] = 2 * layer.getSpacing()
+            direction = layer.getDirection() if layer.getType() == "ROUTING" else None
+            horizontal = {"HORIZONTAL": True, "VERTICAL": False}.get(direction)
+            rules[layer.getName()] = (layer.getSpacing(), 2 * layer.getSpacing(), horizontal)
     listed = set(read_names(nets_file))
     route = set()
     restored = []
@@ -263,7 +274,7 @@ def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list,
         wire = net.getWire()
         if name in route or net.isSpecial() or wire is None:
             continue
-        cell = conflict(wire_boxes(wire_shapes(wire), tech, block), bins, spacing)
+        cell = conflict(wire_boxes(wire_shapes(wire), tech, block), bins, rules)
         if cell is not None:
             crossing.append(name)
             route.add(name)
