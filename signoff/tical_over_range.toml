@@ -128,7 +128,7 @@ start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M7"]
 except = [
-  # start cells that only the replaced cones used: 107
+  # start cells that only the replaced cones used: 99
   "apb.core_side._1452_",
   "apb.core_side._1454_",
   "apb.core_side._1455_",
@@ -228,14 +228,6 @@ except = [
   "apb.pclk_side._609_",
   "apb.pclk_side._610_",
   "apb.pclk_side.place1993",
-  "input3446",
-  "input3447",
-  "input3448",
-  "input3449",
-  "input3454",
-  "input3455",
-  "input3456",
-  "input3457",
   # new flops, new sinks of the clock tree: 4
   "apb.core_side.out_over_range$_SDFF_PP0_",
   "apb.core_side.trim_over_range$_SDFF_PP0_",
