@@ -4,6 +4,52 @@ read_db $::env(ECO_BUILD)/2_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Names with bare brackets
+# The insertion named the copied cells and their new nets as the patched
+# netlist prints them (eco_trim_lane_range[0]_sign__01_), where every other
+# name in the database escapes its brackets (trim/lane\[0\].trim_lane/...).
+# The timer then read their SPEF names as bus bits and found neither cell
+# nor net: run eco6's sign-off left 184 nets without parasitics. They are
+# escaped here, as the insertion's registers are; only the names change.
+proc escape_brackets { name } {
+  set escaped ""
+  set previous ""
+  foreach char [split $name ""] {
+    if { ($char == "\[" || $char == "\]") && $previous != "\\" } {
+      append escaped "\\"
+    }
+    append escaped $char
+    set previous $char
+  }
+  return $escaped
+}
+
+set renamed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set escaped [escape_brackets $name]
+  if { $escaped != $name } {
+    if { [$block findInst $escaped] != "NULL" } {
+      utl::error FLW 130 "Cannot escape cell $name: $escaped exists"
+    }
+    $inst rename $escaped
+    incr renamed_cells
+  }
+}
+set renamed_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set escaped [escape_brackets $name]
+  if { $escaped != $name } {
+    if { [$block findNet $escaped] != "NULL" } {
+      utl::error FLW 131 "Cannot escape net $name: $escaped exists"
+    }
+    $net rename $escaped
+    incr renamed_nets
+  }
+}
+puts "ECO final: $renamed_cells cell names and $renamed_nets net names escaped"
+
 # Plain fillers into the gaps that the ECO left, as at release 1.1
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -25,7 +71,7 @@ close $file
 set xs {}
 set ys {}
 foreach name $added {
-  set inst [$block findInst $name]
+  set inst [$block findInst [escape_brackets $name]]
   if { $inst == "NULL" } {
     continue
   }
