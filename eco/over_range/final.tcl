@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
 }
 set renamed_nets 0
 foreach net [$block getNets] {
+  # A port's net keeps the port's name, bare brackets and all, as in the
+  # start database.
+  if { [llength [$net getBTerms]] > 0 } {
+    continue
+  }
   set name [$net getName]
   set escaped [escape_brackets $name]
   if { $escaped != $name } {
