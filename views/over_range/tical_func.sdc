@@ -1,5 +1,5 @@
 # tical func constraints as read on the final database (ps, fF)
-# written by flow/views.tcl (make views) from run eco6, final stage key ea5e5920d599
+# written by flow/views.tcl (make views) from run eco6, final stage key f2a1164558d0
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
