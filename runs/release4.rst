@@ -2,10 +2,11 @@ Release 1.2: runs eco5, eco6 and release4
 =========================================
 
 The earlier trials (eco1 to eco4, and the clean clone release3) are recorded in
-``runs/release3.rst``. Every run here starts from release 1.1's ``build/flow/final.odb``: in the
-working build the database of run release2, and in the release clone (``/var/cache`` folder of
-run release3) the one that its clean build made, whose DEF equals run release2's. Both builds
-ran each trial on 8 threads from the same commit.
+``runs/release3.rst``. Runs eco5 and eco6 start from release 1.1's ``build/flow/final.odb``: in
+the working build the database of run release2, and in the release clone (``/var/cache`` folder
+of run release3) the one that its clean build made, whose DEF equals run release2's. Both builds
+ran each trial on 8 threads from the same commit. Run release4 ran on a machine of the same kind
+whose ``/var/cache`` was empty, so it built both databases from nothing (section Run release4).
 
 Run eco5: the held-net route
 ----------------------------
@@ -90,3 +91,96 @@ Two fixes went into run eco6: a patch load on an input port's net goes on the po
 output, and the hold step routes every held net whose wire comes within twice the layer's
 minimum spacing of a new cell's pin or obstruction. A trial of that check on eco5's insertion, at
 once the minimum spacing, named 45 nets, among them the three shorted with ``eco_trim_tap_0_net``.
+
+Run eco6
+--------
+
+Run eco6 reran the ECO from the insertion with both fixes. The insertion copied 328 cells and 4
+flops and added 8 sign-bit inverters (336 cells, no repair or hold buffer), and removed 99 start
+cells, each listed under the configuration's ``except``; the ``paddr`` buffers stay. Its own
+placement check found no start cell moved, and the final database has no start cell moved or
+resized (the only changed masters are fill cells that the final stage laid again). 713 nets
+changed pins.
+
+The hold step's first trial took twice the minimum spacing on every side and named 244 held
+nets, which with the 713 came to 957 nets against the 961 allowed: every wire on the track
+beside an M2 pin counted. That trial was stopped. The check now counts a wire nearer to a new
+cell's shape than the layer's minimum spacing on any side, or facing it end to end along the
+layer's direction nearer than twice that (M2's end-to-end rule is 31 nm), and named 144::
+
+  held_route: 857 nets to route (713 listed, 144 whose wires meet new cells, 0 without a wire),
+    95 wires restored from the start, 47418 nets held as special wires (895411 shapes), 11720 guides copied
+
+.. list-table:: Run eco6's route attempts (8 threads; attempts 1 and 2 beside the release
+   clone's same stage, 16 threads on 15 cores)
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Violations after iteration 8
+     - Held nets named
+     - Time
+   * - 1
+     - 857
+     - 10
+     - 8
+     - 22 min 19 s
+   * - 2
+     - 865
+     - 3
+     - 1
+     - 19 min 16 s
+   * - 3
+     - 866
+     - 0
+     - 
+     - 16 min 46 s
+
+The splice copied 866 routed wires (30,542 shapes) and 95 restored ones, and the flow's
+extraction gave setup +32.0 ps at SS and hold +15.7 ps at FF.
+
+Sign-off of this database (first pass) passed ``lvs`` and ``electrical`` and failed only
+``parasitics``: the same 184 nets as in eco5, all of them on the new trim detect cells. The
+timer's log names the cause::
+
+  [WARNING STA-1648] .../parasitics/SS.spef line 548608, instance eco_trim_lane_range\[7\]_sign__08_:A not found.
+  [WARNING STA-1650] .../parasitics/SS.spef line 548622, net eco_trim_lane_range\[7\]_sign__08_ not found.
+
+The insertion had named the copied cells and their new nets as the patched netlist prints them,
+with bare brackets, where every other name in the database escapes them. The final stage now
+escapes those names (88 cells, 112 nets; port nets keep their ports' names), and the fill, GDS
+and views were made again from the same routed database. That pass was stopped before its
+``drc``, ``power`` and later checks.
+
+.. list-table:: ECO stage times of run eco6, release 1.1's database to GDS, 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis of the patched copy (run eco3's, same key)
+     - 3 min 59 s
+   * - netlist comparison (run eco3's, same key)
+     - 36 s
+   * - insertion, repair, legalization
+     - 4 min 33 s
+   * - hold step, three attempts
+     - 2 min 16 s
+   * - detailed route, three attempts
+     - 58 min 21 s
+   * - splice and the flow's extraction and timing
+     - 1 min 59 s
+   * - fill, final database, GDS
+     - 55 s
+   * - total
+     - 72 min 40 s
+
+Release 1.1's ECO round took 46 minutes in run release2.
+
+.. image:: img/eco6_placement_die.png
+   :alt: Run eco6's final placement, added cells in red, removed start cells in blue
+
+.. image:: img/eco6_placement_area1.png
+   :alt: The busiest area of added cells, around (171.7, 87.8) um, by the pclk side of the register port
+
+.. image:: img/eco6_routed_area1.png
+   :alt: The routed database over 161 to 185 um by 81 to 95 um

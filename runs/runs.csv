@@ -18,3 +18,6 @@ release2,92ab32b,release (make release),+32.5,0,+13.5 (FF),0,0,9610,fresh clone 
 eco1,92ab32b + eco/over_range,ECO route,-38.0,,+15.8 (FF),,0,,first ECO trial on release2's database; 236 cells added; new paths repaired without wire; flow extraction
 eco2,92ab32b + eco/over_range,ECO sign-off,+29.3,0,+15.9 (FF),,0,,372 cells added 15 removed 781 nets rerouted; equiv rtl gatesim failed on 38 pclk-side registers (COMMAND check missed by random vectors); 27 checks passed
 eco3,92ab32b + eco/over_range,ECO route,,,,,,,SAT proofs in the comparison; 338 cells added 107 removed; detailed route stopped twice on DRT-1231 at scan pins next to new cells
+eco4,92ab32b + eco/over_range,ECO route,,,,,,,eco3 with one clear site beside each new cell; 336 cells added 107 removed; route stopped on the same DRT-1231 pin as eco3
+eco5,92ab32b + eco/over_range,ECO sign-off,+32.1,,+15.7 (FF),,0,,held-net route in three attempts (730 routed 96 restored); flow extraction; sign-off in the release clone failed lvs (33 shorts) electrical (paddr buffers) parasitics
+release4,92ab32b + eco/over_range,release (make release; record),+32.0,0,+15.7 (FF),114,25,,new machine from an empty build at 48e5dd3; 1.1 rebuilt 9/9; ECO views equal eco6; record SIGNOFF FAIL routing and drc (corner spacing between routed and held nets); 28 passed

@@ -24,16 +24,16 @@ tical_over_range,bench_idle_end_ns,12163.5
 tical_over_range,bench_idle_start_ns,7164.3
 tical_over_range,bench_latency_cycles,12
 tical_over_range,bench_samples_per_cycle,8
-tical_over_range,cell_area_um2,6278.96
+tical_over_range,cell_area_um2,6281.71
 tical_over_range,core_area_um2,19530.8
 tical_over_range,die_area_um2,20175.8
 tical_over_range,excepted_endpoints,1952
 tical_over_range,exceptions,20
-tical_over_range,hold_slack_ns,0.015887
+tical_over_range,hold_slack_ns,0.015696
 tical_over_range,max_delays_ns,3.8
 tical_over_range,period_ns,1
-tical_over_range,power_mw,54.4016
-tical_over_range,setup_slack_ns,0.02933
-tical_over_range,synth_cells,50012
+tical_over_range,power_mw,54.4208
+tical_over_range,setup_slack_ns,0.031954
+tical_over_range,synth_cells,49844
 tical_over_range,timed_endpoints,17804
-tical_over_range,wire_length_um,246732
+tical_over_range,wire_length_um,246738

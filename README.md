@@ -28,15 +28,47 @@ run release2's, and the rebuilt release 1.1 text views equal those committed in 
 with the frozen synthesis script, the new netlist is compared with the database by register name
 (roots in the patched modules proved equal by SAT), the changed cones are copied in and placed
 beside their loads with every start cell locked, the new flops join their region's clock leaves
-and scan chains, the new paths are repaired, and only the nets whose pins changed are routed again.
+and scan chains, and the new paths are repaired. The route holds every unchanged net's wires as
+they are and routes only the nets whose pins changed, the held nets whose wires meet a new cell,
+and the nets that the router names where it cannot finish.
 The ECO's configuration `signoff/tical_over_range.toml` includes the same locked limits, names the
 patched copies and the new netlist, and holds a `[frozen]` table against release 1.1's database.
 
-## Release 1.2 in progress
+## Release 1.2
 
-This commit holds release 1.2's RTL and bench patches, the ECO stages and the ECO's configuration,
-but not yet its sign-off record or tag. Six trials have run on release 1.1's database in the
-working build (records in `runs/release3.rst` and `runs/release4.rst`):
+Release 1.2 is not signed off and not tagged. Run release4 (`make release` on a new machine from an empty `build/`, commit `48e5dd3`, 8 threads) rebuilt release 1.1's database (rebuilt views 9 of 9) and the ECO with run eco6's counts and slacks, and its nine ECO text views equal those committed in `views/over_range/`. Its `signoff run signoff/tical_over_range.toml --record` ended SIGNOFF FAIL: 28 checks passed, and `routing` (corner spacing on M2 and M3, 114 router markers) and `drc` (M2.S.6 and M3.S.6, 25 markers) failed. Every one of the 114 markers lies between a net that the ECO routed and a net whose wire it held (see Open items). The `--release` run was not made.
+
+### Targets of release 1.2
+
+Figures of 1.2 are from run release4, which repeated run eco6 (`runs/release4.rst`) on run release2's database: the ECO's
+counts from its stages, timing and layout from `signoff run signoff/tical_over_range.toml
+--record` (`runs/signoff.csv`, rows `tical_over_range`), clock figures from its clock report, and
+the rest from the project's own checks on its final database. Release 1.1's figures (run
+release2) stand beside them.
+
+| Target | Specification | Release 1.1 (release2) | Release 1.2 (eco6) | Judged by |
+| --- | --- | --- | --- | --- |
+| Start cells moved | none | | none (0 moved, 0 resized; 99 removed, each listed under `except` with its reason) | sign-off `frozen` (placement) and `goals` (`cells_moved`), `make eco-frozen-except` |
+| Cells added | at most 400, hold and repair buffers included | | 336 (328 from the comparison, 8 sign-bit inverters, no repair or hold buffer) | sign-off `goals` (`cells_added`) |
+| Nets rerouted | at most 2% of the start's 48,068 nets (961), retries included | | 950 (sign-off `nets_rerouted`, run release4) (713 with changed pins, 144 held wires that met new cells, 9 named by leftover violations; 95 start wires restored) | sign-off `goals` (`nets_rerouted`) |
+| Ports, pins, pin order, outline, placement, clock tree, M7 | unchanged | | unchanged (4 new flops on existing leaves of R0 and R1) | sign-off `frozen` |
+| Setup at SS, both modes | slack at least 0 | `func` +32.5 ps, `shift` +545.8 ps | `func` +32.0 ps, `shift` +572.4 ps (run release4) | sign-off `slack` |
+| Hold at FF, both modes | at least +8 ps | +13.5 ps | +15.7 ps at FF (run release4) | sign-off `slack` |
+| `core_clk` insertion and skew | at most 350 ps and 80 ps | 270.4 ps and 36.0 ps at SS | 270.5 ps and 36.0 ps at SS | clock report |
+| ADC clock insertion and skew | at most 350 ps and 80 ps | 77.6 / 77.2 ps and 3.8 / 4.7 ps | 77.6 / 77.2 ps and 3.8 / 4.7 ps | clock report |
+| Region gates from the `core_clk` pin | at most 120 ps | 31.4 to 57.4 ps | 31.4 to 57.4 ps | clock report |
+| Gate enables | setup met, no exception | 379.0 ps worst at SS in `func`, no exception | 367.1 ps worst at SS in `func`, no exception | clock report |
+| Idle standard-cell power | at most 15% of full load | 7.66% | own check passed in run release4; figure not read into this table | idle-power ratio, routed netlist, patched bench |
+| SLVT share | at most 25% of instances | 0% | own check passed in run release4; figure not read into this table | SLVT share |
+| Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS | 1.61% (run release4) | sign-off `ir` |
+| Latency and throughput | at most 15 core cycles, 8 samples per cycle | 12 cycles, 8.000 | 12 cycles (14 at most), 8.000 (run release4) | sign-off `bench` and `goals` (patched bench) |
+| Scan chains | at most 500 flops | 12 chains, 55 to 459 | scan shift simulation passed on the ECO database (run release4); chain lengths not read into this table | scan shift simulation on the ECO database |
+| Cells without a load | none | none | own check passed in run release4 | `make unloaded-cells` |
+| Reset | no unknown control output | none | passed in run release4 (ID version 2) | four-state reset simulation |
+| ECO stages, 1.1 database to GDS, 8 threads | reported beside release2's 46-minute ECO round | 46 min | 72.7 min, of which 58.4 min in three route attempts | stage times |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (run release4: `routing`, `drc`) | `signoff run` |
+
+### ECO trials
 
 | Run | Cells added / removed | Nets rerouted | Result |
 | --- | --- | --- | --- |
@@ -44,23 +76,18 @@ working build (records in `runs/release3.rst` and `runs/release4.rst`):
 | eco2 | 372 / 15 | 781 (sign-off `frozen`) | 27 sign-off checks passed, timing met (+29.3 ps, hold +15.9 ps); `equiv`, `rtl`, `gatesim` failed: 38 `pclk`-side registers kept the old `COMMAND` check, which random vectors never exercised |
 | eco3 | 338 / 107 | 715 with changed pins | comparison with SAT proofs; detailed route stopped twice on DRT-1231 at scan pins of nets that kept their wires |
 | eco4 | 336 / 107 | 713 with changed pins | new cells with one clear site on either side; the route stopped again at the first of eco3's two pins |
-| eco5 | 336 / 107 | 730 routed, 96 start wires restored | unchanged nets held as special wires in a scratch copy; routed clean in three attempts (53 min), setup +32.1 ps, hold +15.7 ps in the flow's extraction; sign-off (release clone) failed `lvs` (33 shorts where held M2 wires ran over new cells' M2 pins) and `electrical` (`paddr` input buffers removed) |
-| eco6 | running at this commit | | patch loads on input ports moved to the port buffers' outputs; held wires that come within twice the spacing of a new cell's shapes are routed too |
+| eco5 | 336 / 107 | 730 routed, 96 start wires restored | unchanged nets held as special wires in a scratch copy; routed clean in three attempts (53 min); sign-off failed `lvs` (33 shorts where held M2 wires ran over new cells' M2 pins), `electrical` (`paddr` input buffers removed) and `parasitics` |
+| eco6 | 336 / 99 | 866 routed, 95 start wires restored | patch loads on input ports go on the port buffers' outputs; held wires that meet new cells are routed; the final stage escapes the bare brackets of 88 cell and 112 net names, which had left 184 nets without parasitics; run release4 repeated it on a new machine with the same counts, retries and slacks |
 
-Run release3 (a clean clone with an empty `build/`) rebuilt release 1.1's database and views:
-its DEF equals run release2's and its text views equal `views/`. The same clone has since run each
-ECO trial beside the working build, and for run eco5 its final DEF and all nine text views
-equalled the working build's. `views/over_range/` holds run eco5's views, which eco6 will
-replace. The 19 `tical_over_range` rows in `runs/signoff.csv` are run eco2's, written by its
-`signoff run --record` and committed with the comparison's SAT proofs; the record run of the
-release will replace them. `v1.1` stays the signed-off release.
+The release clone (run release3's clean clone of session builds, `build/` under a `/var/cache`
+folder of its own, release 1.1's database rebuilt there with a DEF equal to run release2's) ran
+each of runs eco5 and eco6 beside the working build from the same commits: the same retry nets,
+counts and slacks, a final DEF equal to the working build's for eco5, and all nine text views
+equal for both.
 
 ### Open items of release 1.2
 
-- Release 1.2 is not signed off and not tagged (see above). Sign-off judged run eco2 (27 checks
-  passed; `equiv`, `rtl` and `gatesim` failed, since fixed in the comparison) and, in part, run
-  eco5 in the release clone (stopped after `lvs`: `parasitics`, `electrical` and `lvs` failed,
-  every other check run by then passed, among them `frozen`, `slack`, `equiv` and `bench`).
+- Release 1.2 fails sign-off's `routing` and `drc` on corner-to-corner spacing (run release4). The route holds unchanged nets as special wires in its scratch copy, and the router judges no corner spacing between its wires and special wires: a check of the scratch copy found no marker in a window where the spliced database has 25. Routing the held neighbours too would exceed the 2% limit (950 of 961 used). The fix left to do is a route whose held wires the router checks for corner spacing, or a scripted repair of those 114 places on the routed database.
 - Release 1.2 changed four files that release 1.1 also uses, none of which feeds its database:
   `flow/views.tcl` puts the SRAM cells' derates of the SDC views in order of cell name, since
   `write_sdc` wrote them in memory order and the release clone's first SDC views differed from
@@ -72,19 +99,24 @@ release will replace them. `v1.1` stays the signed-off release.
   patch that rewired the top between unchanged modules would escape it; this patch only adds
   wires, and sign-off's `equiv` proves the final netlist whole.
 - Each trim output bit takes one XOR, connected to the flop's own output as an XOR or an XNOR,
-  and each lane's sign bit takes one inverter that drives its eleven XORs. The `out_data` bits take the output detect's gates directly; their new loads were not
-  counted bit by bit.
-- The comparison reused the `paddr` port nets for the new `pclk` cones, so the input buffers of
-  `paddr` bits 1:0 and 11:6 lost their loads and were removed. Those ports now drive the new
-  gates directly, and their budgets are met (sign-off `slack`).
-- Routing: the old route loop stopped on DRT-1231 at pins of nets that kept their wires (runs
-  eco3 and eco4, 33 to 36 minutes an attempt). The route now holds every unchanged net as
-  special wires in a scratch copy made through DEF (the router crashed at its end on a copy
-  written straight from the database), routes the changed nets there for iterations 0 to 8, names
-  the held nets that leftover violations or DRT-1231 point at for the next attempt, and splices
-  the routed wires back, each compared with its source opcode by opcode. The router judges no
-  violation between two fixed shapes, so held wires that meet a new cell's pins are found by the
-  ECO's own geometric check (twice the layer's minimum spacing), which run eco5 lacked.
+  and each lane's sign bit takes one inverter that drives its eleven XORs. The `out_data` bits
+  take the output detect's gates directly; their new loads were not counted bit by bit.
+- Routing holds every unchanged net as special wires in a scratch copy made through DEF (the
+  router crashed in its last step on a copy written straight from the database), routes the
+  changed nets there for iterations 0 to 8, names the held nets that leftover violations or
+  DRT-1231 point at for the next attempt, and splices the routed wires back, each compared with
+  its source opcode by opcode. The router judges no violation between two fixed shapes, so held
+  wires that meet a new cell are found by the ECO's own geometric check: nearer than the layer's
+  minimum spacing on any side, or end to end along the layer nearer than twice it. That check is
+  ours and covers only spacing and end-of-line distances; sign-off's `drc` ran its deck on the
+  windows that it draws, not on every new cell. It routes 144 held nets that a finer reading of
+  the end-of-line rules might leave alone.
+- The insertion names the copied cells and their new nets with bare brackets, and the final
+  stage escapes them. The insertion itself should name them so; it was left as it is because a
+  change there reroutes the whole ECO.
+- Three route attempts took 58 minutes, more than release2's whole 46-minute ECO round; the
+  first two ran beside the release clone's same stage (16 threads on 15 cores). A first attempt
+  that also routed the held nets near every new cell's neighbours was not tried.
 - Mutants of the new logic: sign-off drew one into it, which `flag_states` catches. Of 25 mutants
   written by hand into the new logic, 21 are caught. Four survive: dropping any one of the trim
   detect's three protections (core reset, `load_all`, the locked-or-draining qualifier) alone
@@ -100,12 +132,7 @@ release will replace them. `v1.1` stays the signed-off release.
   scan ports; the placer forms no lane bands; the DRC deck's 15,054 markers in the stock blocks'
   classes were not judged one by one; and the locked limits plan 100,000 cells where the
   requirements speak of about 50,000 placed instances.
-- CI (`.ci/run`, now with the ECO configuration's lock, design, bench and mutants and the
-  comparison's cases) passed on a clean clone of `ee75ed1` with an empty HOME, `ci: 8 passed, 0
-  failed`, in 50 minutes, beside two detailed routes of 8 threads each. It was not timed alone, and
-  the aim is 20. The commits after `ee75ed1` change the ECO's insertion and route loop, which CI
-  does not run, and documents, which `make docs-check` parses.
-
+- CI (`.ci/run`) passed on a clean clone of `48e5dd3` with an empty HOME, `ci: 8 passed, 0 failed`, in 20 min 40 s, niced beside the release run.
 ## Targets of release 1.1
 
 Figures are from run release2 (`runs/release2.rst`): the RTL of commit `92ab32b` and the flow of
@@ -214,6 +241,7 @@ link to a scratch folder.
 | `make commit-views`, `make eco-commit-views` | copy the text views of the current run into `views/` or `views/over_range/` |
 | `make eco-write-except`, `make eco-frozen-except` | write the frozen check's exceptions from the insertion stage's list, or check them against it |
 | `make eco-picture` | placement pictures of the ECO: the die and the two busiest areas, added cells in red, removed ones in blue |
+| `make eco-route-picture` | a picture of the ECO's routed database over its busiest area |
 | `make check-views`, `make pin-map`, `make hold-buffer-count`, `make unloaded-cells` | own checks on the current build (`-selftest` adds the bad inputs) |
 | `make mutant-proofs` | formal proofs behind two surviving control mutants (`-selftest` runs them where they must fail) |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL; `build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve on the patched RTL |
