@@ -184,3 +184,28 @@ Release 1.1's ECO round took 46 minutes in run release2.
 
 .. image:: img/eco6_routed_area1.png
    :alt: The routed database over 161 to 185 um by 81 to 95 um
+
+Run release4
+------------
+
+``make release`` at ``48e5dd3`` on a new machine with an empty ``build/`` (8 threads): release
+1.1's database to GDS in 120.4 minutes, ``signoff run signoff/tical.toml --only rebuilt`` 9 of 9,
+and the ECO stages in 73.5 minutes (route attempts 21 min 16 s, 20 min 45 s and 18 min 2 s, with
+857, 865 and 866 nets, the same retry nets as run eco6). The nine ECO text views equal those
+committed from run eco6. The release step was stopped before ``--release``, and
+``signoff run signoff/tical_over_range.toml --record`` ran with the own checks (all seven steps
+passed)::
+
+  FAIL  routing      4 of 6 items passed
+        fail rules/Corner_Spacing/M2: 38 ...
+        fail rules/Corner_Spacing/M3: 76 ...
+  FAIL  drc          3 of 5 items passed
+        fail rule/M2.S.6: 10 ...
+        fail rule/M3.S.6: 15 ...
+  SIGNOFF FAIL tical_over_range (not signed off): 28 passed; failed: routing, drc
+
+Each of the 114 router markers pairs a net routed by the ECO with a held net (or one restored
+net). The router's own check on the scratch copy found no marker over 150 to 170 um by 60 to
+90 um, where the spliced database has 25 corner-spacing markers, so the router does not judge
+corner spacing against the held special wires. Sign-off counts 950 nets rerouted of the 961
+allowed.
