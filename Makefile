@@ -191,6 +191,7 @@ ci-own: $(STAMPS)/synth
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh gate $(BUILD)/1_synth.v
 	scripts/reset_sim.sh --selftest $(BUILD)/1_synth.v
+	$(MAKE) --no-print-directory eco-repair-markers-selftest
 
 docs-check:
 	for file in doc/*.rst runs/*.rst; do python3 -m docutils --report=2 --halt=2 $$file /dev/null; done

@@ -76,6 +76,9 @@ ECO_ROUTE_ATTEMPTS := 6
 # minutes on 6 threads in a trial. Its later stubborn-tile passes took as
 # long each and cleared few violations, which naming the held nets clears.
 ECO_ROUTE_ITERATIONS := 8
+# Repair rounds after the route (see the repair stage below)
+ECO_REPAIR_ROUNDS := 4
+ECO_REPAIR_RETRIES := 3
 # The new paths are repaired on global-route estimates, which in this flow
 # have read 20 to 45 ps worse than extraction after detailed routing. 10 ps
 # covers a new net whose route comes out longer than its estimate.
@@ -90,20 +93,24 @@ ECO_PLAN_KEY   := $(call key,$(ECO_SOURCE)/netlist_patch.py $(ECO_SOURCE)/write_
 ECO_INSERT_KEY := $(call key,$(ECO_SOURCE)/insert.tcl $(ECO_SOURCE)/spef_filter.py flow/clock_source.tcl flow/regions.tcl \
   flow/unloaded.tcl flow/stage_reports.tcl flow/read_constraints.tcl $(FUNC_SDC),$(ECO_PLAN_KEY) $(ECO_SIGNAL_LAYERS) \
   $(TREE_LAYERS) $(LAYER_ADJUSTMENT) $(ECO_REPAIR_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_LIBS) $(FAST_LIBS))
-ECO_ROUTE_KEY  := $(call key,$(ECO_SOURCE)/route.tcl $(ECO_SOURCE)/held_route.py $(ECO_SOURCE)/route_timing.tcl \
-  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ITERATIONS) $(LEFS))
-ECO_FINAL_KEY  := $(call key,$(ECO_SOURCE)/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_ROUTE_KEY) $(FILL_CELLS) $(GDS_FILES))
+ECO_ROUTE_KEY  := $(call key,$(ECO_SOURCE)/route.tcl $(ECO_SOURCE)/held_route.py,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS) \
+  $(ECO_ROUTE_ITERATIONS) $(LEFS))
+ECO_REPAIR_KEY := $(call key,$(ECO_SOURCE)/repair_check.tcl $(ECO_SOURCE)/route_repair.py $(ECO_SOURCE)/route_timing.tcl \
+  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_ROUTE_KEY) $(ECO_REPAIR_ROUNDS) $(ECO_REPAIR_RETRIES))
+ECO_FINAL_KEY  := $(call key,$(ECO_SOURCE)/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_REPAIR_KEY) $(FILL_CELLS) $(GDS_FILES))
 
 $(call eco_keep_if,eco_plan,$(ECO_PLAN_KEY),$(ECO_BUILD)/plan.json)
 $(call eco_keep_if,eco_insert,$(ECO_INSERT_KEY),$(ECO_BUILD)/1_insert.odb)
-$(call eco_keep_if,eco_route,$(ECO_ROUTE_KEY),$(ECO_BUILD)/2_route.odb)
+$(call eco_keep_if,eco_route,$(ECO_ROUTE_KEY),$(ECO_BUILD)/2_route_spliced.odb)
+$(call eco_keep_if,eco_repair,$(ECO_REPAIR_KEY),$(ECO_BUILD)/2_route.odb)
 $(call eco_keep_if,eco_final,$(ECO_FINAL_KEY),$(ECO_BUILD)/final.gds)
 
-.PHONY: eco-plan eco-insert eco-route eco-final
+.PHONY: eco-plan eco-insert eco-route eco-repair eco-final
 
 eco-plan: $(ECO_STAMPS)/eco_plan
 eco-insert: $(ECO_STAMPS)/eco_insert
 eco-route: $(ECO_STAMPS)/eco_route
+eco-repair: $(ECO_STAMPS)/eco_repair
 eco-final: $(ECO_STAMPS)/eco_final
 
 # Netlist comparison by register name
@@ -142,7 +149,7 @@ OPENROAD_PYTHON = openroad -python -no_init
 ECO_HELD = $(OPENROAD_PYTHON) $(ECO_SOURCE)/held_route.py
 
 $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
-	rm -f $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_route_scratch*.odb
+	rm -f $(ECO_BUILD)/2_route_spliced.odb $(ECO_BUILD)/2_route_scratch*.odb
 	mkdir -p $(ECO_LOGS)
 	if [ "$$(cat $(ECO_LOGS)/2_route.key 2>/dev/null || true)" != "$(ECO_ROUTE_KEY)" ]; then \
 	  rm -f $(ECO_LOGS)/2_route_*.log $(ECO_LOGS)/2_hold_*.log; echo $(ECO_ROUTE_KEY) > $(ECO_LOGS)/2_route.key; \
@@ -169,18 +176,85 @@ $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 	done; \
 	test -f $(ECO_BUILD)/2_route_scratch_routed.odb
 	$(call eco_run,splice) $(ECO_HELD) splice $(ECO_BUILD)/1_insert.odb $(START_DB) $(ECO_REPORTS)/eco_routed_nets.txt \
-	  $(ECO_REPORTS)/eco_restored_nets.txt $(ECO_BUILD)/2_route_scratch_routed.odb $(ECO_BUILD)/2_route.odb \
+	  $(ECO_REPORTS)/eco_restored_nets.txt $(ECO_BUILD)/2_route_scratch_routed.odb $(ECO_BUILD)/2_route_spliced.odb \
 	  > $(ECO_LOGS)/2_splice.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_splice.log; exit 1; }
 	grep '^held_route:' $(ECO_LOGS)/2_splice.log
 	wc -l < $(ECO_REPORTS)/eco_routed_nets.txt > $(ECO_REPORTS)/eco_rerouted.txt
 	rm -f $(ECO_BUILD)/2_route_scratch.odb
+	echo $(ECO_ROUTE_KEY) > $@
+
+# Repair of the spliced database (see route_repair.py)
+# Each round checks the whole spliced database with the router's check,
+# every net a plain net. With no marker it is the routed database. Else the
+# routed ECO nets that the markers name are routed again, held as before,
+# with each marker's box of this round and every earlier one as a routing
+# obstruction, and spliced in. Where that route fails on an obstruction,
+# or names held nets, those held nets are routed as well, their
+# obstructions are taken away, and the route runs again, up to
+# ECO_REPAIR_RETRIES times a round; they join the list of routed nets, so
+# that they count against the 2%. A marker that names no routed ECO net,
+# a failed route that names no held net, or markers left after
+# ECO_REPAIR_ROUNDS rounds stop the stage.
+ECO_OBSTRUCTIONS = $(ECO_REPORTS)/eco_repair_obstructions.txt
+ECO_REPAIR_ROUTED = $(ECO_REPORTS)/eco_repair_routed_nets.txt
+ECO_REPAIR = $(OPENROAD_PYTHON) $(ECO_SOURCE)/route_repair.py
+
+$(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
+	rm -f $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_repair_*.odb $(ECO_BUILD)/2_route_scratch*.odb \
+	  $(ECO_REPORTS)/eco_repair_* $(ECO_LOGS)/2_repair_*.log
+	cp $(ECO_BUILD)/2_route_spliced.odb $(ECO_BUILD)/2_repair_0.odb
+	cp $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPAIR_ROUTED)
+	: > $(ECO_REPORTS)/eco_repair_none.txt
+	for round in $$(seq 1 $$(( $(ECO_REPAIR_ROUNDS) + 1 ))); do \
+	  last=$$(( round - 1 )); \
+	  /usr/bin/time -f "repair_check_$$last %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) \
+	    REPAIR_DB=$(ECO_BUILD)/2_repair_$$last.odb REPAIR_REPORT=$(ECO_REPORTS)/eco_repair_drc_$$last.rpt \
+	    $(OPENROAD) $(ECO_SOURCE)/repair_check.tcl > $(ECO_LOGS)/2_repair_check_$$last.log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/2_repair_check_$$last.log; exit 1; }; \
+	  grep '^ECO repair check:' $(ECO_LOGS)/2_repair_check_$$last.log; \
+	  if grep -q '^ECO repair check: 0 markers' $(ECO_LOGS)/2_repair_check_$$last.log; then \
+	    cp $(ECO_BUILD)/2_repair_$$last.odb $(ECO_BUILD)/2_route.odb; break; \
+	  fi; \
+	  if [ $$round -gt $(ECO_REPAIR_ROUNDS) ]; then echo "ECO repair: markers left after $(ECO_REPAIR_ROUNDS) rounds"; exit 1; fi; \
+	  /usr/bin/time -f "repair_hold_$$round %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
+	    $(ECO_REPAIR) scratch $(ECO_BUILD)/2_repair_$$last.odb $(ECO_REPAIR_ROUTED) \
+	    $(ECO_REPORTS)/eco_repair_drc_$$last.rpt $(ECO_OBSTRUCTIONS) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
+	    $(ECO_BUILD)/2_route_scratch.odb $(LEFS) > $(ECO_LOGS)/2_repair_hold_$$round.log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/2_repair_hold_$$round.log; exit 1; }; \
+	  grep '^route_repair:' $(ECO_LOGS)/2_repair_hold_$$round.log; \
+	  for try in $$(seq 0 $(ECO_REPAIR_RETRIES)); do \
+	    status=0; \
+	    /usr/bin/time -f "repair_route_$$round.$$try %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) \
+	      ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) $(ECO_SOURCE)/route.tcl \
+	      > $(ECO_LOGS)/2_repair_route_$$round.$$try.log 2>&1 || status=$$?; \
+	    grep '^ECO route:\|^Detailed route stopped' $(ECO_LOGS)/2_repair_route_$$round.$$try.log || true; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$try -eq $(ECO_REPAIR_RETRIES) ]; then echo "ECO repair round $$round: route failed $$(( try + 1 )) times"; exit 1; fi; \
+	    cp $(ECO_REPORTS)/2_route_drc.rpt $(ECO_REPORTS)/eco_repair_route_drc_$$round.$$try.rpt 2>/dev/null || true; \
+	    /usr/bin/time -f "repair_release_$$round.$$try %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
+	      $(ECO_REPAIR) release $(ECO_BUILD)/2_repair_$$last.odb $(ECO_LOGS)/2_repair_route_$$round.$$try.log \
+	      $(ECO_REPORTS)/2_route_drc.rpt $(ECO_OBSTRUCTIONS) $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
+	      $(ECO_BUILD)/2_route_scratch.odb $(LEFS) > $(ECO_LOGS)/2_repair_release_$$round.$$try.log 2>&1 \
+	      || { tail -n 20 $(ECO_LOGS)/2_repair_release_$$round.$$try.log; exit 1; }; \
+	    grep '^route_repair:' $(ECO_LOGS)/2_repair_release_$$round.$$try.log; \
+	  done; \
+	  /usr/bin/time -f "repair_splice_$$round %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
+	    $(ECO_HELD) splice $(ECO_BUILD)/2_repair_$$last.odb $(START_DB) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
+	    $(ECO_REPORTS)/eco_repair_none.txt $(ECO_BUILD)/2_route_scratch_routed.odb $(ECO_BUILD)/2_repair_$$round.odb \
+	    > $(ECO_LOGS)/2_repair_splice_$$round.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_repair_splice_$$round.log; exit 1; }; \
+	  grep '^held_route:' $(ECO_LOGS)/2_repair_splice_$$round.log; \
+	  rm -f $(ECO_BUILD)/2_route_scratch*.odb; \
+	done; \
+	test -f $(ECO_BUILD)/2_route.odb
 	$(call eco_run,route_timing) $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/route_timing.tcl > $(ECO_LOGS)/2_route_timing.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/2_route_timing.log; exit 1; }
 	grep '^ECO route:' $(ECO_LOGS)/2_route_timing.log
-	echo $(ECO_ROUTE_KEY) > $@
+	wc -l < $(ECO_REPAIR_ROUTED) > $(ECO_REPORTS)/eco_rerouted.txt
+	echo "ECO repair: $$(cat $(ECO_REPORTS)/eco_rerouted.txt) nets routed in all, $$(LC_ALL=C comm -13 $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPAIR_ROUTED) | wc -l) of them added by the repair"
+	echo $(ECO_REPAIR_KEY) > $@
 
 # Fill and GDS, as at release 1.1
-$(ECO_STAMPS)/eco_final: | $(ECO_STAMPS)/eco_route
+$(ECO_STAMPS)/eco_final: | $(ECO_STAMPS)/eco_repair
 	$(call eco_run,final) QT_QPA_PLATFORM=offscreen $(ECO_ENV) FILL_CELLS='$(FILL_CELLS)' $(OPENROAD) $(ECO_SOURCE)/final.tcl \
 	  | tee $(ECO_LOGS)/3_final.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
@@ -295,3 +369,19 @@ ECO_ROUTE_PICTURE_AREA ?= 161 81 185 95
 eco-route-picture:
 	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO_BUILD) AREA='$(ECO_ROUTE_PICTURE_AREA)' OUT=$(ECO_REPORTS)/eco_routed_area1.png \
 	  $(OPENROAD) $(ECO_SOURCE)/route_picture.tcl
+
+# The repair's reader of the router's marker report: a report written for
+# the test reads as its three markers, and the same report with one source
+# line damaged stops the reader.
+.PHONY: eco-repair-markers-selftest
+
+eco-repair-markers-selftest:
+	mkdir -p $(BUILD)/cases/eco_repair
+	$(OPENROAD_PYTHON) $(ECO_SOURCE)/route_repair.py markers tests/cases/eco_repair_markers.rpt \
+	  > $(BUILD)/cases/eco_repair/good.log 2>&1 || { cat $(BUILD)/cases/eco_repair/good.log; exit 1; }
+	grep -q '^route_repair: 3 markers read$$' $(BUILD)/cases/eco_repair/good.log
+	sed '5s/srcs:/srcs/' tests/cases/eco_repair_markers.rpt > $(BUILD)/cases/eco_repair/damaged.rpt
+	if $(OPENROAD_PYTHON) $(ECO_SOURCE)/route_repair.py markers $(BUILD)/cases/eco_repair/damaged.rpt \
+	  > $(BUILD)/cases/eco_repair/damaged.log 2>&1; then echo "damaged marker report was read"; exit 1; fi
+	grep -q 'line not read' $(BUILD)/cases/eco_repair/damaged.log
+	echo "eco repair markers selftest: good report read as 3 markers, damaged report stopped the reader"

@@ -280,6 +280,22 @@ def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list,
             route.add(name)
     write_names(scratch_db + ".crossing.txt", sorted(crossing))
 
+    held, held_shapes, guides = write_scratch(block, tech, route, scratch_db, lefs)
+    restored = [name for name in restored if name not in route]
+    write_names(routed_list, sorted(route))
+    write_names(restored_list, sorted(restored))
+    print(f"held_route: {len(route)} nets to route ({found} listed, {len(crossing)} whose wires meet new cells, "
+          f"{len(route) - found - len(crossing)} without a wire), "
+          f"{len(restored)} wires restored from the start, {held} nets held as special wires "
+          f"({held_shapes} shapes), {guides} guides copied", flush=True)
+
+
+def write_scratch(block, tech, route, scratch_db, lefs, obstructions=()):
+    """Write the scratch database: the nets of ROUTE lose their wires and keep
+    their guides, every other net with a wire holds it as special wires, and
+    each (layer, x1, y1, x2, y2) of OBSTRUCTIONS becomes a routing
+    obstruction. Returns the counts of held nets, their shapes and the
+    guides copied."""
     held = 0
     held_shapes = 0
     for net in block.getNets():
@@ -337,18 +353,17 @@ def hold(insert_db, start_db, nets_file, scratch_db, routed_list, restored_list,
             copy.setIsConnectedToTerm(guide.isConnectedToTerm())
             copy.setIsJumper(guide.isJumper())
             guides += 1
+    for layer_name, x1, y1, x2, y2 in obstructions:
+        layer = fresh_tech.findLayer(layer_name)
+        if layer is None:
+            fail(f"obstruction layer {layer_name} not found")
+        odb.dbObstruction_create(fresh_block, layer, x1, y1, x2, y2)
     held_after = sum(1 for net in fresh_block.getNets() if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"))
     if held_after != held:
         fail(f"{held} nets held, but {held_after} special signal nets after the DEF round trip")
     odb.write_db(fresh, scratch_db)
     os.remove(def_file)
-    restored = [name for name in restored if name not in route]
-    write_names(routed_list, sorted(route))
-    write_names(restored_list, sorted(restored))
-    print(f"held_route: {len(route)} nets to route ({found} listed, {len(crossing)} whose wires meet new cells, "
-          f"{len(route) - found - len(crossing)} without a wire), "
-          f"{len(restored)} wires restored from the start, {held} nets held as special wires "
-          f"({held_shapes} shapes), {guides} guides copied", flush=True)
+    return held, held_shapes, guides
 
 
 def copy_wire(source, target_net, block, tech):
@@ -467,4 +482,5 @@ def main():
              " | splice INSERT_DB START_DB ROUTED_LIST RESTORED_LIST ROUTED_DB OUT_DB")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,255 @@
+# Repair round after the ECO's incremental route
+#
+#   openroad -python -no_init route_repair.py scratch ROUTE_DB ROUTED_LIST DRC_REPORT OBSTRUCTIONS REPAIR_LIST SCRATCH_DB LEF...
+#   openroad -python -no_init route_repair.py release ROUTE_DB ROUTE_LOG ROUTE_DRC OBSTRUCTIONS ROUTED_LIST REPAIR_LIST SCRATCH_DB LEF...
+#   openroad -python -no_init route_repair.py markers DRC_REPORT
+#
+# In the scratch database of held_route.py the unchanged nets are special
+# wires, which the detailed router takes as fixed metal. It judges no corner
+# spacing or end-of-line rule between that fixed metal and its own wires:
+# run release4 found 114 corner-spacing markers at sign-off, every one
+# between a routed ECO net and a held net, and the router's own check of
+# the same area found none in the scratch database and 51 in the spliced
+# one, where every net is a plain net again. So the spliced database is
+# checked as a whole (repair_check.tcl), and:
+#
+# scratch: the routed ECO nets that the markers name are routed again in a
+#   new scratch database. A marker that also names a held net becomes a
+#   routing obstruction of the marker's box on its layer, kept with that
+#   held net's name, so that the router keeps its spacing from the place
+#   where the held metal was too near; the obstructions of earlier rounds
+#   stay. A marker between routed nets alone gets none, since the router
+#   judges those itself. Every other net, the ECO nets that no marker names
+#   among them, is held as in the first route. The obstructions exist only
+#   in the scratch database; the make loop splices the new wires into the
+#   checked database.
+# release: after such a route failed, the held nets that it names ("Retry
+#   net:" lines of route.tcl) and the held nets kept with each obstruction
+#   that a router violation meets are routed as well, and those
+#   obstructions are taken away. The nets join the list of routed nets, so
+#   that they count against the ECO's limit on rerouted nets. Where the
+#   route must pass through the marker's place (a pin's access), only
+#   moving the held wire clears the marker.
+# markers: the report's markers by type, for the reader's own test.
+#
+# A marker that names no routed ECO net, a report line that is not read, a
+# marker without a box and layer, or a failed route that names no held net
+# and meets no obstruction stops the script with a non-zero status.
+
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import held_route  # noqa: E402
+from held_route import fail, load, read_names, write_names  # noqa: E402
+
+BOX = re.compile(r"^\s*bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\) on Layer (\S+)\s*$")
+
+
+def markers(path):
+    """The report's markers: [(type, [source], (x1, y1, x2, y2) in um, layer)]."""
+    found = []
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            if line.startswith("violation type:"):
+                if current is not None and current[2] is None:
+                    fail(f"{path}:{number}: marker '{current[0]}' has no box")
+                current = [line.split(":", 1)[1].strip(), [], None, None]
+                found.append(current)
+                continue
+            if current is None:
+                fail(f"{path}:{number}: line before any marker: {line.rstrip()}")
+            stripped = line.strip()
+            if stripped.startswith("srcs:"):
+                current[1] = stripped[len("srcs:"):].split()
+                continue
+            match = BOX.match(line)
+            if match:
+                current[2] = tuple(float(value) for value in match.group(1, 2, 3, 4))
+                current[3] = match.group(5)
+                continue
+            if stripped.startswith(("congestion information", "comment")):
+                continue
+            fail(f"{path}:{number}: line not read: {line.rstrip()}")
+    if current is not None and current[2] is None:
+        fail(f"{path}: the last marker has no box")
+    return found
+
+
+def source_net(block, source):
+    """The net that a marker's source names, or None for an obstruction or
+    a cell."""
+    if source.startswith("net:"):
+        return source[len("net:"):]
+    if source.startswith("iterm:"):
+        pin = source[len("iterm:"):]
+        split = pin.rfind("/")
+        inst = block.findInst(pin[:split])
+        term = inst.findITerm(pin[split + 1:]) if inst is not None else None
+        if term is None or term.getNet() is None:
+            return None
+        return term.getNet().getName()
+    if source.startswith("bterm:"):
+        term = block.findBTerm(source[len("bterm:"):])
+        return term.getNet().getName() if term is not None and term.getNet() is not None else None
+    return None
+
+
+def read_obstructions(path):
+    """Obstructions of earlier rounds: {(layer, x1, y1, x2, y2): set of held nets}."""
+    found = {}
+    if not os.path.exists(path):
+        return found
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 6:
+                fail(f"{path}: line not read: {line.rstrip()}")
+            key = (fields[0], *(int(value) for value in fields[1:5]))
+            found.setdefault(key, set()).update(name for name in fields[5].split(",") if name != "-")
+    return found
+
+
+def write_obstructions(path, obstructions):
+    with open(path, "w") as handle:
+        for key in sorted(obstructions):
+            layer_name, x1, y1, x2, y2 = key
+            partners = ",".join(sorted(obstructions[key])) or "-"
+            handle.write(f"{layer_name} {x1} {y1} {x2} {y2} {partners}\n")
+
+
+def dbu_box(box, dbu):
+    """A report box in um as database units; a box of no width or height
+    gets one database unit on each side."""
+    x1, y1, x2, y2 = box
+    lx, hx = sorted((int(x1 * dbu + 0.5), int(x2 * dbu + 0.5)))
+    ly, hy = sorted((int(y1 * dbu + 0.5), int(y2 * dbu + 0.5)))
+    if lx == hx:
+        lx, hx = lx - 1, hx + 1
+    if ly == hy:
+        ly, hy = ly - 1, hy + 1
+    return lx, ly, hx, hy
+
+
+def build(block, tech, repair, scratch_db, lefs, obstructions):
+    held, held_shapes, guides = held_route.write_scratch(block, tech, repair, scratch_db, lefs,
+                                                         sorted(obstructions))
+    return f"{held} nets held ({held_shapes} shapes), {guides} guides copied"
+
+
+def scratch(route_db, routed_list, drc_report, obstructions_file, repair_list, scratch_db, lefs):
+    """A repair round's scratch database from the check's markers."""
+    found = markers(drc_report)
+    if not found:
+        fail(f"no marker in {drc_report}")
+    db, block = load(route_db)
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    routed = set(read_names(routed_list))
+    obstructions = read_obstructions(obstructions_file)
+    earlier = len(obstructions)
+    repair = set()
+    kinds = {}
+    for kind, sources, box, layer_name in found:
+        nets = {source_net(block, source) for source in sources} - {None}
+        ours = nets & routed
+        if not ours:
+            fail(f"marker '{kind}' on {layer_name} at {box} names no routed ECO net (sources: {' '.join(sources)})")
+        if tech.findLayer(layer_name) is None:
+            fail(f"marker '{kind}' on unknown layer {layer_name}")
+        repair |= ours
+        # Between routed nets alone the router judges the marker itself
+        if nets - routed:
+            obstructions.setdefault((layer_name, *dbu_box(box, dbu)), set()).update(nets - routed)
+        kinds[kind] = kinds.get(kind, 0) + 1
+    write_obstructions(obstructions_file, obstructions)
+    write_names(repair_list, sorted(repair))
+    built = build(block, tech, repair, scratch_db, lefs, obstructions)
+    print(f"route_repair: {len(found)} markers ({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}), "
+          f"{len(repair)} routed ECO nets to route again, {len(obstructions)} obstructions "
+          f"({len(obstructions) - earlier} new), {built}", flush=True)
+
+
+# A router violation this near an obstruction is taken to be caused by it
+NEAR = 100
+
+
+def release(route_db, route_log, route_drc, obstructions_file, routed_list, repair_list, scratch_db, lefs):
+    """After a repair route that failed: the held nets that the router named
+    ("Retry net:" lines), and the held nets beside each obstruction that a
+    router violation names, are routed as well, and those obstructions are
+    taken away. The nets join the routed list, so that they count as
+    rerouted. A failed route that names neither stops the script."""
+    db, block = load(route_db)
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    routed = set(read_names(routed_list))
+    repair = set(read_names(repair_list))
+    obstructions = read_obstructions(obstructions_file)
+    added = set()
+    with open(route_log) as handle:
+        for line in handle:
+            if line.startswith("Retry net: "):
+                added.add(line[len("Retry net: "):].strip())
+    taken = set()
+    if os.path.exists(route_drc):
+        for kind, sources, box, layer_name in markers(route_drc):
+            if not any(source.startswith("obstruction") for source in sources):
+                continue
+            lx, ly, hx, hy = dbu_box(box, dbu)
+            near = [key for key in obstructions if key[0] == layer_name and key[1] - NEAR <= hx and lx <= key[3] + NEAR
+                    and key[2] - NEAR <= hy and ly <= key[4] + NEAR]
+            if not near:
+                fail(f"router violation '{kind}' on {layer_name} at {box} names an obstruction, but none lies near it")
+            for key in near:
+                if not obstructions[key]:
+                    fail(f"obstruction {key} stops the route, and no held net lies beside it")
+                taken.add(key)
+                added |= obstructions[key]
+    if not added:
+        fail(f"the failed route names no held net and meets no obstruction ({route_log})")
+    for name in added:
+        if block.findNet(name) is None:
+            fail(f"net {name} not in {route_db}")
+    for key in list(obstructions):
+        if key in taken or obstructions[key] & added:
+            del obstructions[key]
+    write_obstructions(obstructions_file, obstructions)
+    new = added - routed
+    write_names(routed_list, sorted(routed | added))
+    write_names(repair_list, sorted(repair | added))
+    built = build(block, tech, repair | added, scratch_db, lefs, obstructions)
+    print(f"route_repair: {len(added)} held nets to route as well ({len(new)} not routed before), "
+          f"{len(taken)} obstructions met, {len(obstructions)} left, {len(repair | added)} nets to route, {built}",
+          flush=True)
+
+
+def summary(drc_report):
+    """The markers of a report by type, for the parser's own test."""
+    kinds = {}
+    for kind, sources, box, layer_name in markers(drc_report):
+        kinds[(kind, layer_name)] = kinds.get((kind, layer_name), 0) + 1
+    for (kind, layer_name), count in sorted(kinds.items()):
+        print(f"route_repair: {count} {kind} on {layer_name}")
+    print(f"route_repair: {sum(kinds.values())} markers read", flush=True)
+
+
+def main():
+    if len(sys.argv) > 8 and sys.argv[1] == "scratch":
+        scratch(*sys.argv[2:8], sys.argv[8:])
+    elif len(sys.argv) > 9 and sys.argv[1] == "release":
+        release(*sys.argv[2:9], sys.argv[9:])
+    elif len(sys.argv) == 3 and sys.argv[1] == "markers":
+        summary(sys.argv[2])
+    else:
+        fail("usage: route_repair.py scratch ROUTE_DB ROUTED_LIST DRC_REPORT OBSTRUCTIONS REPAIR_LIST SCRATCH_DB LEF..."
+             " | release ROUTE_DB ROUTE_LOG ROUTE_DRC OBSTRUCTIONS ROUTED_LIST REPAIR_LIST SCRATCH_DB LEF..."
+             " | markers DRC_REPORT")
+
+
+if __name__ == "__main__":
+    main()
