@@ -79,6 +79,10 @@ ECO_ROUTE_ITERATIONS := 8
 # Repair rounds after the route (see the repair stage below)
 ECO_REPAIR_ROUNDS := 4
 ECO_REPAIR_RETRIES := 3
+# The repair's check runs in tiles of 20 um that overlap by 1 um (see
+# repair_check.tcl)
+ECO_REPAIR_TILE := 20
+ECO_REPAIR_OVERLAP := 1
 # The new paths are repaired on global-route estimates, which in this flow
 # have read 20 to 45 ps worse than extraction after detailed routing. 10 ps
 # covers a new net whose route comes out longer than its estimate.
@@ -96,7 +100,8 @@ ECO_INSERT_KEY := $(call key,$(ECO_SOURCE)/insert.tcl $(ECO_SOURCE)/spef_filter.
 ECO_ROUTE_KEY  := $(call key,$(ECO_SOURCE)/route.tcl $(ECO_SOURCE)/held_route.py,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS) \
   $(ECO_ROUTE_ITERATIONS) $(LEFS))
 ECO_REPAIR_KEY := $(call key,$(ECO_SOURCE)/repair_check.tcl $(ECO_SOURCE)/route_repair.py $(ECO_SOURCE)/route_timing.tcl \
-  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_ROUTE_KEY) $(ECO_REPAIR_ROUNDS) $(ECO_REPAIR_RETRIES))
+  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_ROUTE_KEY) $(ECO_REPAIR_ROUNDS) $(ECO_REPAIR_RETRIES) \
+  $(ECO_REPAIR_TILE) $(ECO_REPAIR_OVERLAP))
 ECO_FINAL_KEY  := $(call key,$(ECO_SOURCE)/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_REPAIR_KEY) $(FILL_CELLS) $(GDS_FILES))
 
 $(call eco_keep_if,eco_plan,$(ECO_PLAN_KEY),$(ECO_BUILD)/plan.json)
@@ -184,8 +189,10 @@ $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 	echo $(ECO_ROUTE_KEY) > $@
 
 # Repair of the spliced database (see route_repair.py)
-# Each round checks the whole spliced database with the router's check,
-# every net a plain net. With no marker it is the routed database. Else the
+# The start database is checked first, and each round checks the whole
+# spliced database with the router's check, every net a plain net, and
+# keeps the markers that the start's check lacks. With none left it is
+# the routed database. Else the
 # routed ECO nets that the markers name are routed again, held as before,
 # with each marker's box of this round and every earlier one as a routing
 # obstruction, and spliced in. Where that route fails on an obstruction,
@@ -198,6 +205,7 @@ $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 ECO_OBSTRUCTIONS = $(ECO_REPORTS)/eco_repair_obstructions.txt
 ECO_REPAIR_ROUTED = $(ECO_REPORTS)/eco_repair_routed_nets.txt
 ECO_REPAIR = $(OPENROAD_PYTHON) $(ECO_SOURCE)/route_repair.py
+ECO_REPAIR_CHECK_ENV = REPAIR_TILE=$(ECO_REPAIR_TILE) REPAIR_OVERLAP=$(ECO_REPAIR_OVERLAP)
 
 $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	rm -f $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_repair_*.odb $(ECO_BUILD)/2_route_scratch*.odb \
@@ -205,10 +213,14 @@ $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	cp $(ECO_BUILD)/2_route_spliced.odb $(ECO_BUILD)/2_repair_0.odb
 	cp $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPAIR_ROUTED)
 	: > $(ECO_REPORTS)/eco_repair_none.txt
+	$(call eco_run,repair_check_start) $(ECO_ENV) $(ECO_REPAIR_CHECK_ENV) REPAIR_DB=$(START_DB) \
+	  REPAIR_REPORT=$(ECO_REPORTS)/eco_repair_drc_start.rpt $(OPENROAD) $(ECO_SOURCE)/repair_check.tcl \
+	  > $(ECO_LOGS)/2_repair_check_start.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_repair_check_start.log; exit 1; }
+	grep '^ECO repair check:' $(ECO_LOGS)/2_repair_check_start.log
 	for round in $$(seq 1 $$(( $(ECO_REPAIR_ROUNDS) + 1 ))); do \
 	  last=$$(( round - 1 )); \
-	  /usr/bin/time -f "repair_check_$$last %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) \
-	    REPAIR_DB=$(ECO_BUILD)/2_repair_$$last.odb REPAIR_REPORT=$(ECO_REPORTS)/eco_repair_drc_$$last.rpt \
+	  /usr/bin/time -f "repair_check_$$last %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(ECO_REPAIR_CHECK_ENV) \
+	    REPAIR_BASELINE=$(ECO_REPORTS)/eco_repair_drc_start.rpt REPAIR_DB=$(ECO_BUILD)/2_repair_$$last.odb REPAIR_REPORT=$(ECO_REPORTS)/eco_repair_drc_$$last.rpt \
 	    $(OPENROAD) $(ECO_SOURCE)/repair_check.tcl > $(ECO_LOGS)/2_repair_check_$$last.log 2>&1 \
 	    || { tail -n 20 $(ECO_LOGS)/2_repair_check_$$last.log; exit 1; }; \
 	  grep '^ECO repair check:' $(ECO_LOGS)/2_repair_check_$$last.log; \
