@@ -77,7 +77,7 @@ ECO_ROUTE_ATTEMPTS := 6
 # long each and cleared few violations, which naming the held nets clears.
 ECO_ROUTE_ITERATIONS := 8
 # Repair rounds after the route (see the repair stage below)
-ECO_REPAIR_ROUNDS := 4
+ECO_REPAIR_ROUNDS := 8
 ECO_REPAIR_RETRIES := 3
 # The repair's check runs in tiles of 20 um that overlap by 1 um (see
 # repair_check.tcl)
@@ -100,7 +100,7 @@ ECO_INSERT_KEY := $(call key,$(ECO_SOURCE)/insert.tcl $(ECO_SOURCE)/spef_filter.
 ECO_ROUTE_KEY  := $(call key,$(ECO_SOURCE)/route.tcl $(ECO_SOURCE)/held_route.py,$(ECO_INSERT_KEY) $(ECO_ROUTE_ATTEMPTS) \
   $(ECO_ROUTE_ITERATIONS) $(LEFS))
 ECO_REPAIR_KEY := $(call key,$(ECO_SOURCE)/repair_check.tcl $(ECO_SOURCE)/route_repair.py $(ECO_SOURCE)/route_timing.tcl \
-  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_ROUTE_KEY) $(ECO_REPAIR_ROUNDS) $(ECO_REPAIR_RETRIES) \
+  flow/stage_reports.tcl flow/read_constraints.tcl,$(ECO_ROUTE_KEY) $(ECO_REPAIR_RETRIES) \
   $(ECO_REPAIR_TILE) $(ECO_REPAIR_OVERLAP))
 ECO_FINAL_KEY  := $(call key,$(ECO_SOURCE)/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_REPAIR_KEY) $(FILL_CELLS) $(GDS_FILES))
 
@@ -201,23 +201,37 @@ $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 # ECO_REPAIR_RETRIES times a round; they join the list of routed nets, so
 # that they count against the 2%. A marker that names no routed ECO net,
 # a failed route that names no held net, or markers left after
-# ECO_REPAIR_ROUNDS rounds stop the stage.
+# ECO_REPAIR_ROUNDS rounds stop the stage. Each round keeps its database,
+# its list of routed nets and its obstructions, and a make that is run
+# again with the same key resumes after the last round that it finds
+# (the number of rounds, which only bounds the loop, is not in the key).
 ECO_OBSTRUCTIONS = $(ECO_REPORTS)/eco_repair_obstructions.txt
 ECO_REPAIR_ROUTED = $(ECO_REPORTS)/eco_repair_routed_nets.txt
 ECO_REPAIR = $(OPENROAD_PYTHON) $(ECO_SOURCE)/route_repair.py
 ECO_REPAIR_CHECK_ENV = REPAIR_TILE=$(ECO_REPAIR_TILE) REPAIR_OVERLAP=$(ECO_REPAIR_OVERLAP)
 
 $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
-	rm -f $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_repair_*.odb $(ECO_BUILD)/2_route_scratch*.odb \
-	  $(ECO_REPORTS)/eco_repair_* $(ECO_LOGS)/2_repair_*.log
-	cp $(ECO_BUILD)/2_route_spliced.odb $(ECO_BUILD)/2_repair_0.odb
-	cp $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPAIR_ROUTED)
-	: > $(ECO_REPORTS)/eco_repair_none.txt
-	$(call eco_run,repair_check_start) $(ECO_ENV) $(ECO_REPAIR_CHECK_ENV) REPAIR_DB=$(START_DB) \
-	  REPAIR_REPORT=$(ECO_REPORTS)/eco_repair_drc_start.rpt $(OPENROAD) $(ECO_SOURCE)/repair_check.tcl \
-	  > $(ECO_LOGS)/2_repair_check_start.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_repair_check_start.log; exit 1; }
+	rm -f $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_route_scratch*.odb
+	if [ "$$(cat $(ECO_LOGS)/2_repair.key 2>/dev/null || true)" != "$(ECO_REPAIR_KEY)" ] \
+	  || [ ! -f $(ECO_REPORTS)/eco_repair_drc_start.rpt ]; then \
+	  rm -f $(ECO_BUILD)/2_repair_*.odb $(ECO_REPORTS)/eco_repair_* $(ECO_LOGS)/2_repair_*.log; \
+	  cp $(ECO_BUILD)/2_route_spliced.odb $(ECO_BUILD)/2_repair_0.odb; \
+	  cp $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPORTS)/eco_repair_routed_nets_0.txt; \
+	  : > $(ECO_REPORTS)/eco_repair_obstructions_0.txt; \
+	  /usr/bin/time -f "repair_check_start %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(ECO_REPAIR_CHECK_ENV) \
+	    REPAIR_DB=$(START_DB) REPAIR_REPORT=$(ECO_REPORTS)/eco_repair_drc_start.rpt.part $(OPENROAD) $(ECO_SOURCE)/repair_check.tcl \
+	    > $(ECO_LOGS)/2_repair_check_start.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_repair_check_start.log; exit 1; }; \
+	  mv $(ECO_REPORTS)/eco_repair_drc_start.rpt.part $(ECO_REPORTS)/eco_repair_drc_start.rpt; \
+	  echo $(ECO_REPAIR_KEY) > $(ECO_LOGS)/2_repair.key; \
+	fi
 	grep '^ECO repair check:' $(ECO_LOGS)/2_repair_check_start.log
-	for round in $$(seq 1 $$(( $(ECO_REPAIR_ROUNDS) + 1 ))); do \
+	: > $(ECO_REPORTS)/eco_repair_none.txt
+	kept=0; \
+	while [ -f $(ECO_BUILD)/2_repair_$$(( kept + 1 )).odb ]; do kept=$$(( kept + 1 )); done; \
+	if [ $$kept -gt 0 ]; then echo "ECO repair: resumed after round $$kept"; fi; \
+	cp $(ECO_REPORTS)/eco_repair_routed_nets_$$kept.txt $(ECO_REPAIR_ROUTED); \
+	cp $(ECO_REPORTS)/eco_repair_obstructions_$$kept.txt $(ECO_OBSTRUCTIONS); \
+	for round in $$(seq $$(( kept + 1 )) $$(( $(ECO_REPAIR_ROUNDS) + 1 ))); do \
 	  last=$$(( round - 1 )); \
 	  /usr/bin/time -f "repair_check_$$last %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(ECO_REPAIR_CHECK_ENV) \
 	    REPAIR_BASELINE=$(ECO_REPORTS)/eco_repair_drc_start.rpt REPAIR_DB=$(ECO_BUILD)/2_repair_$$last.odb REPAIR_REPORT=$(ECO_REPORTS)/eco_repair_drc_$$last.rpt \
@@ -252,9 +266,12 @@ $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	  done; \
 	  /usr/bin/time -f "repair_splice_$$round %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
 	    $(ECO_HELD) splice $(ECO_BUILD)/2_repair_$$last.odb $(START_DB) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
-	    $(ECO_REPORTS)/eco_repair_none.txt $(ECO_BUILD)/2_route_scratch_routed.odb $(ECO_BUILD)/2_repair_$$round.odb \
+	    $(ECO_REPORTS)/eco_repair_none.txt $(ECO_BUILD)/2_route_scratch_routed.odb $(ECO_BUILD)/2_repair_part.odb \
 	    > $(ECO_LOGS)/2_repair_splice_$$round.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_repair_splice_$$round.log; exit 1; }; \
 	  grep '^held_route:' $(ECO_LOGS)/2_repair_splice_$$round.log; \
+	  cp $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_routed_nets_$$round.txt; \
+	  cp $(ECO_OBSTRUCTIONS) $(ECO_REPORTS)/eco_repair_obstructions_$$round.txt; \
+	  mv $(ECO_BUILD)/2_repair_part.odb $(ECO_BUILD)/2_repair_$$round.odb; \
 	  rm -f $(ECO_BUILD)/2_route_scratch*.odb; \
 	done; \
 	test -f $(ECO_BUILD)/2_route.odb

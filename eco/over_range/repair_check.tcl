@@ -72,9 +72,16 @@ foreach tile $tiles {
   }
   incr index
 }
-# Markers that the start database has too, the same in type, sources and
-# box, are not the ECO's: the check finds some hundreds in the signed-off
-# release 1.1 database that sign-off's routing check does not count.
+# Markers that the start database has too, the same in sources and box,
+# are not the ECO's: the check finds some hundreds in the signed-off
+# release 1.1 database that sign-off's routing check does not count. The
+# rule's name is left out of the comparison, since a change nearby can
+# turn such a place's end-of-line marker from one rule to another (run
+# eco7: a held net's Lef58EolKeepOut in the start became
+# Lef58SpacingEndOfLine at the same box).
+proc place_of { marker } {
+  return [join [lrange [split $marker \n] 1 end] \n]
+}
 set old 0
 if { [info exists ::env(REPAIR_BASELINE)] } {
   if { ![file exists $::env(REPAIR_BASELINE)] } {
@@ -88,7 +95,7 @@ if { [info exists ::env(REPAIR_BASELINE)] } {
   foreach line [split $text \n] {
     if { [string match "violation type:*" $line] } {
       if { $marker != "" } {
-        dict set start $marker 1
+        dict set start [place_of $marker] 1
       }
       set marker $line
     } elseif { [string trim $line] != "" } {
@@ -96,11 +103,11 @@ if { [info exists ::env(REPAIR_BASELINE)] } {
     }
   }
   if { $marker != "" } {
-    dict set start $marker 1
+    dict set start [place_of $marker] 1
   }
   set new {}
   foreach marker $markers {
-    if { [dict exists $start $marker] } {
+    if { [dict exists $start [place_of $marker]] } {
       incr old
     } else {
       lappend new $marker
