@@ -19,7 +19,10 @@
 #   held net's name, so that the router keeps its spacing from the place
 #   where the held metal was too near; the obstructions of earlier rounds
 #   stay. A marker between routed nets alone gets none, since the router
-#   judges those itself. Every other net, the ECO nets that no marker names
+#   judges those itself. A marker whose routed and held net an earlier
+#   obstruction already paired routes the held net as well, and takes away
+#   its obstructions: in run eco7, 14 of round 1's 38 markers and 4 of
+#   round 2's 19 paired the same nets as the round before. Every other net, the ECO nets that no marker names
 #   among them, is held as in the first route. The obstructions exist only
 #   in the scratch database; the make loop splices the new wires into the
 #   checked database.
@@ -100,26 +103,31 @@ def source_net(block, source):
 
 
 def read_obstructions(path):
-    """Obstructions of earlier rounds: {(layer, x1, y1, x2, y2): set of held nets}."""
+    """Obstructions of earlier rounds: {(layer, x1, y1, x2, y2): set of held
+    nets}, and the pairs (routed ECO net, held net) of their markers."""
     found = {}
+    pairs = set()
     if not os.path.exists(path):
-        return found
+        return found, pairs
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) != 6:
+            if len(fields) != 7:
                 fail(f"{path}: line not read: {line.rstrip()}")
             key = (fields[0], *(int(value) for value in fields[1:5]))
-            found.setdefault(key, set()).update(name for name in fields[5].split(",") if name != "-")
-    return found
+            held = {name for name in fields[5].split(",") if name != "-"}
+            found.setdefault(key, set()).update(held)
+            pairs |= {(ours, name) for ours in fields[6].split(",") for name in held}
+    return found, pairs
 
 
-def write_obstructions(path, obstructions):
+def write_obstructions(path, obstructions, pairs):
     with open(path, "w") as handle:
         for key in sorted(obstructions):
             layer_name, x1, y1, x2, y2 = key
-            partners = ",".join(sorted(obstructions[key])) or "-"
-            handle.write(f"{layer_name} {x1} {y1} {x2} {y2} {partners}\n")
+            held = obstructions[key]
+            ours = sorted({pair[0] for pair in pairs if pair[1] in held}) or ["-"]
+            handle.write(f"{layer_name} {x1} {y1} {x2} {y2} {','.join(sorted(held)) or '-'} {','.join(ours)}\n")
 
 
 def dbu_box(box, dbu):
@@ -142,7 +150,10 @@ def build(block, tech, repair, scratch_db, lefs, obstructions):
 
 
 def scratch(route_db, routed_list, drc_report, obstructions_file, repair_list, scratch_db, lefs):
-    """A repair round's scratch database from the check's markers."""
+    """A repair round's scratch database from the check's markers. A marker
+    between a routed ECO net and a held net that an earlier round's
+    obstruction already paired routes that held net as well, with no
+    obstruction: the obstruction did not keep the two apart."""
     found = markers(drc_report)
     if not found:
         fail(f"no marker in {drc_report}")
@@ -150,10 +161,12 @@ def scratch(route_db, routed_list, drc_report, obstructions_file, repair_list, s
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
     routed = set(read_names(routed_list))
-    obstructions = read_obstructions(obstructions_file)
+    obstructions, pairs = read_obstructions(obstructions_file)
     earlier = len(obstructions)
     repair = set()
+    again = set()
     kinds = {}
+    new_pairs = set()
     for kind, sources, box, layer_name in found:
         nets = {source_net(block, source) for source in sources} - {None}
         ours = nets & routed
@@ -162,15 +175,28 @@ def scratch(route_db, routed_list, drc_report, obstructions_file, repair_list, s
         if tech.findLayer(layer_name) is None:
             fail(f"marker '{kind}' on unknown layer {layer_name}")
         repair |= ours
-        # Between routed nets alone the router judges the marker itself
-        if nets - routed:
-            obstructions.setdefault((layer_name, *dbu_box(box, dbu)), set()).update(nets - routed)
+        held = nets - routed
         kinds[kind] = kinds.get(kind, 0) + 1
-    write_obstructions(obstructions_file, obstructions)
+        # Between routed nets alone the router judges the marker itself
+        if not held:
+            continue
+        if any((mine, name) in pairs for mine in ours for name in held):
+            again |= held
+            continue
+        obstructions.setdefault((layer_name, *dbu_box(box, dbu)), set()).update(held)
+        new_pairs |= {(mine, name) for mine in ours for name in held}
+    pairs |= new_pairs
+    for key in list(obstructions):
+        if obstructions[key] & again:
+            del obstructions[key]
+    repair |= again
+    write_obstructions(obstructions_file, obstructions, pairs)
+    write_names(routed_list, sorted(routed | again))
     write_names(repair_list, sorted(repair))
     built = build(block, tech, repair, scratch_db, lefs, obstructions)
     print(f"route_repair: {len(found)} markers ({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}), "
-          f"{len(repair)} routed ECO nets to route again, {len(obstructions)} obstructions "
+          f"{len(repair - again)} routed ECO nets and {len(again)} held nets of recurring pairs "
+          f"({len(again - routed)} not routed before) to route, {len(obstructions)} obstructions "
           f"({len(obstructions) - earlier} new), {built}", flush=True)
 
 
@@ -189,7 +215,7 @@ def release(route_db, route_log, route_drc, obstructions_file, routed_list, repa
     dbu = block.getDbUnitsPerMicron()
     routed = set(read_names(routed_list))
     repair = set(read_names(repair_list))
-    obstructions = read_obstructions(obstructions_file)
+    obstructions, pairs = read_obstructions(obstructions_file)
     added = set()
     with open(route_log) as handle:
         for line in handle:
@@ -218,7 +244,7 @@ def release(route_db, route_log, route_drc, obstructions_file, routed_list, repa
     for key in list(obstructions):
         if key in taken or obstructions[key] & added:
             del obstructions[key]
-    write_obstructions(obstructions_file, obstructions)
+    write_obstructions(obstructions_file, obstructions, pairs)
     new = added - routed
     write_names(routed_list, sorted(routed | added))
     write_names(repair_list, sorted(repair | added))
