@@ -189,6 +189,9 @@ $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 	echo $(ECO_ROUTE_KEY) > $@
 
 # Repair of the spliced database (see route_repair.py)
+# In each round, corner-spacing markers between staggered line ends are
+# closed first by extending the routed net's end (route_repair.py patch);
+# only the markers that this does not serve are routed again.
 # The start database is checked first, and each round checks the whole
 # spliced database with the router's check, every net a plain net, and
 # keeps the markers that the start's check lacks. With none left it is
@@ -242,9 +245,20 @@ $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	    cp $(ECO_BUILD)/2_repair_$$last.odb $(ECO_BUILD)/2_route.odb; break; \
 	  fi; \
 	  if [ $$round -gt $(ECO_REPAIR_ROUNDS) ]; then echo "ECO repair: markers left after $(ECO_REPAIR_ROUNDS) rounds"; exit 1; fi; \
+	  /usr/bin/time -f "repair_patch_$$round %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
+	    $(ECO_REPAIR) patch $(ECO_BUILD)/2_repair_$$last.odb $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_drc_$$last.rpt \
+	    $(ECO_BUILD)/2_repair_patched.odb $(ECO_REPORTS)/eco_repair_left_$$round.rpt > $(ECO_LOGS)/2_repair_patch_$$round.log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/2_repair_patch_$$round.log; exit 1; }; \
+	  grep '^route_repair:' $(ECO_LOGS)/2_repair_patch_$$round.log; \
+	  if [ ! -s $(ECO_REPORTS)/eco_repair_left_$$round.rpt ]; then \
+	    cp $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_routed_nets_$$round.txt; \
+	    cp $(ECO_OBSTRUCTIONS) $(ECO_REPORTS)/eco_repair_obstructions_$$round.txt; \
+	    mv $(ECO_BUILD)/2_repair_patched.odb $(ECO_BUILD)/2_repair_$$round.odb; \
+	    continue; \
+	  fi; \
 	  /usr/bin/time -f "repair_hold_$$round %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
-	    $(ECO_REPAIR) scratch $(ECO_BUILD)/2_repair_$$last.odb $(ECO_REPAIR_ROUTED) \
-	    $(ECO_REPORTS)/eco_repair_drc_$$last.rpt $(ECO_OBSTRUCTIONS) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
+	    $(ECO_REPAIR) scratch $(ECO_BUILD)/2_repair_patched.odb $(ECO_REPAIR_ROUTED) \
+	    $(ECO_REPORTS)/eco_repair_left_$$round.rpt $(ECO_OBSTRUCTIONS) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
 	    $(ECO_BUILD)/2_route_scratch.odb $(LEFS) > $(ECO_LOGS)/2_repair_hold_$$round.log 2>&1 \
 	    || { tail -n 20 $(ECO_LOGS)/2_repair_hold_$$round.log; exit 1; }; \
 	  grep '^route_repair:' $(ECO_LOGS)/2_repair_hold_$$round.log; \
@@ -258,21 +272,21 @@ $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	    if [ $$try -eq $(ECO_REPAIR_RETRIES) ]; then echo "ECO repair round $$round: route failed $$(( try + 1 )) times"; exit 1; fi; \
 	    cp $(ECO_REPORTS)/2_route_drc.rpt $(ECO_REPORTS)/eco_repair_route_drc_$$round.$$try.rpt 2>/dev/null || true; \
 	    /usr/bin/time -f "repair_release_$$round.$$try %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
-	      $(ECO_REPAIR) release $(ECO_BUILD)/2_repair_$$last.odb $(ECO_LOGS)/2_repair_route_$$round.$$try.log \
+	      $(ECO_REPAIR) release $(ECO_BUILD)/2_repair_patched.odb $(ECO_LOGS)/2_repair_route_$$round.$$try.log \
 	      $(ECO_REPORTS)/2_route_drc.rpt $(ECO_OBSTRUCTIONS) $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
 	      $(ECO_BUILD)/2_route_scratch.odb $(LEFS) > $(ECO_LOGS)/2_repair_release_$$round.$$try.log 2>&1 \
 	      || { tail -n 20 $(ECO_LOGS)/2_repair_release_$$round.$$try.log; exit 1; }; \
 	    grep '^route_repair:' $(ECO_LOGS)/2_repair_release_$$round.$$try.log; \
 	  done; \
 	  /usr/bin/time -f "repair_splice_$$round %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
-	    $(ECO_HELD) splice $(ECO_BUILD)/2_repair_$$last.odb $(START_DB) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
+	    $(ECO_HELD) splice $(ECO_BUILD)/2_repair_patched.odb $(START_DB) $(ECO_REPORTS)/eco_repair_nets_$$round.txt \
 	    $(ECO_REPORTS)/eco_repair_none.txt $(ECO_BUILD)/2_route_scratch_routed.odb $(ECO_BUILD)/2_repair_part.odb \
 	    > $(ECO_LOGS)/2_repair_splice_$$round.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_repair_splice_$$round.log; exit 1; }; \
 	  grep '^held_route:' $(ECO_LOGS)/2_repair_splice_$$round.log; \
 	  cp $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_routed_nets_$$round.txt; \
 	  cp $(ECO_OBSTRUCTIONS) $(ECO_REPORTS)/eco_repair_obstructions_$$round.txt; \
 	  mv $(ECO_BUILD)/2_repair_part.odb $(ECO_BUILD)/2_repair_$$round.odb; \
-	  rm -f $(ECO_BUILD)/2_route_scratch*.odb; \
+	  rm -f $(ECO_BUILD)/2_route_scratch*.odb $(ECO_BUILD)/2_repair_patched.odb; \
 	done; \
 	test -f $(ECO_BUILD)/2_route.odb
 	$(call eco_run,route_timing) $(ECO_ENV) $(OPENROAD) $(ECO_SOURCE)/route_timing.tcl > $(ECO_LOGS)/2_route_timing.log 2>&1 \
