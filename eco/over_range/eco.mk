@@ -210,6 +210,7 @@ $(ECO_STAMPS)/eco_route: | $(ECO_STAMPS)/eco_insert
 # (the number of rounds, which only bounds the loop, is not in the key).
 ECO_OBSTRUCTIONS = $(ECO_REPORTS)/eco_repair_obstructions.txt
 ECO_REPAIR_ROUTED = $(ECO_REPORTS)/eco_repair_routed_nets.txt
+ECO_PATCHED = $(ECO_REPORTS)/eco_repair_patched.txt
 ECO_REPAIR = $(OPENROAD_PYTHON) $(ECO_SOURCE)/route_repair.py
 ECO_REPAIR_CHECK_ENV = REPAIR_TILE=$(ECO_REPAIR_TILE) REPAIR_OVERLAP=$(ECO_REPAIR_OVERLAP)
 
@@ -221,6 +222,7 @@ $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	  cp $(ECO_BUILD)/2_route_spliced.odb $(ECO_BUILD)/2_repair_0.odb; \
 	  cp $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPORTS)/eco_repair_routed_nets_0.txt; \
 	  : > $(ECO_REPORTS)/eco_repair_obstructions_0.txt; \
+	  : > $(ECO_REPORTS)/eco_repair_patched_0.txt; \
 	  /usr/bin/time -f "repair_check_start %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(ECO_REPAIR_CHECK_ENV) \
 	    REPAIR_DB=$(START_DB) REPAIR_REPORT=$(ECO_REPORTS)/eco_repair_drc_start.rpt.part $(OPENROAD) $(ECO_SOURCE)/repair_check.tcl \
 	    > $(ECO_LOGS)/2_repair_check_start.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_repair_check_start.log; exit 1; }; \
@@ -234,6 +236,7 @@ $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	if [ $$kept -gt 0 ]; then echo "ECO repair: resumed after round $$kept"; fi; \
 	cp $(ECO_REPORTS)/eco_repair_routed_nets_$$kept.txt $(ECO_REPAIR_ROUTED); \
 	cp $(ECO_REPORTS)/eco_repair_obstructions_$$kept.txt $(ECO_OBSTRUCTIONS); \
+	cp $(ECO_REPORTS)/eco_repair_patched_$$kept.txt $(ECO_PATCHED); \
 	for round in $$(seq $$(( kept + 1 )) $$(( $(ECO_REPAIR_ROUNDS) + 1 ))); do \
 	  last=$$(( round - 1 )); \
 	  /usr/bin/time -f "repair_check_$$last %e s, %M KB" -a -o $(ECO_LOGS)/times.txt env $(ECO_ENV) $(ECO_REPAIR_CHECK_ENV) \
@@ -247,12 +250,14 @@ $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	  if [ $$round -gt $(ECO_REPAIR_ROUNDS) ]; then echo "ECO repair: markers left after $(ECO_REPAIR_ROUNDS) rounds"; exit 1; fi; \
 	  /usr/bin/time -f "repair_patch_$$round %e s, %M KB" -a -o $(ECO_LOGS)/times.txt \
 	    $(ECO_REPAIR) patch $(ECO_BUILD)/2_repair_$$last.odb $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_drc_$$last.rpt \
-	    $(ECO_BUILD)/2_repair_patched.odb $(ECO_REPORTS)/eco_repair_left_$$round.rpt > $(ECO_LOGS)/2_repair_patch_$$round.log 2>&1 \
+	    $(ECO_BUILD)/2_repair_patched.odb $(ECO_REPORTS)/eco_repair_left_$$round.rpt $(ECO_PATCHED) \
+	    > $(ECO_LOGS)/2_repair_patch_$$round.log 2>&1 \
 	    || { tail -n 20 $(ECO_LOGS)/2_repair_patch_$$round.log; exit 1; }; \
 	  grep '^route_repair:' $(ECO_LOGS)/2_repair_patch_$$round.log; \
 	  if [ ! -s $(ECO_REPORTS)/eco_repair_left_$$round.rpt ]; then \
 	    cp $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_routed_nets_$$round.txt; \
 	    cp $(ECO_OBSTRUCTIONS) $(ECO_REPORTS)/eco_repair_obstructions_$$round.txt; \
+	    cp $(ECO_PATCHED) $(ECO_REPORTS)/eco_repair_patched_$$round.txt; \
 	    mv $(ECO_BUILD)/2_repair_patched.odb $(ECO_BUILD)/2_repair_$$round.odb; \
 	    continue; \
 	  fi; \
@@ -285,6 +290,7 @@ $(ECO_STAMPS)/eco_repair: | $(ECO_STAMPS)/eco_route
 	  grep '^held_route:' $(ECO_LOGS)/2_repair_splice_$$round.log; \
 	  cp $(ECO_REPAIR_ROUTED) $(ECO_REPORTS)/eco_repair_routed_nets_$$round.txt; \
 	  cp $(ECO_OBSTRUCTIONS) $(ECO_REPORTS)/eco_repair_obstructions_$$round.txt; \
+	  cp $(ECO_PATCHED) $(ECO_REPORTS)/eco_repair_patched_$$round.txt; \
 	  mv $(ECO_BUILD)/2_repair_part.odb $(ECO_BUILD)/2_repair_$$round.odb; \
 	  rm -f $(ECO_BUILD)/2_route_scratch*.odb $(ECO_BUILD)/2_repair_patched.odb; \
 	done; \

@@ -2,7 +2,7 @@
 #
 #   openroad -python -no_init route_repair.py scratch ROUTE_DB ROUTED_LIST DRC_REPORT OBSTRUCTIONS REPAIR_LIST SCRATCH_DB LEF...
 #   openroad -python -no_init route_repair.py release ROUTE_DB ROUTE_LOG ROUTE_DRC OBSTRUCTIONS ROUTED_LIST REPAIR_LIST SCRATCH_DB LEF...
-#   openroad -python -no_init route_repair.py patch ROUTE_DB ROUTED_LIST DRC_REPORT OUT_DB LEFT_REPORT
+#   openroad -python -no_init route_repair.py patch ROUTE_DB ROUTED_LIST DRC_REPORT OUT_DB LEFT_REPORT PATCHED
 #   openroad -python -no_init route_repair.py markers DRC_REPORT
 #
 # In the scratch database of held_route.py the unchanged nets are special
@@ -21,7 +21,8 @@
 #   layer's spacing, by a rectangle of the end's own width added to its
 #   wire. No net is routed again. In run eco7's third round this closed 12
 #   of 13 markers, and the check then found no new one. The markers that it
-#   does not serve go to:
+#   does not serve, and those that a patch of an earlier round left standing,
+#   go to:
 # scratch: the routed ECO nets that the markers name are routed again in a
 #   new scratch database. A marker that also names a held net becomes a
 #   routing obstruction of the marker's box on its layer, kept with that
@@ -265,15 +266,28 @@ def release(route_db, route_log, route_drc, obstructions_file, routed_list, repa
           flush=True)
 
 
-def patch(route_db, routed_list, drc_report, out_db, left_report):
+def place_key(marker):
+    kind, sources, box, layer_name = marker
+    return f"{layer_name} {box[0]:.4f} {box[1]:.4f} {box[2]:.4f} {box[3]:.4f} {' '.join(sorted(sources))}"
+
+
+def patch(route_db, routed_list, drc_report, out_db, left_report, patched_file):
     """Corner-spacing markers between two line ends on neighbouring tracks,
     staggered along the layer by less than the rule allows (0 to 8 nm in
     run eco7), are closed by extending the routed ECO net's end past the
     held net's by one database unit, so that the two run in parallel at the
     layer's spacing. The patch is a rectangle of the end's own width added
     to the net's wire. Markers that this does not serve are written to
-    LEFT_REPORT for a routing round."""
+    LEFT_REPORT for a routing round, and so are markers that an earlier
+    round's patch did not close (PATCHED_FILE lists the places patched so
+    far): in run eco7 two markers whose stagger was 8 and 14 nm stood at
+    the same box after their patch."""
     found = markers(drc_report)
+    earlier = set()
+    if os.path.exists(patched_file):
+        with open(patched_file) as handle:
+            earlier = {line.rstrip("\n") for line in handle if line.strip()}
+    done = []
     db, block = load(route_db)
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
@@ -286,6 +300,9 @@ def patch(route_db, routed_list, drc_report, out_db, left_report):
         layer = tech.findLayer(layer_name)
         ours = nets & routed
         shape = None
+        if place_key(marker) in earlier:
+            left.append(marker)
+            continue
         if kind == "Corner Spacing" and len(nets) == 2 and ours and layer is not None \
                 and layer.getType() == "ROUTING" and layer.getDirection() in ("HORIZONTAL", "VERTICAL"):
             x1, y1, x2, y2 = (int(round(value * dbu)) for value in box)
@@ -325,7 +342,11 @@ def patch(route_db, routed_list, drc_report, out_db, left_report):
         encoder.addRect(px1 - cx, py1 - cy, px2 - cx, py2 - cy)
         encoder.end()
         patched += 1
+        done.append(place_key(marker))
     odb.write_db(db, out_db)
+    with open(patched_file, "w") as handle:
+        for key in sorted(earlier | set(done)):
+            handle.write(key + "\n")
     with open(left_report, "w") as handle:
         for kind, sources, box, layer_name in left:
             handle.write(f"violation type: {kind}\n\tsrcs: {' '.join(sources)}\n"
@@ -349,8 +370,8 @@ def main():
         scratch(*sys.argv[2:8], sys.argv[8:])
     elif len(sys.argv) > 9 and sys.argv[1] == "release":
         release(*sys.argv[2:9], sys.argv[9:])
-    elif len(sys.argv) == 7 and sys.argv[1] == "patch":
-        patch(*sys.argv[2:7])
+    elif len(sys.argv) == 8 and sys.argv[1] == "patch":
+        patch(*sys.argv[2:8])
     elif len(sys.argv) == 3 and sys.argv[1] == "markers":
         summary(sys.argv[2])
     else:
