@@ -319,7 +319,7 @@ $(ECO_STAMPS)/eco_final: | $(ECO_STAMPS)/eco_repair
 # it finds stale. The run that the committed views name is the ECO trial
 # whose views were committed.
 ECO_VIEWS     := $(ECO)/views
-ECO_VIEWS_RUN := eco6
+ECO_VIEWS_RUN := eco7
 ECO_VIEWS_KEY := $(call key,flow/views.mk flow/views.tcl flow/shift_case.tcl scripts/clock_report.tcl \
   constraints/tical_func.sdc constraints/tical_shift.sdc,$(ECO_FINAL_KEY) $(ECO_VIEWS_RUN))
 $(call eco_keep_if,eco_views,$(ECO_VIEWS_KEY),$(ECO_VIEWS)/tical_clock_trunk.txt)
