@@ -1,5 +1,5 @@
 # tical abstract, occupied layers bloated
-# written by flow/views.tcl (make views) from run eco6, final stage key f2a1164558d0
+# written by flow/views.tcl (make views) from run eco7, final stage key f27352bc0dde
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
