@@ -550,11 +550,11 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's database with the over-range flags added as a functional ECO: in
-run eco6, 336 cells are added and 99 removed, and no other cell moves. Sign-off's frozen check
+run eco7, 336 cells are added and 99 removed, and no other cell moves. Sign-off's frozen check
 judges this against release 1.1's database. The outline, pins, pin order, power grid and clock tree
 are release 1.1's, and M7 is unchanged. The new flops are four more sinks on existing leaf nets of
 the trees of R0 (three) and R1 (one). For the chip team the views compare as follows (the
-committed views of release 1.1, run full3, against those of release 1.2, run eco6).
+committed views of release 1.1, run full3, against those of release 1.2, run eco7).
 
 .. list-table:: Views of release 1.2 against release 1.1
    :header-rows: 1
@@ -570,14 +570,15 @@ committed views of release 1.1, run full3, against those of release 1.2, run eco
        ports' buffers took the new ``pclk`` gates.
    * - ``tical_func.sdc``, ``tical_shift.sdc``
      - the reference pin that stands for the mean ``core_clk`` arrival at the core's ports is now
-       ``skew/lane[7].south.skew_lane/taps[19]$_DFFE_PP_/CLK`` instead of
-       ``trim/lane[4].trim_lane/integer_carry[4]$_DFF_P_/CLK``, because the new sinks moved the
-       mean. The budgets are unchanged.
+       ``trim/lane[2].trim_lane/difference[8]$_DFF_P_/CLK`` instead of
+       ``trim/lane[4].trim_lane/integer_carry[4]$_DFF_P_/CLK``, because the new sinks and the
+       ECO's wires moved the mean, and ``pclk``'s is ``apb/pclk_side/state[1]$_DFF_P_/CLK``.
+       The budgets are unchanged.
    * - ``tical_clock_trunk.txt``
      - the same trunk and gates. The region trees' arrivals moved by at most 0.3 ps, ``core_clk``
        has 3,964 sinks instead of 3,960 (R0 310, R1 847), and ``core_clk`` insertion and skew
        at SS are 270.5 ps and 36.0 ps (270.4 ps and 36.0 ps in release 1.1). The worst gate
-       enable slack at SS is 367.1 ps (379.0 ps).
+       enable slack at SS is 367.3 ps (379.0 ps).
    * - ``tical.gds``, ``tical.v``, SPEF
      - rebuilt from the ECO database
    * - scan chains

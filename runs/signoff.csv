@@ -32,8 +32,8 @@ tical_over_range,exceptions,20
 tical_over_range,hold_slack_ns,0.015696
 tical_over_range,max_delays_ns,3.8
 tical_over_range,period_ns,1
-tical_over_range,power_mw,54.4208
-tical_over_range,setup_slack_ns,0.031954
+tical_over_range,power_mw,54.4209
+tical_over_range,setup_slack_ns,0.032144
 tical_over_range,synth_cells,49844
 tical_over_range,timed_endpoints,17804
-tical_over_range,wire_length_um,246738
+tical_over_range,wire_length_um,246732

@@ -30,7 +30,10 @@ with the frozen synthesis script, the new netlist is compared with the database 
 beside their loads with every start cell locked, the new flops join their region's clock leaves
 and scan chains, and the new paths are repaired. The route holds every unchanged net's wires as
 they are and routes only the nets whose pins changed, the held nets whose wires meet a new cell,
-and the nets that the router names where it cannot finish.
+and the nets that the router names where it cannot finish. A repair stage then checks the
+spliced database with the router's check, keeps the markers that release 1.1's database lacks,
+closes corner-spacing markers between staggered line ends by extending the routed net's end, and
+routes again only what that does not serve, until no such marker is left.
 The ECO's configuration `signoff/tical_over_range.toml` includes the same locked limits, names the
 patched copies and the new netlist, and holds a `[frozen]` table against release 1.1's database.
 
