@@ -229,7 +229,7 @@ run yet".
        trim stage's flags, and R0 takes it only while the channel is locked or draining.
      - ``flag_states`` (patched bench): 0.5 ns ``rst_n`` at full scale across a core edge and
        between edges, flags read after the reset and across the next start
-     - held: ``flag_states`` passes on the patched RTL, with both flags 0 after each short reset and after the next start and lock, and set by the first full-scale valid vector (sign-off's bench of the ECO configuration in run eco2, and the patched bench's twelve runs on the RTL of runs eco3 and eco4)
+     - held: ``flag_states`` passes on the patched RTL, with both flags 0 after each short reset and after the next start and lock, and set by the first full-scale valid vector (sign-off's ``bench`` of the ECO configuration, 18 of 18, and its ``gatesim`` on the final netlist, 24 of 24, in runs eco7 and release5)
    * - 22
      - The ``COMMAND`` check in the ``pclk`` side now tests ``pwdata[5]``, so the gates of the
        old check, and the old cones of the core's read data bits 7:6, are removed. The frozen
@@ -239,7 +239,7 @@ run yet".
      - The ECO script writes the name of every start cell that it removes, and each is listed
        under ``except`` with the reason that the patch replaced it.
      - the ECO configuration's ``frozen`` check in the release run, and ``make eco-frozen-except``
-     - held in run eco2: its insertion removed 15 start cells and listed them, and ``make eco-frozen-except`` and sign-off's ``frozen`` check passed with exactly those and the 4 new flops excepted. Runs eco3 and eco4 remove 107 (87 in the ``pclk`` side, 12 in the core's read data, 8 ``paddr`` input buffers), and the configuration lists them; sign-off on eco4 is not run yet
+     - held in runs eco7 and release5: the insertion removed 99 start cells and listed them, and ``make eco-frozen-except`` and sign-off's ``frozen`` check (8 of 8) passed with exactly those and the 4 new flops excepted, with no start cell moved or resized
    * - 23
      - Release 1.1's ECO stage destroys every net of every cell within 2 um of a placed cell to
        avoid DRT-1231: 203 nets for 2 cells in run release2, 1,221 for 31 cells in probe hold1.
@@ -250,7 +250,7 @@ run yet".
        retry and count against the 2%.
      - ``nets_rerouted`` of the ECO configuration's ``frozen`` check, and the ECO route log's
        retries
-     - held in run eco2: 658 nets with changed pins lost their wires, the router needed no retry, and sign-off counts 781 nets rerouted against the 961 that 2% allows. Run eco3 stopped twice on DRT-1231 at scan pins that new cells abutted, each time after a whole detailed route, and the retries' nets were added to the 715. Run eco4 legalizes new cells with a clear site on either side; its count is not in yet
+     - held in runs eco7 and release5: 713 nets with changed pins, 46 held wires that met new cells and 12 nets that the router named were routed, the repair stage routed one more, and sign-off counts 871 nets rerouted against the 961 that 2% allows
    * - 24
      - R0 holds 13 two-stage synchronizers, each stitched first stage then second stage. A new
        flop inserted at the nearest hop may land between the two stages, so that the first stage
@@ -260,4 +260,4 @@ run yet".
        stage behind it.
      - sign-off ``crossings`` on the ECO database in both modes, scan shift simulation with the
        new chain order
-     - held in run eco2: the four new flops joined chains between units (none next to a synchronizer), sign-off's ``crossings`` passed in both modes, and the scan shift simulation flushed each of the 12 chains in exactly its length. The same joins are made in runs eco3 and eco4
+     - held in runs eco7 and release5: the four new flops joined chains between units (none next to a synchronizer), sign-off's ``crossings`` passed (9 of 9), and the scan shift simulation flushed each of the 12 chains (55 to 461 flops) in exactly its length

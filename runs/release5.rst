@@ -131,4 +131,38 @@ modes; IR drop 1.61%; power 54.4 mW; utilisation 49.38%; latency 12 cycles (14 a
 samples per cycle; clock skew 33.1 ps and port skew 17.7 ps. The record's rows in
 ``runs/signoff.csv`` are this run's.
 
-OWN_CHECKS_OF_ECO7
+``make eco-own`` on the same database passed all seven steps: the frozen exceptions equal the
+insertion's list, the netlist comparison's cases, the own checks (idle power 7.63% of full load,
+SLVT share 0%, no cell without a load, clock report, views in use), the pin map with its self
+test, the scan shift simulation (12 chains of 55 to 461 flops, each flushed in exactly its
+length), the four-state reset simulation with ID version 2, and the hold buffer count.
+
+.. image:: img/eco7_routed_area1.png
+   :alt: Run eco7's routed database over 161 to 185 um by 81 to 95 um, the pclk side of the register port
+
+Run release5
+------------
+
+``make release`` in a clean clone of ``6c83cd3`` with ``build/`` linked to an empty folder under
+``/var/cache``, 8 threads. The clone's build started at ``b6a4ba9`` and took the later commits
+with ``git pull`` between its stages, each time before the stage whose scripts had changed (the
+repair stage ran at ``f584b74``, the sign-off at ``6c83cd3``, whose changes after ``f584b74``
+are the committed views and record only); its stages' keys are content keys, so no stage ran on
+older scripts than the ones it was stamped with.
+
+- Release 1.1's database: 61.0 minutes of stages (route 1,436 s), final DEF equal to run
+  release4's (sha256 ``9065b7040ea8fc17...``); ``signoff run signoff/tical.toml --only rebuilt``
+  9 of 9.
+- The ECO: 58.0 minutes (synthesis 110 s, comparison 20 s, insertion 142 s, route attempts
+  683 s and 452 s with 759 and 771 nets, repair 31.4 minutes in the same four rounds as run
+  eco7, route timing 73 s, final and GDS 37 s). Final DEF equal to run eco7's (sha256
+  ``14785771e38da10b...``), and the nine ECO text views equal those committed.
+- ``signoff run signoff/tical_over_range.toml -j 8 --release``::
+
+    PASS  routing      5 of 5 items passed, 383 s
+    PASS  drc          3 of 3 items passed, 479 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tical_over_range: 30 passed; not applicable: lock, antenna, levels, faults
+
+  ``lock`` is not applicable in the clone, which has no locked limits beside it; it passed in run
+  eco7's record run in the working checkout. All seven own steps passed beside it.

@@ -21,3 +21,5 @@ eco3,92ab32b + eco/over_range,ECO route,,,,,,,SAT proofs in the comparison; 338 
 eco4,92ab32b + eco/over_range,ECO route,,,,,,,eco3 with one clear site beside each new cell; 336 cells added 107 removed; route stopped on the same DRT-1231 pin as eco3
 eco5,92ab32b + eco/over_range,ECO sign-off,+32.1,,+15.7 (FF),,0,,held-net route in three attempts (730 routed 96 restored); flow extraction; sign-off in the release clone failed lvs (33 shorts) electrical (paddr buffers) parasitics
 release4,92ab32b + eco/over_range,release (make release; record),+32.0,0,+15.7 (FF),114,25,,new machine from an empty build at 48e5dd3; 1.1 rebuilt 9/9; ECO views equal eco6; record SIGNOFF FAIL routing and drc (corner spacing between routed and held nets); 28 passed
+eco7,92ab32b + eco/over_range,ECO sign-off (record),+32.1,0,+15.7 (FF),0,0,,repair stage after the held-net route: 119 corner-spacing markers closed by line-end patches and 11 nets routed again in four rounds; 871 nets rerouted; SIGNOFF PASS 30 passed
+release5,92ab32b + eco/over_range,release (make release; --release),+32.1,0,+15.7 (FF),0,0,,clean clone at 6c83cd3 from an empty build; 1.1 final DEF equal to release4's; ECO final DEF and views equal to eco7's; SIGNOFF PASS 30 passed; tagged v1.2

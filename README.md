@@ -14,7 +14,7 @@ placed instances and nine SRAM macros.
 
 | Release | Tag | What it is | Built by |
 | --- | --- | --- | --- |
-| 1.2 | not tagged yet | release 1.1's database with register map version 2 (two sticky over-range flags in `STATUS`, `CLEAR_OVER_RANGE` in `COMMAND`), made as a functional ECO | `make release`: builds release 1.1's database, applies the ECO, writes both sets of views, and runs sign-off on `signoff/tical_over_range.toml` with `--release` |
+| 1.2 | `v1.2` (`6c83cd3`) | release 1.1's database with register map version 2 (two sticky over-range flags in `STATUS`, `CLEAR_OVER_RANGE` in `COMMAND`), made as a functional ECO | `make release`: builds release 1.1's database, applies the ECO, writes both sets of views, and runs sign-off on `signoff/tical_over_range.toml` with `--release` |
 | 1.1 | `v1.1` (`a92b8d2`) | the frozen RTL of `92ab32b` on release 1.1's flow: swept netlist, outline at 48%, chains by clock region, hold at least +8 ps at FF | `make release` at the tag |
 | 1.0 | `v1.0` (`e5c602d`) | the first signed-off build | `make release` at the tag |
 
@@ -39,37 +39,37 @@ patched copies and the new netlist, and holds a `[frozen]` table against release
 
 ## Release 1.2
 
-Release 1.2 is not signed off and not tagged. Run release4 (`make release` on a new machine from an empty `build/`, commit `48e5dd3`, 8 threads) rebuilt release 1.1's database (rebuilt views 9 of 9) and the ECO with run eco6's counts and slacks, and its nine ECO text views equal those committed in `views/over_range/`. Its `signoff run signoff/tical_over_range.toml --record` ended SIGNOFF FAIL: 28 checks passed, and `routing` (corner spacing on M2 and M3, 114 router markers) and `drc` (M2.S.6 and M3.S.6, 25 markers) failed. Every one of the 114 markers lies between a net that the ECO routed and a net whose wire it held (see Open items). The `--release` run was not made.
+Release 1.2 is signed off on its record run: run eco7 (commit `c2a3e99` for the ECO's scripts, views named in `f584b74`, 8 threads) rebuilt release 1.1's database from nothing on a new machine and made the ECO with a new repair stage after the route, and `signoff run signoff/tical_over_range.toml --record` on it ended SIGNOFF PASS (30 passed; not applicable: antenna, levels, faults, record), with `routing` and `drc` clean and 871 nets rerouted of the 961 allowed. The own checks (`make eco-own`, seven steps) all passed. Run release5 (`make release` in a clean clone of `6c83cd3` with an empty `build/` under `/var/cache`, 8 threads) rebuilt both databases (release 1.1's final DEF equal to run release4's, the ECO's final DEF equal to run eco7's), `signoff run signoff/tical.toml --only rebuilt` passed 9 of 9, the nine ECO text views equal those committed in `views/over_range/`, and `signoff run signoff/tical_over_range.toml --release` ended SIGNOFF PASS (30 passed, `record` 21 of 21; not applicable: lock, since the clone has no locked limits beside it to compare, antenna, levels, faults), with all seven own steps passed. Release 1.2 is tagged `v1.2` at `6c83cd3`.
 
 ### Targets of release 1.2
 
-Figures of 1.2 are from run release4, which repeated run eco6 (`runs/release4.rst`) on run release2's database: the ECO's
+Figures of 1.2 are from run eco7 (`runs/release5.rst`) on release 1.1's database rebuilt from nothing: the ECO's
 counts from its stages, timing and layout from `signoff run signoff/tical_over_range.toml
 --record` (`runs/signoff.csv`, rows `tical_over_range`), clock figures from its clock report, and
 the rest from the project's own checks on its final database. Release 1.1's figures (run
 release2) stand beside them.
 
-| Target | Specification | Release 1.1 (release2) | Release 1.2 (eco6) | Judged by |
+| Target | Specification | Release 1.1 (release2) | Release 1.2 (eco7) | Judged by |
 | --- | --- | --- | --- | --- |
 | Start cells moved | none | | none (0 moved, 0 resized; 99 removed, each listed under `except` with its reason) | sign-off `frozen` (placement) and `goals` (`cells_moved`), `make eco-frozen-except` |
 | Cells added | at most 400, hold and repair buffers included | | 336 (328 from the comparison, 8 sign-bit inverters, no repair or hold buffer) | sign-off `goals` (`cells_added`) |
-| Nets rerouted | at most 2% of the start's 48,068 nets (961), retries included | | 950 (sign-off `nets_rerouted`, run release4) (713 with changed pins, 144 held wires that met new cells, 9 named by leftover violations; 95 start wires restored) | sign-off `goals` (`nets_rerouted`) |
+| Nets rerouted | at most 2% of the start's 48,068 nets (961), retries included | | 871 (sign-off `nets_rerouted`, run eco7) (713 with changed pins, 46 held wires that met new cells, 12 named by the router, 1 by the repair; 95 start wires restored) | sign-off `goals` (`nets_rerouted`) |
 | Ports, pins, pin order, outline, placement, clock tree, M7 | unchanged | | unchanged (4 new flops on existing leaves of R0 and R1) | sign-off `frozen` |
-| Setup at SS, both modes | slack at least 0 | `func` +32.5 ps, `shift` +545.8 ps | `func` +32.0 ps, `shift` +572.4 ps (run release4) | sign-off `slack` |
-| Hold at FF, both modes | at least +8 ps | +13.5 ps | +15.7 ps at FF (run release4) | sign-off `slack` |
-| `core_clk` insertion and skew | at most 350 ps and 80 ps | 270.4 ps and 36.0 ps at SS | 270.5 ps and 36.0 ps at SS | clock report |
+| Setup at SS, both modes | slack at least 0 | `func` +32.5 ps, `shift` +545.8 ps | `func` +32.1 ps, `shift` +572.4 ps (run eco7) | sign-off `slack` |
+| Hold at FF, both modes | at least +8 ps | +13.5 ps | +15.7 ps at FF (run eco7) | sign-off `slack` |
+| `core_clk` insertion and skew | at most 350 ps and 80 ps | 270.4 ps and 36.0 ps at SS | 270.5 ps and 36.0 ps at SS (run eco7's clock report) | clock report |
 | ADC clock insertion and skew | at most 350 ps and 80 ps | 77.6 / 77.2 ps and 3.8 / 4.7 ps | 77.6 / 77.2 ps and 3.8 / 4.7 ps | clock report |
 | Region gates from the `core_clk` pin | at most 120 ps | 31.4 to 57.4 ps | 31.4 to 57.4 ps | clock report |
-| Gate enables | setup met, no exception | 379.0 ps worst at SS in `func`, no exception | 367.1 ps worst at SS in `func`, no exception | clock report |
-| Idle standard-cell power | at most 15% of full load | 7.66% | own check passed in run release4; figure not read into this table | idle-power ratio, routed netlist, patched bench |
-| SLVT share | at most 25% of instances | 0% | own check passed in run release4; figure not read into this table | SLVT share |
-| Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS | 1.61% (run release4) | sign-off `ir` |
-| Latency and throughput | at most 15 core cycles, 8 samples per cycle | 12 cycles, 8.000 | 12 cycles (14 at most), 8.000 (run release4) | sign-off `bench` and `goals` (patched bench) |
-| Scan chains | at most 500 flops | 12 chains, 55 to 459 | scan shift simulation passed on the ECO database (run release4); chain lengths not read into this table | scan shift simulation on the ECO database |
-| Cells without a load | none | none | own check passed in run release4 | `make unloaded-cells` |
-| Reset | no unknown control output | none | passed in run release4 (ID version 2) | four-state reset simulation |
-| ECO stages, 1.1 database to GDS, 8 threads | reported beside release2's 46-minute ECO round | 46 min | 72.7 min, of which 58.4 min in three route attempts | stage times |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (run release4: `routing`, `drc`) | `signoff run` |
+| Gate enables | setup met, no exception | 379.0 ps worst at SS in `func`, no exception | 367.3 ps worst at SS in `func`, no exception | clock report |
+| Idle standard-cell power | at most 15% of full load | 7.66% | 7.63% (run eco7) | idle-power ratio, routed netlist, patched bench |
+| SLVT share | at most 25% of instances | 0% | 0% (run eco7) | SLVT share |
+| Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS | 1.61% (run eco7) | sign-off `ir` |
+| Latency and throughput | at most 15 core cycles, 8 samples per cycle | 12 cycles, 8.000 | 12 cycles (14 at most), 8.000 (run eco7) | sign-off `bench` and `goals` (patched bench) |
+| Scan chains | at most 500 flops | 12 chains, 55 to 459 | 12 chains, 55 to 461 flops, each flushed in exactly its length (run eco7) | scan shift simulation on the ECO database |
+| Cells without a load | none | none | none (own check, run eco7) | `make unloaded-cells` |
+| Reset | no unknown control output | none | none (run eco7, ID version 2) | four-state reset simulation |
+| ECO stages, 1.1 database to GDS, 8 threads | reported beside release2's 46-minute ECO round | 46 min | 58.0 min in run release5: route attempts 11.4 and 7.5 min, repair 31.4 min (six whole-die checks of 4.3 to 5.0 min) | stage times |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run eco7, `--record`; run release5, `--release`) | `signoff run` |
 
 ### ECO trials
 
@@ -81,6 +81,7 @@ release2) stand beside them.
 | eco4 | 336 / 107 | 713 with changed pins | new cells with one clear site on either side; the route stopped again at the first of eco3's two pins |
 | eco5 | 336 / 107 | 730 routed, 96 start wires restored | unchanged nets held as special wires in a scratch copy; routed clean in three attempts (53 min); sign-off failed `lvs` (33 shorts where held M2 wires ran over new cells' M2 pins), `electrical` (`paddr` input buffers removed) and `parasitics` |
 | eco6 | 336 / 99 | 866 routed, 95 start wires restored | patch loads on input ports go on the port buffers' outputs; held wires that meet new cells are routed; the final stage escapes the bare brackets of 88 cell and 112 net names, which had left 184 nets without parasitics; run release4 repeated it on a new machine with the same counts, retries and slacks |
+| eco7 | 336 / 99 | 772 routed, 95 start wires restored; 871 by sign-off | held wires meet new cells only through signal pins and metal beyond their own pins (46 routed, 144 before); a repair stage checks the spliced database, closes 119 corner-spacing markers by extending routed line ends and routes 11 nets again in four rounds; SIGNOFF PASS on `--record` |
 
 The release clone (run release3's clean clone of session builds, `build/` under a `/var/cache`
 folder of its own, release 1.1's database rebuilt there with a DEF equal to run release2's) ran
@@ -90,7 +91,15 @@ equal for both.
 
 ### Open items of release 1.2
 
-- Release 1.2 fails sign-off's `routing` and `drc` on corner-to-corner spacing (run release4). The route holds unchanged nets as special wires in its scratch copy, and the router judges no corner spacing between its wires and special wires: a check of the scratch copy found no marker in a window where the spliced database has 25. Routing the held neighbours too would exceed the 2% limit (950 of 961 used). The fix left to do is a route whose held wires the router checks for corner spacing, or a scripted repair of those 114 places on the routed database.
+- The detailed router judges no corner spacing or end-of-line rule between its own wires and the
+  held special wires of the scratch copy (run release4 failed `routing` and `drc` on 114 such
+  corner-spacing markers). The repair stage mends this after the fact: its check is the
+  router's own (`drt::check_drc`) on the spliced database, which also finds 592 markers in the
+  signed-off release 1.1 database that sign-off's `routing` does not count; those are set aside
+  by place, so a new marker at the very place of an old one would be missed. The line-end patch
+  adds 1 nm of parallel run; that this satisfies the rule was judged by the router's check and
+  by sign-off's `routing` and `drc` on run eco7, not from the rule's text. The check over the
+  whole die takes 4 to 5 minutes a round, six times in run eco7.
 - Release 1.2 changed four files that release 1.1 also uses, none of which feeds its database:
   `flow/views.tcl` puts the SRAM cells' derates of the SDC views in order of cell name, since
   `write_sdc` wrote them in memory order and the release clone's first SDC views differed from
@@ -110,16 +119,17 @@ equal for both.
   DRT-1231 point at for the next attempt, and splices the routed wires back, each compared with
   its source opcode by opcode. The router judges no violation between two fixed shapes, so held
   wires that meet a new cell are found by the ECO's own geometric check: nearer than the layer's
-  minimum spacing on any side, or end to end along the layer nearer than twice it. That check is
-  ours and covers only spacing and end-of-line distances; sign-off's `drc` ran its deck on the
-  windows that it draws, not on every new cell. It routes 144 held nets that a finer reading of
-  the end-of-line rules might leave alone.
+  minimum spacing on any side, or end to end along the layer nearer than twice it, counting new
+  cells' signal pins and obstructions only, and a held wire's metal only where it lies beyond its
+  own cell's pin. That check is ours; sign-off's `lvs`, `routing` and `drc` passed on run eco7's
+  database, which holds as they were the 97 wires that the earlier check would have routed, but
+  the check was not itself compared with the rules one by one.
 - The insertion names the copied cells and their new nets with bare brackets, and the final
   stage escapes them. The insertion itself should name them so; it was left as it is because a
   change there reroutes the whole ECO.
-- Three route attempts took 58 minutes, more than release2's whole 46-minute ECO round; the
-  first two ran beside the release clone's same stage (16 threads on 15 cores). A first attempt
-  that also routed the held nets near every new cell's neighbours was not tried.
+- The ECO stages take longer than release2's whole 46-minute ECO round (see the targets' table):
+  two route attempts of 7 to 11 minutes on this machine and the repair's 28 minutes, most of it
+  in whole-die checks that could be limited to the tiles that a round changed.
 - Mutants of the new logic: sign-off drew one into it, which `flag_states` catches. Of 25 mutants
   written by hand into the new logic, 21 are caught. Four survive: dropping any one of the trim
   detect's three protections (core reset, `load_all`, the locked-or-draining qualifier) alone
@@ -135,7 +145,7 @@ equal for both.
   scan ports; the placer forms no lane bands; the DRC deck's 15,054 markers in the stock blocks'
   classes were not judged one by one; and the locked limits plan 100,000 cells where the
   requirements speak of about 50,000 placed instances.
-- CI (`.ci/run`) passed on a clean clone of `48e5dd3` with an empty HOME, `ci: 8 passed, 0 failed`, in 20 min 40 s, niced beside the release run.
+- CI (`.ci/run`): CI_STATUS
 ## Targets of release 1.1
 
 Figures are from run release2 (`runs/release2.rst`): the RTL of commit `92ab32b` and the flow of
@@ -148,19 +158,19 @@ and IR figures that touch the SRAMs rest on their typical-only views and are est
 | Throughput | 8 samples per cycle | 8.000 | bench `workload`, sign-off `goals` |
 | ADC input to corrected output | at most 15 core cycles | at most 14 over every bench run (12 in the sign-off bench) | bench, every run |
 | Size | about 50,000 placed instances and nine SRAM macros | 47,518 placed instances (49,769 cells from synthesis, 49,210 after the sweep), nine macros | sign-off `size` and `goals`, synthesis log |
-| Setup at SS, both modes | slack at least 0 | `func` +32.5 ps, `shift` +545.8 ps | sign-off `slack` |
+| Setup at SS, both modes | slack at least 0 | `func` +32.5 ps, `shift` +545.8 ps | `func` +32.1 ps, `shift` +572.4 ps (run eco7) | sign-off `slack` |
 | Hold at SS and FF, both modes | slack at least 0; release 1.1: at least +8 ps at FF | +13.5 ps worst at FF, +42.3 ps at SS | sign-off `slack` |
 | Hold buffers on scan paths | release 1.1: at most 250 | 111 of 858 (release 1.0: 1,169 of 1,617) | `make hold-buffer-count`, final database |
-| Cells without a load | release 1.1: none | none among 47,170 (taps, fill, decaps and ties aside) | `make unloaded-cells`, final database |
-| `core_clk` insertion and skew | at most 350 ps and 80 ps | 270.4 ps and 36.0 ps at SS | clock report |
+| Cells without a load | none | none | none (own check, run eco7) | `make unloaded-cells` |
+| `core_clk` insertion and skew | at most 350 ps and 80 ps | 270.4 ps and 36.0 ps at SS | 270.5 ps and 36.0 ps at SS (run eco7's clock report) | clock report |
 | ADC clock insertion and skew | at most 350 ps and 80 ps | 77.6 / 77.2 ps and 3.8 / 4.7 ps | clock report |
 | Region gates from the `core_clk` pin | at most 120 ps | 31.4 to 57.4 ps | clock report |
-| Gate enables | setup met, no exception | 379.0 ps worst at SS in `func`, no exception on a register path | clock report |
-| Idle standard-cell power | at most 15% of full load | 7.66% (1.66 of 21.66 mW) | idle-power ratio, routed netlist |
-| SLVT share | at most 25% of instances | 0% of 47,518 (LVT 40.6%, RVT 59.4%) | SLVT share |
-| Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS | sign-off `ir` |
+| Gate enables | setup met, no exception | 379.0 ps worst at SS in `func`, no exception | 367.3 ps worst at SS in `func`, no exception | clock report |
+| Idle standard-cell power | at most 15% of full load | 7.66% | 7.63% (run eco7) | idle-power ratio, routed netlist, patched bench |
+| SLVT share | at most 25% of instances | 0% | 0% (run eco7) | SLVT share |
+| Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS | 1.61% (run eco7) | sign-off `ir` |
 | Outline | die at most 20,290 um2, 48% at the floorplan | 20,175.8 um2 (199.80 x 100.98 um), 48.06% | sign-off `goals`, utilization |
-| Scan chains | at most 500 flops | 12 chains, 55 to 459 flops, `core_clk` chains inside one region tree or crossing once, `scan_out` gated by `test_mode` | floorplan and scan rules, scan shift simulation (each chain flushed in exactly its length) |
+| Scan chains | at most 500 flops | 12 chains, 55 to 459 | 12 chains, 55 to 461 flops, each flushed in exactly its length (run eco7) | scan shift simulation on the ECO database |
 | No unknown control output after reset | none | none, every output known (`scan_out` included) | four-state reset simulation |
 | Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record` (`rebuilt` 9 of 9; frozen, antenna, levels, faults and record not applicable), and SIGNOFF PASS under `--release`, 30 passed | `signoff run`, `runs/signoff.csv` |
 
@@ -239,6 +249,8 @@ link to a scratch folder.
 | `make place`, `make final`, `make views` | release 1.1's database and views (synthesis to detailed placement; clock tree, route, ECO round, fill and GDS; hand-off views in `build/views`) |
 | `make eco-copy`, `make eco-synth` | the patched copy of the RTL and bench in `build/eco/over_range/src`, and its synthesis with the frozen script |
 | `make eco-final`, `make eco-views` | the ECO on release 1.1's database (comparison, insertion and repair, incremental route, fill and GDS) and its views in `build/eco/over_range/views` |
+| `make eco-route`, `make eco-repair` | the held-net route up to the spliced database, and the repair rounds after it (check, line-end patches, routing again), which resume after the last round kept |
+| `make eco-repair-markers-selftest` | the repair's reader of the router's marker report on a written report and on a damaged copy (part of `ci-own`) |
 | `make signoff`, `make eco-signoff` | `signoff run --record` on `signoff/tical.toml` or `signoff/tical_over_range.toml`, then the own checks with their bad inputs and the scan and reset simulations on that release's final database |
 | `make release` | release 1.2: both databases and both sets of views, the rebuilt release 1.1 views against `views/`, the ECO's own checks, and `signoff run --release` on the ECO's configuration |
 | `make commit-views`, `make eco-commit-views` | copy the text views of the current run into `views/` or `views/over_range/` |
