@@ -145,7 +145,7 @@ equal for both.
   scan ports; the placer forms no lane bands; the DRC deck's 15,054 markers in the stock blocks'
   classes were not judged one by one; and the locked limits plan 100,000 cells where the
   requirements speak of about 50,000 placed instances.
-- CI (`.ci/run`): CI_STATUS
+- CI (`.ci/run`) passed on a clean clone of `7be6f16` with an empty HOME, `ci: 8 passed, 0 failed`, in 12 min 1 s (the ECO repair marker reader's self test ran in `ci-own`).
 ## Targets of release 1.1
 
 Figures are from run release2 (`runs/release2.rst`): the RTL of commit `92ab32b` and the flow of
