@@ -19,7 +19,9 @@ eco1,92ab32b + eco/over_range,ECO route,-38.0,,+15.8 (FF),,0,,first ECO trial on
 eco2,92ab32b + eco/over_range,ECO sign-off,+29.3,0,+15.9 (FF),,0,,372 cells added 15 removed 781 nets rerouted; equiv rtl gatesim failed on 38 pclk-side registers (COMMAND check missed by random vectors); 27 checks passed
 eco3,92ab32b + eco/over_range,ECO route,,,,,,,SAT proofs in the comparison; 338 cells added 107 removed; detailed route stopped twice on DRT-1231 at scan pins next to new cells
 eco4,92ab32b + eco/over_range,ECO route,,,,,,,eco3 with one clear site beside each new cell; 336 cells added 107 removed; route stopped on the same DRT-1231 pin as eco3
+release3,92ab32b + eco/over_range,release clone (make views; ECO stages),,,,,,,fresh clone of 2b0eac6 from an empty build; 1.1 DEF equal to release2's; SDC derates ordered by cell name; rebuilt 9/9; ran eco4 to eco6 beside the working build with the same counts
 eco5,92ab32b + eco/over_range,ECO sign-off,+32.1,,+15.7 (FF),,0,,held-net route in three attempts (730 routed 96 restored); flow extraction; sign-off in the release clone failed lvs (33 shorts) electrical (paddr buffers) parasitics
+eco6,92ab32b + eco/over_range,ECO sign-off,+32.0,,+15.7 (FF),,,,patch loads on port buffer outputs; 144 held nets meeting new cells routed (866 routed 95 restored); flow extraction; sign-off failed parasitics (184 nets with bare-bracket names); names escaped; stopped before drc
 release4,92ab32b + eco/over_range,release (make release; record),+32.0,0,+15.7 (FF),114,25,,new machine from an empty build at 48e5dd3; 1.1 rebuilt 9/9; ECO views equal eco6; record SIGNOFF FAIL routing and drc (corner spacing between routed and held nets); 28 passed
 eco7,92ab32b + eco/over_range,ECO sign-off (record),+32.1,0,+15.7 (FF),0,0,,repair stage after the held-net route: 119 corner-spacing markers closed by line-end patches and 11 nets routed again in four rounds; 871 nets rerouted; SIGNOFF PASS 30 passed
-release5,92ab32b + eco/over_range,release (make release; --release),+32.1,0,+15.7 (FF),0,0,,clean clone at 6c83cd3 from an empty build; 1.1 final DEF equal to release4's; ECO final DEF and views equal to eco7's; SIGNOFF PASS 30 passed; tagged v1.2
+release5,92ab32b + eco/over_range,release (make release; --release),+32.1,0,+15.7 (FF),0,0,,clean clone from an empty build that started at b6a4ba9 and pulled later commits between stages (repair at f584b74; sign-off at 6c83cd3); 1.1 final DEF equal to release4's; ECO final DEF and views equal to eco7's; SIGNOFF PASS 30 passed; tagged v1.2
