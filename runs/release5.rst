@@ -61,6 +61,51 @@ count, so only markers whose place and sources the start's check lacks are kept 
 is left out: a change nearby turned one held net's ``Lef58EolKeepOut`` into
 ``Lef58SpacingEndOfLine`` at the same box).
 
+We sorted those 592 markers by rule, layer and the shapes at each marker's box, from run eco7's
+start report alone with each named net looked up in release 1.1's database (``make
+eco-marker-classes``, whose table is ``runs/release5_start_markers.txt``). Run release5's clean
+build wrote the same report byte for byte. Every marker names signal nets only, and no macro pin,
+obstruction, port or supply shape meets any marker's box. Most are the router's check judging one
+net against itself. In 536 the box is the gap between two of one net's via pads on one track,
+and that net's own wire runs across it, so the merged metal has neither a gap nor a line end
+there. Only 45 lie between separate pieces of metal, and the 33 corner-spacing markers among them
+have the geometry of the ECO's own markers below (18 nm across the track and 8 nm along it in
+the report). Release 1.1 was signed off with all of them.
+
+.. list-table:: The start database's 592 markers by class (``make eco-marker-classes``, run eco7's start report)
+   :header-rows: 1
+
+   * - Markers
+     - Rules
+     - Layers
+     - Named
+     - Shapes at the box
+   * - 536
+     - end-of-line keep-out 397, metal spacing 105, end-of-line spacing 34
+     - M2 to M5
+     - one net
+     - two via pads and the wire across them, box inside the metal
+   * - 11
+     - minimum width 9, metal spacing 2
+     - M2, M3 and M1
+     - one net
+     - a patch over a via pad, or an M1 cell pin, box inside the metal
+   * - 3
+     - corner spacing 1, metal spacing 2
+     - M2, M1
+     - one net
+     - two via pads and a wire, or a cell pin and a via pad, box outside the metal
+   * - 33
+     - corner spacing
+     - M2 17, M3 16
+     - two nets
+     - via pads and patches on neighbouring tracks
+   * - 9
+     - end-of-line keep-out
+     - M2 3, M3 6
+     - two nets
+     - a patch facing a patch or a via pad
+
 After the splice the check kept 120 markers: 116 corner spacing, 3 end-of-line keep-out and 1
 metal spacing. Every corner-spacing marker lies between two line ends on neighbouring tracks
 (18 nm apart across the track, staggered along it by 0 to 8 nm), the one of a routed net, the

@@ -419,6 +419,39 @@ eco-route-picture:
 	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO_BUILD) AREA='$(ECO_ROUTE_PICTURE_AREA)' OUT=$(ECO_REPORTS)/eco_routed_area1.png \
 	  $(OPENROAD) $(ECO_SOURCE)/route_picture.tcl
 
+# Classes of the router-check markers that the repair stage's check found in
+# release 1.1's database (eco_repair_drc_start.rpt). The total must equal the
+# count that the check printed in its log.
+.PHONY: eco-marker-classes eco-marker-classes-selftest
+
+ECO_MARKER_REPORT := $(ECO_REPORTS)/eco_repair_drc_start.rpt
+ECO_MARKER_CLASSES ?= $(ECO_REPORTS)/eco_repair_drc_start_classes.txt
+
+eco-marker-classes:
+	expected=$$(sed -n 's/^ECO repair check: \([0-9]*\) markers in .*/\1/p' $(ECO_LOGS)/2_repair_check_start.log); \
+	test -n "$$expected" || { echo "no marker count in $(ECO_LOGS)/2_repair_check_start.log"; exit 1; }; \
+	$(OPENROAD_PYTHON) $(ECO_SOURCE)/marker_classes.py $(ECO_MARKER_REPORT) $(START_DB) $(ECO_MARKER_CLASSES) $$expected \
+	  > $(ECO_LOGS)/marker_classes.log 2>&1 || { cat $(ECO_LOGS)/marker_classes.log; exit 1; }
+	grep '^marker_classes:' $(ECO_LOGS)/marker_classes.log
+
+# A report cut off in its last line stops the classifier. Completed, its five
+# markers are classified, and a count that differs from them stops it.
+ECO_MARKER_CASES := $(BUILD)/cases/eco_marker_classes
+
+eco-marker-classes-selftest:
+	mkdir -p $(ECO_MARKER_CASES)
+	if $(OPENROAD_PYTHON) $(ECO_SOURCE)/marker_classes.py tests/cases/eco_marker_classes_damaged.rpt $(START_DB) \
+	  $(ECO_MARKER_CASES)/damaged.txt > $(ECO_MARKER_CASES)/damaged.log 2>&1; then echo "damaged marker report was classified"; exit 1; fi
+	grep 'line not read' $(ECO_MARKER_CASES)/damaged.log
+	sed '$$s/ on Layer$$/ on Layer M1/' tests/cases/eco_marker_classes_damaged.rpt > $(ECO_MARKER_CASES)/completed.rpt
+	$(OPENROAD_PYTHON) $(ECO_SOURCE)/marker_classes.py $(ECO_MARKER_CASES)/completed.rpt $(START_DB) \
+	  $(ECO_MARKER_CASES)/completed.txt 5 > $(ECO_MARKER_CASES)/completed.log 2>&1 || { cat $(ECO_MARKER_CASES)/completed.log; exit 1; }
+	grep '^marker_classes: 5 markers classified, 5 in the report' $(ECO_MARKER_CASES)/completed.log
+	if $(OPENROAD_PYTHON) $(ECO_SOURCE)/marker_classes.py $(ECO_MARKER_CASES)/completed.rpt $(START_DB) \
+	  $(ECO_MARKER_CASES)/miscounted.txt 6 > $(ECO_MARKER_CASES)/miscounted.log 2>&1; then echo "a wrong marker count was accepted"; exit 1; fi
+	grep 'but its check counted 6' $(ECO_MARKER_CASES)/miscounted.log
+	echo "eco marker classes selftest: cut report stopped the classifier, completed report classified as 5 markers, wrong count stopped it"
+
 # The repair's reader of the router's marker report: a report written for
 # the test reads as its three markers, and the same report with one source
 # line damaged stops the reader.
