@@ -416,8 +416,9 @@ eco-picture:
 ECO_ROUTE_PICTURE_AREA ?= 161 81 185 95
 
 eco-route-picture:
-	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO_BUILD) AREA='$(ECO_ROUTE_PICTURE_AREA)' OUT=$(ECO_REPORTS)/eco_routed_area1.png \
-	  $(OPENROAD) $(ECO_SOURCE)/route_picture.tcl
+	$(PYTHON_EXE) $(ECO_SOURCE)/route_picture.py --def $(ECO_BUILD)/final.def --cells $(ECO_REPORTS)/eco_cells.txt \
+	  --nets $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_REPORTS)/eco_repair_routed_nets.txt \
+	  --area $(ECO_ROUTE_PICTURE_AREA) --out $(ECO_REPORTS)/eco_routed_area1.png $(LEFS)
 
 # Classes of the router-check markers that the repair stage's check found in
 # release 1.1's database (eco_repair_drc_start.rpt). The total must equal the
