@@ -60,12 +60,17 @@ export PLATFORM_DIR FUNC_SDC SLOW_LIBS DONT_USE_CELLS
 export MACRO_HALO PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
 export FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
 
+# Speed grades
+# A grade's own make sets GRADE and builds in a folder of its own, from
+# release 1.2's synthesized netlist (grade/grade.mk).
+include grade/settings.mk
+
 SYNTH_KEY     := $(call key,$(RTL) $(FUNC_SDC) flow/config.mk flow/sweep.tcl flow/unloaded.tcl flow/synth_count.tcl flow/clock_source.tcl,$(FLOW_HOME) $(DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call key,flow/floorplan.tcl,$(SYNTH_KEY) $(MACRO_HALO))
 SCAN_KEY      := $(call key,flow/scan_swap.tcl,$(FLOORPLAN_KEY))
 GLOBAL_KEY    := $(call key,flow/global_place.tcl flow/read_constraints.tcl $(FUNC_SDC),$(SCAN_KEY) $(PLACE_DENSITY) $(SLOW_LIBS))
 STITCH_KEY    := $(call key,flow/stitch.tcl flow/clock_source.tcl flow/regions.tcl flow/unloaded.tcl,$(GLOBAL_KEY))
-DETAIL_KEY    := $(call key,flow/detail_place.tcl flow/report_place.tcl,$(STITCH_KEY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+DETAIL_KEY    := $(call key,flow/detail_place.tcl flow/report_place.tcl$(GRADE_PLACE_FILES),$(STITCH_KEY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)$(GRADE_PLACE_SETTINGS))
 
 $(call keep_if,synth,$(SYNTH_KEY),$(BUILD)/1_synth.odb)
 $(call keep_if,floorplan,$(FLOORPLAN_KEY),$(BUILD)/2_floorplan.odb)
@@ -85,6 +90,15 @@ place: $(STAMPS)/detail_place
 
 # Synthesis
 # ORFS's own rules go by file dates, so its synthesis results are cleared first.
+# A grade takes release 1.2's synthesized netlist as it is.
+ifdef GRADE
+$(STAMPS)/synth:
+	mkdir -p $(BUILD) $(LOGS) $(REPORTS)
+	cp $(addprefix $(GRADE_NETLIST)/,1_synth.odb 1_synth.v 1_synth_kept.odb) $(BUILD)/
+	cmp $(GRADE_NETLIST)/1_synth.v $(BUILD)/1_synth.v
+	sha256sum $(GRADE_NETLIST)/1_synth.v $(BUILD)/1_synth.v | tee $(LOGS)/1_synth_copy.log
+	echo $(SYNTH_KEY) > $@
+else
 $(STAMPS)/synth:
 	$(ORFS) clean_synth
 	$(call run,synth) $(ORFS) synth
@@ -94,6 +108,7 @@ $(STAMPS)/synth:
 	$(OPENROAD) flow/sweep.tcl | tee $(LOGS)/1_sweep.log
 	$(OPENROAD) flow/synth_count.tcl | tee $(LOGS)/1_synth_count.log
 	echo $(SYNTH_KEY) > $@
+endif
 
 # Floorplan, macros, pins, taps and power grid
 $(STAMPS)/floorplan: | $(STAMPS)/synth
@@ -116,6 +131,7 @@ $(STAMPS)/stitch: | $(STAMPS)/global_place
 
 $(STAMPS)/detail_place: | $(STAMPS)/stitch
 	$(call run,detail_place) $(OPENROAD) flow/detail_place.tcl | tee $(LOGS)/6_detail_place.log
+	$(GRADE_PLACE_STEP)
 	$(call run,report_place) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_place.tcl \
 	  | tee $(LOGS)/6_report_place.log
 	echo $(DETAIL_KEY) > $@
@@ -198,6 +214,8 @@ docs-check:
 
 ci:
 	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory eco-copy > $(SIGNOFF_OUT)/ci-eco-copy.log 2>&1
+	$(MAKE) --no-print-directory ci-grade > $(SIGNOFF_OUT)/ci-grade.log 2>&1 & grade_job=$$!; \
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-selftest > $(SIGNOFF_OUT)/ci-proofs.log 2>&1 & proofs_job=$$!; \
 	$(MAKE) --no-print-directory ci-function-over-range > $(SIGNOFF_OUT)/ci-function-over-range.log 2>&1 & eco_function_job=$$!; \
@@ -218,25 +236,48 @@ ci:
 	  if wait $$function_job; then count ci-function 0; else count ci-function 1; fi; \
 	  if wait $$proofs_job; then count mutant-proofs 0; else count mutant-proofs 1; fi; \
 	  if wait $$eco_function_job; then count ci-function-over-range 0; else count ci-function-over-range 1; fi; \
-	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-eco-patch; do \
+	  if wait $$grade_job; then count ci-grade 0; else count ci-grade 1; fi; \
+	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-eco-patch ci-grade; do \
 	    if [ -f $(SIGNOFF_OUT)/$$log.log ]; then echo "== $$log"; cat $(SIGNOFF_OUT)/$$log.log; fi; \
 	  done; \
 	  echo "ci: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 include flow/backend.mk
 include flow/views.mk
+ifndef GRADE
 include eco/over_range/eco.mk
+endif
+include grade/grade.mk
 
-# Release
+# Releases
+# Release 1.3 is the 1,125 MHz speed grade (grade/grade.mk). Its release
+# builds the grade and its views, runs the grade's own checks beside the
+# command with its release bars on the grade's configuration, and checks
+# that the stage keys of releases 1.1 and 1.2 are those recorded at their
+# release, so that both still build as they did. The record that the
+# release bars compare with is made by make grade-signoff and committed.
+#
 # Release 1.2 is the over-range ECO on the release 1.1 database. Its release
 # builds both databases and their views, compares the rebuilt release 1.1
 # views with those committed for it, and runs the ECO's own checks beside the
-# command with its release bars on the ECO's configuration, under which
-# nothing may stand open. The record that the release bars compare with is
-# made by make eco-signoff and committed. Release 1.1 is built from its tag.
-.PHONY: release
+# command with its release bars on the ECO's configuration. Release 1.1 is
+# built from its commit.
+.PHONY: release release-1.2 release-keys release-keys-check release-keys-selftest
 
-release: $(ECO_STAMPS)/eco_views $(STAMPS)/views
+RELEASE_KEYS := runs/release_keys.txt
+RELEASE_KEY_NAMES := SYNTH FLOORPLAN SCAN GLOBAL STITCH DETAIL CTS ROUTE ECO ECO_HOLD FINAL VIEWS \
+  ECO_SYNTH ECO_PLAN ECO_INSERT ECO_ROUTE ECO_REPAIR ECO_FINAL ECO_VIEWS
+
+release: release-keys-check
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory grade-own > $(GRADE_DIR)/release_own.log 2>&1 & own_job=$$!; \
+	signoff run signoff/tical_1125.toml -j $(NUM_CORES) --release --out $(GRADE_DIR)/signoff/release \
+	  | tee $(GRADE_DIR)/release.log; \
+	own_status=0; wait $$own_job || own_status=$$?; \
+	grep 'grade own step' $(GRADE_DIR)/release_own.log; \
+	test $$own_status -eq 0 && grep -q '^SIGNOFF PASS' $(GRADE_DIR)/release.log
+
+release-1.2: $(ECO_STAMPS)/eco_views $(STAMPS)/views
 	signoff run $(SIGNOFF_CONFIG) --only rebuilt --out $(SIGNOFF_OUT)/release_1.1_views | tee $(LOGS)/13_release_1.1_views.log
 	grep -q '^PASS  rebuilt' $(LOGS)/13_release_1.1_views.log
 	$(MAKE) --no-print-directory eco-own > $(ECO_LOGS)/5_release_own.log 2>&1 & own_job=$$!; \
@@ -244,6 +285,30 @@ release: $(ECO_STAMPS)/eco_views $(STAMPS)/views
 	own_status=0; wait $$own_job || own_status=$$?; \
 	grep 'eco own step' $(ECO_LOGS)/5_release_own.log; \
 	test $$own_status -eq 0 && grep -q '^SIGNOFF PASS' $(ECO_LOGS)/5_release.log
+
+# Stage keys of releases 1.1 and 1.2
+# Generated by make release-keys from the checkout of release 1.2. The ECO's
+# patched copy is left out: it holds tests/cases, which later checks add to,
+# and its synthesis keys on the RTL alone.
+release-keys:
+	{ echo "# Stage keys of releases 1.1 and 1.2, written by make release-keys"; \
+	  $(foreach name,$(RELEASE_KEY_NAMES),echo "$(name) $($(name)_KEY)";) } > $(RELEASE_KEYS)
+
+release-keys-check:
+	mkdir -p $(BUILD)
+	{ echo "# Stage keys of releases 1.1 and 1.2, written by make release-keys"; \
+	  $(foreach name,$(RELEASE_KEY_NAMES),echo "$(name) $($(name)_KEY)";) } > $(BUILD)/release_keys.txt
+	if diff $(RELEASE_KEYS) $(BUILD)/release_keys.txt; then echo "release keys: $(words $(RELEASE_KEY_NAMES)) stage keys of releases 1.1 and 1.2 as recorded"; \
+	else echo "release keys: a stage of release 1.1 or 1.2 has changed"; exit 1; fi
+
+# A key file with one key changed must fail the comparison.
+release-keys-selftest: release-keys-check
+	sed '0,/^CTS /s/^CTS ./CTS 0/' $(RELEASE_KEYS) > $(BUILD)/release_keys_damaged.txt
+	! cmp -s $(RELEASE_KEYS) $(BUILD)/release_keys_damaged.txt
+	if $(MAKE) --no-print-directory release-keys-check RELEASE_KEYS=$(BUILD)/release_keys_damaged.txt > $(BUILD)/release_keys_damaged.log 2>&1; then \
+	  echo "release keys check passed a changed key"; exit 1; \
+	fi
+	grep 'a stage of release 1.1 or 1.2 has changed' $(BUILD)/release_keys_damaged.log
 
 # Pin map of the final database, and its check on a copy with a pin moved
 # into the core

@@ -56,11 +56,11 @@ GDS_FILES := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 export FAST_LIBS TRUNK_BUFFER CTS_BUFFERS GATE_BUFFER GATE_BUFFER_SIZES LEAF_BUFFERS DELAY_BUFFER
 export SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_MARGIN TREE_LAYERS LAYER_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_MAX_SLEW FILL_CELLS
 
-CTS_KEY := $(call key,flow/cts.tcl flow/clock_slew.tcl flow/stage_reports.tcl flow/hold_repair.tcl flow/read_constraints.tcl $(FUNC_SDC),$(DETAIL_KEY) \
+CTS_KEY := $(call key,flow/cts.tcl flow/clock_slew.tcl flow/stage_reports.tcl flow/hold_repair.tcl flow/read_constraints.tcl $(FUNC_SDC)$(GRADE_CTS_FILES),$(DETAIL_KEY) \
   $(FAST_LIBS) $(TRUNK_BUFFER) $(CTS_BUFFERS) $(GATE_BUFFER) $(GATE_BUFFER_SIZES) $(LEAF_BUFFERS) $(DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) \
-  $(SIGNAL_LAYERS) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
+  $(SIGNAL_LAYERS) $(TREE_LAYERS) $(LAYER_ADJUSTMENT)$(GRADE_CTS_SETTINGS))
 
-ROUTE_KEY := $(call key,flow/route.tcl flow/hold_repair.tcl,$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT))
+ROUTE_KEY := $(call key,flow/route.tcl flow/hold_repair.tcl$(GRADE_ROUTE_FILES),$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT)$(GRADE_ROUTE_SETTINGS))
 ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_MAX_SLEW))
 ECO_HOLD_KEY := $(call key,flow/eco_hold.tcl,$(ECO_KEY) $(ECO_HOLD_MARGIN))
 FINAL_KEY := $(call key,flow/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_HOLD_KEY) $(FILL_CELLS) $(GDS_FILES))
@@ -82,11 +82,13 @@ final: $(STAMPS)/final
 # Clock tree and repair
 $(STAMPS)/cts: | $(STAMPS)/detail_place
 	$(call run,cts) $(OPENROAD) flow/cts.tcl | tee $(LOGS)/7_cts.log
+	$(GRADE_CTS_STEP)
 	echo $(CTS_KEY) > $@
 
 # Routing
 $(STAMPS)/route: | $(STAMPS)/cts
 	$(call run,route) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl | tee $(LOGS)/8_route.log
+	$(GRADE_ROUTE_STEP)
 	echo $(ROUTE_KEY) > $@
 
 # Timing ECO

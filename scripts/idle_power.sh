@@ -13,7 +13,8 @@ threads=${NUM_CORES:-4}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform_dir=${PLATFORM_DIR:-$flow_home/platforms/asap7}
 kit_models=$platform_dir/verilog/stdcell
-func_sdc=constraints/tical_func.sdc
+func_sdc=${FUNC_SDC:-constraints/tical_func.sdc}
+period_ns=${PERIOD_NS:-1.0}
 bench=${BENCH:-tb/tical_tb.sv}
 
 fail() {
@@ -187,8 +188,8 @@ check_figures() {
   for key in busy_start_ns busy_end_ns idle_start_ns idle_end_ns; do
     [[ "$(figure $key)" =~ ^[0-9.]+$ ]] || fail "no FIGURE $key in $out/workload.log"
   done
-  awk -v from="$(figure idle_start_ns)" -v to="$(figure idle_end_ns)" -v least=$((idle_cycles - 1)) \
-    'BEGIN { exit !(to - from >= least) }' || fail "the idle stretch in $out/workload.log is shorter than $idle_cycles cycles"
+  awk -v from="$(figure idle_start_ns)" -v to="$(figure idle_end_ns)" -v least=$((idle_cycles - 1)) -v period=$period_ns \
+    'BEGIN { exit !((to - from) / period >= least - 0.001) }' || fail "the idle stretch in $out/workload.log is shorter than $idle_cycles cycles"
 }
 
 # Full run first, for the pass and the window times, then one run a window.
@@ -196,7 +197,7 @@ check_figures() {
 # before the window as low, so each file gets the window's own length and a
 # low time to match.
 simulate() {
-  timeout 3600 "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=1.0 > "$out/workload.log" 2>&1
+  timeout 3600 "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=$period_ns > "$out/workload.log" 2>&1
   grep -q '^BENCH PASS' "$out/workload.log" || fail "the workload run did not pass on the netlist: $(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$out/workload.log")"
   check_figures
 
@@ -205,7 +206,7 @@ simulate() {
     local from to
     from=$(figure ${window}_start_ns)
     to=$(figure ${window}_end_ns)
-    timeout 3600 "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=1.0 \
+    timeout 3600 "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=$period_ns \
       +power_saif="$out/$window.raw.saif" +power_from_ns="$from" +power_to_ns="$to" > "$out/$window.log" 2>&1 &
     pids+=($!)
   done
@@ -277,6 +278,7 @@ report() {
   echo "database $database"
   echo "netlist $out/tical.v"
   echo "corner TT, parasitics extracted with rcx_patterns.rules, activity from SAIF of the workload run"
+  echo "core period $period_ns ns"
   for window in busy idle; do
     echo "window $window $(figure ${window}_start_ns) $(figure ${window}_end_ns) ns"
   done
