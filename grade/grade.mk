@@ -18,7 +18,7 @@ grade_slvt_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ, \
 
 # The grade's synthesis stage copies release 1.2's netlist, so its key is
 # that synthesis stage's key.
-GRADE_SYNTH_KEY := $(call key,grade/settings.mk,$(ECO_SYNTH_KEY) grade 1125)
+GRADE_SYNTH_KEY := $(firstword $(shell echo '$(ECO_SYNTH_KEY) grade 1125' | sha256sum))
 
 # SLVT is kept out of every repair, so that only grade/slvt.tcl assigns it.
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1125 GRADE_NETLIST=$(ECO_SYNTH) BUILD=$(GRADE_DIR)/flow \
