@@ -217,7 +217,8 @@ ci:
 	$(MAKE) --no-print-directory eco-copy > $(SIGNOFF_OUT)/ci-eco-copy.log 2>&1
 	$(MAKE) --no-print-directory ci-grade > $(SIGNOFF_OUT)/ci-grade.log 2>&1 & grade_job=$$!; \
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
-	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-selftest > $(SIGNOFF_OUT)/ci-proofs.log 2>&1 & proofs_job=$$!; \
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-selftest mutant-proofs-over-range mutant-proofs-over-range-selftest \
+	  > $(SIGNOFF_OUT)/ci-proofs.log 2>&1 & proofs_job=$$!; \
 	$(MAKE) --no-print-directory ci-function-over-range > $(SIGNOFF_OUT)/ci-function-over-range.log 2>&1 & eco_function_job=$$!; \
 	  passed=0; failed=0; \
 	  count() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$1 failed"; fi; }; \
@@ -246,6 +247,7 @@ include flow/backend.mk
 include flow/views.mk
 ifndef GRADE
 include eco/over_range/eco.mk
+include tests/mutant_proofs/over_range.mk
 endif
 include grade/grade.mk
 
