@@ -6,8 +6,9 @@ through it: area and pins against the floorplan, timing budgets across boundarie
 clock and power plans, and the design's own hazards. Only faults that could be shown with a failing
 case are kept. Findings 1 to 11 came from that check and 12 to 15 from a second reading of the plan.
 Findings 16 to 20 came from a review of the release 1.1 plan (chains by clock region, a sweep of
-cells without a load, and hold margin at the memories), and findings 21 to 24 from a review of the
-release 1.2 plan (the over-range flags, made as a functional ECO on the release 1.1 database).
+cells without a load, and hold margin at the memories), findings 21 to 24 from a review of the
+release 1.2 plan (the over-range flags, made as a functional ECO on the release 1.1 database), and
+findings 25 and 26 from a review of the release 1.3 plan (the 1,125 MHz speed grade).
 The plan (Tomtit-TICAL design plan) and the specification (Tomtit-TICAL interface) carry the fixes
 below.
 
@@ -261,3 +262,32 @@ run yet".
      - sign-off ``crossings`` on the ECO database in both modes, scan shift simulation with the
        new chain order
      - held in runs eco7 and release5: the four new flops joined chains between units (none next to a synchronizer), sign-off's ``crossings`` passed (9 of 9), and the scan shift simulation flushed each of the 12 chains (55 to 461 flops) in exactly its length
+   * - 25
+     - The floorplan rule allows 48% within half a row (47.87 to 48.13% on the 19,530.8 um2
+       core). Synthesis maps against the SDC's period, so a netlist mapped again for 888.9 ps
+       moves its area by more than the few um2 that the fixed outline leaves, and either the rule
+       or the drop-in outline fails.
+     - medium
+     - The grade starts from release 1.2's synthesized netlist (the frozen script at the 1 GHz
+       mapping target), and every timing lever acts after synthesis. A change of synthesis
+       setting becomes a job of its own.
+     - the floorplan rule check and the drop-in check on the grade's floorplan in CI, and the
+       grade's netlist equal to release 1.2's synthesis output
+     - partly held in run g1125a: the grade's netlist is release 1.2's (equal SHA-256 in the
+       synthesis copy's log), and the outline, pins, pin order, layers and macros equal release
+       1.1's (drop-in check, CI). The utilization misses: release 1.2's netlist has 6,132.9 um2
+       of cells, 23.4 um2 more than release 1.1's rather than the review's 10 um2, so the
+       floorplan starts at 48.18%, 0.05 points over the window. It stands as a listed miss
+   * - 26
+     - At placement the enable registers and the region gates are clocked at the same ideal edge.
+       Once the tree is built the registers are clocked at about 270 ps and the gates at 31 to
+       57 ps, so every enable path loses 213 to 239 ps, and a placement trial that counts them
+       misjudges the grade.
+     - low
+     - Gate enables are left out of the placement trial's failing-endpoint count and judged at
+       the clock stage.
+     - the grade's clock report (gate-enable slack at SS, no exception) on the clock stage and on
+       the final database
+     - held in run g1125a: the SLVT stage after placement leaves gate enables out of its count
+       (none failed there in any case), and the clock report on the final database passes every
+       gate enable with no exception (worst ENABLE_SLACK ps at SS)

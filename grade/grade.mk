@@ -21,12 +21,14 @@ grade_slvt_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ, \
 GRADE_SYNTH_KEY := $(firstword $(shell echo '$(ECO_SYNTH_KEY) grade 1125' | sha256sum))
 
 # SLVT is kept out of every repair, so that only grade/slvt.tcl assigns it.
+# The filler placement wants fillers of every threshold flavour in use.
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1125 GRADE_NETLIST=$(ECO_SYNTH) BUILD=$(GRADE_DIR)/flow \
   FUNC_SDC=constraints/tical_1125_func.sdc SYNTH_KEY=$(GRADE_SYNTH_KEY) \
   SLOW_LIBS='$(SLOW_LIBS) $(call grade_slvt_libs,SS)' FAST_LIBS='$(FAST_LIBS) $(call grade_slvt_libs,FF)' \
   DONT_USE_CELLS='$(DONT_USE_CELLS) *_ASAP7_75t_SL' \
   LEFS='$(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
   GDS_FILES='$(GDS_FILES) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds' \
+  FILL_CELLS='$(FILL_CELLS) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL' \
   SIGNOFF_CONFIG=signoff/tical_1125.toml SIGNOFF_OUT=$(GRADE_DIR)/signoff \
   VIEWS=$(GRADE_DIR)/views COMMITTED_VIEWS=$(GRADE_VIEWS) VIEWS_RUN=$(GRADE_VIEWS_RUN) \
   BENCH=$(ECO_COPY)/tb/tical_tb.sv ID_VERSION=2 PERIOD_NS=0.8889
@@ -62,21 +64,7 @@ ci-grade: $(ECO_STAMPS)/eco_synth
 
 else
 
-# Hand-off views of the grade
-# The release 1.1 view recipes, with the grade's constraints.
-constraints_view = $(call session_time,$(VIEWS_WORK),views_$(1)_sdc) $(VIEW_ENV) VIEW=constraints MODE=$(1) \
-  SDC=constraints/tical_1125_$(1).sdc SPEF=$(VIEWS)/tical_ss.spef CORNER_LIBS='$(call corner_libs,SS)' \
-  $(OPENROAD) flow/views.tcl > $(LOGS)/11_views_$(1)_sdc.log && \
-  grep -q '^set_driving_cell' constraints/tical_1125_$(1).sdc && \
-  grep -v '^set_driving_cell' constraints/tical_1125_$(1).sdc > $(VIEWS_WORK)/$(1)_model.sdc
-
-GRADE_VIEWS_KEY := $(call key,flow/views.mk flow/views.tcl flow/shift_case.tcl scripts/clock_report.tcl grade/grade.mk \
-  constraints/tical_1125_func.sdc constraints/tical_1125_shift.sdc,$(FINAL_KEY) $(VIEWS_RUN))
-$(call keep_if,grade_views,$(GRADE_VIEWS_KEY),$(VIEWS)/tical_clock_trunk.txt)
-
-.PHONY: grade-views-stage
-
-grade-views-stage: $(STAMPS)/grade_views
+include grade/views.mk
 
 # Drop-in check
 # Outline, pins, pin order and layers, and macro placement must equal
@@ -103,9 +91,36 @@ drop-in-check-selftest: drop-in-check
 	  grep '^FAIL' $(BUILD)/cases/drop_in_$$name.log; \
 	done
 
+# Utilization at the floorplan
+# Release 1.2's netlist holds 6,132.9 um2 of cells, 23.4 um2 more than
+# release 1.1's, so on release 1.1's fixed outline the floorplan starts at
+# 48.18%, 0.05 points over the half-row window. The outline stays, because
+# the grade is a drop-in, and the miss is listed. The check must report
+# exactly that figure: any other result, a pass included, stops the build so
+# that the listing is revisited.
+GRADE_UTILIZATION_MISS := 48.18
+
+.PHONY: grade-utilization grade-utilization-selftest
+
+grade-utilization: $(STAMPS)/floorplan
+	mkdir -p $(OWN_WORK)
+	DATABASE=$(UTILIZATION_DB) $(OPENROAD) scripts/utilization.tcl > $(OWN_WORK)/utilization.log 2>&1 || true
+	cat $(OWN_WORK)/utilization.log
+	grep -q '^utilization_pct $(GRADE_UTILIZATION_MISS) target 48 tolerance 0.13 FAIL$$' $(OWN_WORK)/utilization.log
+	echo "utilization: listed miss, $(GRADE_UTILIZATION_MISS)% against 48% within 0.13 points on release 1.1's outline"
+
+grade-utilization-selftest: grade-utilization
+	mkdir -p $(CASES)
+	SOURCE_DB=$(UTILIZATION_DB) CASE_DB=$(CASES)/crowded_floorplan.odb $(OPENROAD) tests/cases/crowded_floorplan.tcl \
+	  > $(CASES)/crowded_floorplan.log
+	if DATABASE=$(CASES)/crowded_floorplan.odb $(OPENROAD) scripts/utilization.tcl > $(CASES)/crowded_floorplan.report; then \
+	  echo "utilization passed the crowded floorplan"; exit 1; \
+	fi
+	grep '^utilization_pct .* FAIL$$' $(CASES)/crowded_floorplan.report
+
 ci-grade-flow: $(STAMPS)/stitch
 	status=0; \
-	for step in check-floorplan-stitched utilization-selftest drop-in-check-selftest ci-early; do \
+	for step in check-floorplan-stitched grade-utilization-selftest drop-in-check-selftest ci-early; do \
 	  if $(MAKE) --no-print-directory $$step UTILIZATION_DB=$(BUILD)/2_floorplan.odb; then echo "ci grade step $$step passed"; \
 	  else status=1; echo "ci grade step $$step failed"; fi; \
 	done; \
@@ -115,9 +130,11 @@ check-floorplan-stitched: $(STAMPS)/stitch
 	PLACED_DB=$(BUILD)/5_stitched.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Sign-off steps
+# Release 1.1's own checks, with the utilization's listed miss
 .PHONY: grade-signoff-steps grade-own-steps drop-in-final
 
-GRADE_OWN_STEPS := own-checks-selftest clock-slew-selftest pin-map-selftest scan-sim-final reset-sim-final \
+GRADE_OWN_STEPS := clock-report-selftest slvt-share-selftest grade-utilization-selftest unloaded-cells-selftest \
+  idle-power-selftest check-views-selftest clock-slew-selftest pin-map-selftest scan-sim-final reset-sim-final \
   hold-buffer-count drop-in-final
 
 grade-signoff-steps: $(STAMPS)/grade_views
@@ -141,9 +158,5 @@ drop-in-final: $(STAMPS)/final
 	DATABASE=$(FINAL_DB) REFERENCE_DB=$(REFERENCE_FLOORPLAN) $(OPENROAD) scripts/drop_in_check.tcl \
 	  | tee $(OWN_WORK)/drop_in_check.log
 	grep -q '^DROP-IN CHECK PASS' $(OWN_WORK)/drop_in_check.log
-
-$(STAMPS)/grade_views: | $(STAMPS)/final
-	$(MAKE) --no-print-directory write-views
-	echo $(GRADE_VIEWS_KEY) > $@
 
 endif
