@@ -69,7 +69,7 @@
       "build/eco/over_range/src/tests/cases"
     ],
     "seconds": 10,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/10fs",
     "plusargs": [
       "+test=workload",
       "+test=swap",

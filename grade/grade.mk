@@ -21,7 +21,9 @@ grade_slvt_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ, \
 GRADE_SYNTH_KEY := $(firstword $(shell echo '$(ECO_SYNTH_KEY) grade 1125' | sha256sum))
 
 # SLVT is kept out of every repair, so that only grade/slvt.tcl assigns it.
-# The filler placement wants fillers of every threshold flavour in use.
+# The filler placement wants fillers of every threshold flavour in use. The
+# grade's half period of 444.45 ps falls between picoseconds, so its
+# simulations run at 10 fs, as its bench does (designs/tical_1125.json).
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1125 GRADE_NETLIST=$(ECO_SYNTH) BUILD=$(GRADE_DIR)/flow \
   FUNC_SDC=constraints/tical_1125_func.sdc SYNTH_KEY=$(GRADE_SYNTH_KEY) \
   SLOW_LIBS='$(SLOW_LIBS) $(call grade_slvt_libs,SS)' FAST_LIBS='$(FAST_LIBS) $(call grade_slvt_libs,FF)' \
@@ -31,7 +33,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1125 GRADE_NETLIST=$(ECO_SYNTH) 
   FILL_CELLS='$(FILL_CELLS) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL' \
   SIGNOFF_CONFIG=signoff/tical_1125.toml SIGNOFF_OUT=$(GRADE_DIR)/signoff \
   VIEWS=$(GRADE_DIR)/views COMMITTED_VIEWS=$(GRADE_VIEWS) VIEWS_RUN=$(GRADE_VIEWS_RUN) \
-  BENCH=$(ECO_COPY)/tb/tical_tb.sv ID_VERSION=2 PERIOD_NS=0.8889
+  BENCH=$(ECO_COPY)/tb/tical_tb.sv ID_VERSION=2 PERIOD_NS=0.8889 SIM_PRECISION=10fs
 
 grade-%: $(ECO_STAMPS)/eco_synth
 	$(GRADE_MAKE) $*

@@ -15,6 +15,13 @@ platform_dir=${PLATFORM_DIR:-$flow_home/platforms/asap7}
 kit_models=$platform_dir/verilog/stdcell
 func_sdc=${FUNC_SDC:-constraints/tical_func.sdc}
 period_ns=${PERIOD_NS:-1.0}
+precision=${SIM_PRECISION:-1ps}
+case $precision in
+  1ps) units_per_ns=1000 ;;
+  100fs) units_per_ns=10000 ;;
+  10fs) units_per_ns=100000 ;;
+  *) echo "IDLE POWER FAIL: simulation precision $precision is not 1ps, 100fs or 10fs"; exit 1 ;;
+esac
 bench=${BENCH:-tb/tical_tb.sv}
 
 fail() {
@@ -161,6 +168,7 @@ endmodule
 
 bind tical_tb tical_power_window power_window ();
 EOF
+  sed -i "1s|.*|\`timescale 1ns/$precision|" "$cells/power_window.sv"
 }
 
 # Netlist simulation
@@ -169,7 +177,7 @@ build() {
   local sources=("$bench" "$out/tical.v" "$cells"/*.v "$cells/power_window.sv" tests/models/* macros/*.sv
     "$kit_models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v)
   rm -rf "$out/obj"
-  if ! timeout 5400 verilator --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
+  if ! timeout 5400 verilator --binary --timing --timescale 1ns/$precision --trace-saif --trace-underscore \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
         -DFUNCTIONAL --x-initial unique --x-assign unique \
         --top-module tical_tb --Mdir "$out/obj" -o bench -j $threads -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
@@ -216,14 +224,14 @@ simulate() {
 
   for window in busy idle; do
     local length
-    length=$(awk -v from="$(figure ${window}_start_ns)" -v to="$(figure ${window}_end_ns)" \
-      'BEGIN { printf "%d", (to - from) * 1000 + 0.5 }')
+    length=$(awk -v from="$(figure ${window}_start_ns)" -v to="$(figure ${window}_end_ns)" -v scale=$units_per_ns \
+      'BEGIN { printf "%d", (to - from) * scale + 0.5 }')
     [ -s "$out/$window.raw.saif" ] || fail "no SAIF from the $window window"
-    grep -q '^(TIMESCALE 1ps)' "$out/$window.raw.saif" || fail "$window SAIF is not in ps"
-    awk -v length_ps="$length" '
+    grep -q "^(TIMESCALE $precision)" "$out/$window.raw.saif" || fail "$window SAIF is not in units of $precision"
+    awk -v length_units="$length" '
       function field(name) { match($0, "\\(" name " [0-9]+\\)"); return substr($0, RSTART + 4, RLENGTH - 5) }
-      /^\(DURATION / { print "(DURATION " length_ps ")"; next }
-      /\(T0 [0-9]+\)/ { sub(/\(T0 [0-9]+\)/, "(T0 " (length_ps - field("T1") - field("TZ") - field("TX")) ")") }
+      /^\(DURATION / { print "(DURATION " length_units ")"; next }
+      /\(T0 [0-9]+\)/ { sub(/\(T0 [0-9]+\)/, "(T0 " (length_units - field("T1") - field("TZ") - field("TX")) ")") }
       { print }' "$out/$window.raw.saif" > "$out/$window.saif"
   done
 }

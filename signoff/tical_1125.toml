@@ -1,5 +1,8 @@
 # Release 1.3: the 1,125 MHz speed grade of release 1.2
 include = "signoff/tical_1125.limits.toml"
+# The bench runs at 10 fs (designs/tical_1125.json): the half period of
+# 444.45 ps falls between picoseconds, and at 1 ps the bench's clock drifts
+# from its own cycle counts.
 design = "designs/tical_1125.json"
 patience = 3
 
