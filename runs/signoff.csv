@@ -18,6 +18,25 @@ tical,setup_slack_ns,0.032475
 tical,synth_cells,49769
 tical,timed_endpoints,17788
 tical,wire_length_um,243436
+tical_1125,bench_busy_end_ns,6541.91
+tical_1125,bench_busy_start_ns,2089.41
+tical_1125,bench_idle_end_ns,11048.6
+tical_1125,bench_idle_start_ns,6604.3
+tical_1125,bench_latency_cycles,12
+tical_1125,bench_samples_per_cycle,8
+tical_1125,cell_area_um2,6300.54
+tical_1125,core_area_um2,19530.8
+tical_1125,die_area_um2,20175.8
+tical_1125,excepted_endpoints,1952
+tical_1125,exceptions,20
+tical_1125,hold_slack_ns,0.010508
+tical_1125,max_delays_ns,3.3767
+tical_1125,period_ns,0.8889
+tical_1125,power_mw,60.8321
+tical_1125,setup_slack_ns,0.019206
+tical_1125,synth_cells,49844
+tical_1125,timed_endpoints,17804
+tical_1125,wire_length_um,246845
 tical_over_range,bench_busy_end_ns,7101.5
 tical_over_range,bench_busy_start_ns,2092.5
 tical_over_range,bench_idle_end_ns,12163.5
