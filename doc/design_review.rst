@@ -290,4 +290,4 @@ run yet".
        the final database
      - held in run g1125a: the SLVT stage after placement leaves gate enables out of its count
        (none failed there in any case), and the clock report on the final database passes every
-       gate enable with no exception (worst ENABLE_SLACK ps at SS)
+       gate enable with no exception (worst 268.6 ps at SS in ``func``, and 239.4 ps in the clock report on the clock stage's database)

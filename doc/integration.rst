@@ -644,3 +644,49 @@ session of its own, and checks that both carry exactly the netlist's ports. It t
 mode's constraints at the top's ports, takes the mean arrivals from the trunk description in place
 of the reference pins inside the block, and reports the worst setup and hold slack of every port
 group at SS and FF. It fails on a missing pin or arc, an unconstrained port or a negative slack.
+
+Speed grade 1,125 MHz (release 1.3)
+-----------------------------------
+
+Release 1.3 is the same block for a 9 GS/s front end. ``core_clk`` is still the sample PLL divided
+by eight, so it runs at 1.125 GHz (888.9 ps), and both ADC half-banks forward their clocks at that
+rate. ``pclk`` and scan shift stay at 100 MHz. The function is release 1.2's, with register map
+version 2, 12 cycles of latency and eight samples per cycle, and the netlist is release 1.2's
+synthesized netlist placed and routed anew. The figures below are from run g1125a.
+
+The grade is a drop-in for the 1 GHz block. Its outline, pins, pin order, pin layers and macro
+placement equal release 1.1's, which the project's drop-in check compares shape by shape. Its
+abstract (``views/tical_1125/tical.lef``) differs from release 1.2's only in two more obstruction
+layers, the SLVT implants (``SLVTN`` and ``SLVTP``) over the whole block, because ten cells of the
+grade use SLVT.
+
+.. list-table:: What the grade changes for the chip
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View or figure
+     - Change
+   * - ``tical_func_ss.lib``, ``tical_func_tt.lib``, ``tical_func_ff.lib``, ``tical_shift_ss.lib``,
+       ``tical_shift_ff.lib``
+     - written from the grade's database and constraints, in ``views/tical_1125/``. Use them in
+       place of release 1.2's for a chip that runs the block at 1.125 GHz.
+   * - ``tical_func.sdc``, ``tical_shift.sdc``
+     - clocks of 888.9 ps, the Gray pointer bound at 710 ps (80% of a write period), the
+       ``pclk`` and ``core_clk`` bounds at one core period (888.9 ps) and the reset bound at two
+       (1,777.8 ps). The port budgets are the neighbours' figures and are unchanged: ADC data
+       400 ps from the forwarded clock, ``acq_run`` 450 ps, corrected output 500 ps, APB 4.5 ns.
+       The output stage therefore has 358.9 ps after the mean clock arrival, and ``acq_run``
+       408.9 ps to its registers.
+   * - ``tical_clock_trunk.txt``
+     - the same trunk and six gates. The gates see the clock 31.5 to 57.3 ps after the pin, and
+       the 3,964 sinks 233.5 to 272.9 ps after it at SS (39.5 ps of skew) and 138.1 to 167.2 ps at
+       FF. The ADC clocks reach their 58 sinks within 78.5 ps at SS. The worst gate enable slack
+       at SS is 268.6 ps.
+   * - supply
+     - the busy window draws 60.8 mW at TT with the macros scaled to 1.125 GHz, and the block's
+       own drop is 1.81% (12.6 mV), which leaves the chip's grid 1.19% of the 3% limit.
+   * - ``tical.gds``, ``tical.v``, SPEF
+     - built from the grade's final database and not committed
+
+``make release`` builds the grade, and ``make grade-views`` writes its views into
+``build/grade_1125/views``. The text views name run g1125a in their header.
