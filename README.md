@@ -7,8 +7,8 @@ skew between lanes, and one corrected vector of eight samples leaves the block e
 A coefficient store with 24 calibration sets, a 512-vector capture buffer and an APB3 port serve
 the chip firmware.
 
-The block is built flat as `tical` in ASAP7 at 1.0 GHz, with about 50,000 placed instances and
-nine SRAM macros. `core_clk` reaches every sink through one of six region gates beside its pin,
+The block is built flat as `tical` in ASAP7 at 1.0 GHz, and at 1.125 GHz as a second speed grade,
+with about 50,000 placed instances and nine SRAM macros. `core_clk` reaches every sink through one of six region gates beside its pin,
 which close the regions that are idle. ORFS synthesizes the SystemVerilog, and our own Tcl stages
 place, stitch the scan chains, build the clock tree, route and write GDS. The specification, the
 plan, the review table and the integration notes are in `doc/`.
@@ -18,10 +18,12 @@ frozen RTL and the scripts that build release 1.1 stay as they are, and `make` a
 in `eco/over_range/` to a copy. The ECO stages copy the changed cones into release 1.1's routed
 database, route only the nets whose pins changed while every other net keeps its wires, and
 repair the markers that the route leaves against those wires. Release 1.3 is a 1,125 MHz speed
-grade of release 1.2's function, placed and routed anew from the same synthesized netlist on the
-same outline, pins and macros.
+grade of release 1.2's function (`core_clk` and the ADC clocks at 888.9 ps). It is placed and
+routed anew from release 1.2's synthesized netlist on release 1.1's outline, pins and macros, with
+release 1.1's stage scripts and three steps of its own that move the slowest cells of the failing
+paths to SLVT (`grade/`).
 
-![Routed tical, run release2](runs/img/routed_release2.png)
+![Routed tical at 1,125 MHz, run g1125a](runs/img/g1125a_routed.png)
 
 ## Releases
 
@@ -29,19 +31,21 @@ same outline, pins and macros.
 | --- | --- | --- | --- |
 | 1.0 | `e5c602d` | the first signed-off build | `make release` at its commit |
 | 1.1 | `a92b8d2` | the frozen RTL of `92ab32b` with a swept netlist, the outline at 48%, chains by clock region and hold of at least +8 ps at FF | `make release` at its commit, or `make views` and `make signoff` in a later checkout |
-| 1.2 | `6c83cd3` | release 1.1's database with register map version 2, made as a functional ECO | `make release`, which builds both databases and both sets of views and runs `signoff run signoff/tical_over_range.toml --release` |
-| 1.3 | not yet built | the 1,125 MHz speed grade (`core_clk` and ADC clocks at 888.9 ps) | pending (one `make release` of one commit from a clean checkout, beside the locked `signoff/tical_1125.limits.toml`) |
+| 1.2 | `6c83cd3` | release 1.1's database with register map version 2, made as a functional ECO | `make release` at its commit, or `make release-1.2` in a later checkout, which builds both databases and both sets of views and runs `signoff run signoff/tical_over_range.toml --release` |
+| 1.3 | `7dc440d` | the 1,125 MHz speed grade of release 1.2 | `make release`, which builds the grade and its views, runs `signoff run signoff/tical_1125.toml --release` beside the grade's own checks, and checks that the stage keys of releases 1.1 and 1.2 are those recorded in `runs/release_keys.txt` |
 
 Check out the release's commit in a clean folder and build on 8 threads. `NUM_CORES` is 8 by
 default, and the flow repeats its results only at a fixed thread count.
 
     git clone <repository> tical && cd tical
-    git checkout 6c83cd3        # release 1.2, or a92b8d2 for 1.1
+    git checkout 7dc440d        # release 1.3, 6c83cd3 for 1.2, a92b8d2 for 1.1
     make release
 
-In run release5 the stages took 61.0 min for release 1.1's database and 58.0 min for the ECO.
-The text views of each release are committed, release 1.1's in `views/` and release 1.2's in
-`views/over_range/`, and the integration notes say how to use them.
+Releases 1.1 and 1.2 build from any later checkout as they did, since their stage keys are
+unchanged: `make release-1.2` builds both. In run release5 the stages took 61.0 min for release
+1.1's database and 58.0 min for the ECO,. The text views of each release are
+committed, release 1.1's in `views/`, release 1.2's in `views/over_range/` and release 1.3's in
+`views/tical_1125/`, and the integration notes say how to use them.
 
 ## Targets and results
 
@@ -54,34 +58,36 @@ repair stage ran at `f584b74` and its sign-off at `6c83cd3`. Timing, IR, size an
 figures come from `signoff run` (`runs/signoff.csv`), and the rest from our own scripts on the
 final database. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
-Release 1.3 is not yet built, so its column reads *pending* until its record run fills it in. It
-is judged against the same limits at 888.9 ps, with the macros' power for IR scaled by 1.125.
-The ECO rows apply to release 1.2 alone.
+Release 1.3's figures are from run g1125a (`runs/g1125a.rst`), the grade's stages built in the
+working build from the scripts of `a7241fb` with its sign-off record committed in `7dc440d`.
+Its release run (`make release` in a clean clone of `7dc440d`) had not finished when this README was written, so release 1.3 is not yet tagged. It is judged against the same limits at 888.9 ps, with the macros'
+power for IR scaled by 1.125 (`signoff/tical_1125.limits.toml`). The ECO rows apply to release
+1.2 alone.
 
 | Target | Limit | Release 1.1 | Release 1.2 | Release 1.3 |
 | --- | --- | --- | --- | --- |
-| Setup at SS, `func` and `shift` | slack at least 0 | +32.5 ps and +545.8 ps (release2) | +32.1 ps and +572.4 ps (eco7) | *pending* |
-| Hold, both modes | at least +8 ps at FF | +13.5 ps at FF, +42.3 ps at SS (release2) | +15.7 ps at FF (eco7) | *pending* |
-| `core_clk` insertion and skew at SS | at most 350 ps and 80 ps | 270.4 ps and 36.0 ps (release2) | 270.5 ps and 36.0 ps (eco7) | *pending* |
-| ADC clocks insertion and skew | at most 350 ps and 80 ps | 77.6 and 77.2 ps, 3.8 and 4.7 ps (release2) | 77.6 and 77.2 ps, 3.8 and 4.7 ps (eco7) | *pending* |
-| Region gates from the `core_clk` pin | at most 120 ps | 31.4 to 57.4 ps (release2) | 31.4 to 57.4 ps (eco7) | *pending* |
-| Gate enables at SS in `func` | setup met, no exception | 379.0 ps worst (release2) | 367.3 ps worst (eco7) | *pending* |
-| Idle standard-cell power | at most 15% of full load | 7.66% (release2) | 7.63% (eco7) | *pending* |
-| SLVT share | at most 25% of instances | 0% (release2) | 0% (eco7) | *pending* |
-| Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS (release2) | 1.61% (eco7) | *pending* |
-| ADC input to corrected output | at most 15 core cycles | 12, at most 14 over every bench run (release2) | 12, at most 14 (eco7) | *pending* |
-| Throughput | 8 samples per cycle | 8.000 (release2) | 8.000 (eco7) | *pending* |
-| Size | about 50,000 placed instances, nine macros | 47,518 placed (release2) | 49,844 cells from synthesis (eco7) | *pending* |
-| Die and utilization | at most 20,290 um2, 48% at the floorplan | 20,175.8 um2, 48.06% (release2) | 20,175.8 um2, outline unchanged (eco7) | *pending* |
-| Scan chains | at most 500 flops | 12 chains of 55 to 459 (release2) | 12 chains of 55 to 461 (eco7) | *pending* |
-| Hold buffers on scan paths | at most 250 | 111 of 858 (release2) | none added (eco7) | *pending* |
-| Cells without a load | none | none (release2) | none (eco7) | *pending* |
-| Control outputs after reset | all known | all known (release2) | all known, ID version 2 (eco7) | *pending* |
+| Setup at SS, `func` and `shift` | slack at least 0 | +32.5 ps and +545.8 ps (release2) | +32.1 ps and +572.4 ps (eco7) | +19.2 ps and +478.9 ps at 888.9 ps (g1125a) |
+| Hold, both modes | at least +8 ps at FF | +13.5 ps at FF, +42.3 ps at SS (release2) | +15.7 ps at FF (eco7) | +10.5 ps at FF, +31.6 ps at SS (g1125a) |
+| `core_clk` insertion and skew at SS | at most 350 ps and 80 ps | 270.4 ps and 36.0 ps (release2) | 270.5 ps and 36.0 ps (eco7) | 272.9 ps and 39.5 ps (g1125a) |
+| ADC clocks insertion and skew | at most 350 ps and 80 ps | 77.6 and 77.2 ps, 3.8 and 4.7 ps (release2) | 77.6 and 77.2 ps, 3.8 and 4.7 ps (eco7) | 78.5 and 77.8 ps, 6.5 and 5.4 ps (g1125a) |
+| Region gates from the `core_clk` pin | at most 120 ps | 31.4 to 57.4 ps (release2) | 31.4 to 57.4 ps (eco7) | 31.5 to 57.3 ps (g1125a) |
+| Gate enables at SS in `func` | setup met, no exception | 379.0 ps worst (release2) | 367.3 ps worst (eco7) | 268.6 ps worst, 239.4 ps at the clock stage (g1125a) |
+| Idle standard-cell power | at most 15% of full load | 7.66% (release2) | 7.63% (eco7) | 7.61% (g1125a) |
+| SLVT share | at most 25% of instances | 0% (release2) | 0% (eco7) | 0.02%, 10 cells (g1125a) |
+| Static IR drop | at most 3% per rail | 1.61% VDD, 1.51% VSS (release2) | 1.61% (eco7) | 1.81% (g1125a) |
+| ADC input to corrected output | at most 15 core cycles | 12, at most 14 over every bench run (release2) | 12, at most 14 (eco7) | 12, at most 15 over every bench run (g1125a) |
+| Throughput | 8 samples per cycle | 8.000 (release2) | 8.000 (eco7) | 8.000 (g1125a) |
+| Size | about 50,000 placed instances, nine macros | 47,518 placed (release2) | 49,844 cells from synthesis (eco7) | 47,896 placed, 49,844 cells from synthesis (g1125a) |
+| Die and utilization | at most 20,290 um2, 48% at the floorplan | 20,175.8 um2, 48.06% (release2) | 20,175.8 um2, outline unchanged (eco7) | 20,175.8 um2, **48.18%, missed** (g1125a) |
+| Scan chains | at most 500 flops | 12 chains of 55 to 459 (release2) | 12 chains of 55 to 461 (eco7) | 12 chains of 55 to 460 (g1125a) |
+| Hold buffers on scan paths | at most 250 | 111 of 858 (release2) | none added (eco7) | 109 and 7 mixed, of 841 (g1125a) |
+| Cells without a load | none | none (release2) | none (eco7) | none (g1125a) |
+| Control outputs after reset | all known | all known (release2) | all known, ID version 2 (eco7) | all known, ID version 2 (g1125a) |
 | ECO start cells moved | none | | 0 moved, 0 resized, 99 removed under `except` (eco7) | |
 | ECO cells added | at most 400 | | 336 (eco7) | |
 | ECO nets rerouted | at most 961 (2% of 48,068) | | 871 (eco7) | |
 | ECO ports, pins, outline, placement, clock tree and M7 | unchanged | | unchanged (eco7) | |
-| Sign-off, both modes | SIGNOFF PASS | 29 passed with `--record`, 30 with `--release` (release2) | 30 passed with `--record` (eco7) and with `--release` (release5) | *pending* |
+| Sign-off, both modes | SIGNOFF PASS | 29 passed with `--record`, 30 with `--release` (release2) | 30 passed with `--record` (eco7) and with `--release` (release5) | 29 passed with `--record` (g1125a), `--release` not yet run |
 
 ## Tools
 
@@ -97,18 +103,24 @@ A stage runs again only when the content of its inputs changes.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants for both configurations (release 1.1's RTL and the ECO's patched copy), the mutant proofs with their self-test, flow through stitching, floorplan and constraint checks, the ECO comparison's cases on the stitched database, `signoff --early`, own checks |
+| `make ci` | the test command: function checks with coverage and mutants for both configurations (release 1.1's RTL and the ECO's patched copy), the mutant proofs of both releases with their self-tests, flow through stitching, floorplan and constraint checks, the ECO comparison's cases on the stitched database, `signoff --early`, own checks, and the 1,125 MHz grade through stitching with its floorplan rules, utilization, drop-in check and `signoff --early` |
 | `make place`, `make final`, `make views` | release 1.1's database to detailed placement, to GDS, and its hand-off views in `build/views` |
 | `make eco-copy`, `make eco-synth` | the patched RTL and bench in `build/eco/over_range/src`, and its synthesis with the frozen script |
 | `make eco-final`, `make eco-views` | the ECO on release 1.1's database to GDS, and its views in `build/eco/over_range/views` |
 | `make eco-route`, `make eco-repair` | the held-net route to the spliced database, and the repair rounds after it, which resume after the last round kept |
 | `make signoff`, `make eco-signoff` | `signoff run --record` on `signoff/tical.toml` or `signoff/tical_over_range.toml`, then the own checks and the scan and reset simulations |
-| `make release` | release 1.2 with release 1.1's rebuilt views compared, and `signoff run --release` |
+| `make release` | release 1.3: the grade, its views, its own checks and `signoff run --release`, and the stage keys of releases 1.1 and 1.2 against `runs/release_keys.txt` |
+| `make release-1.2` | release 1.2 with release 1.1's rebuilt views compared, and `signoff run --release` |
+| `make grade-NAME` | target NAME of the release 1.1 flow in the grade's own make and folder (`build/grade_1125`), for example `grade-route`, `grade-final`, `grade-slvt-share` |
+| `make grade-views`, `make grade-commit-views`, `make grade-signoff` | the grade's views, their copy into `views/tical_1125/`, and `signoff run --record` on `signoff/tical_1125.toml` with the grade's own checks |
+| `make ci-grade`, `make grade-drop-in-check-selftest`, `make grade-utilization` | the grade through stitching with its floorplan rules, the drop-in check against release 1.1's floorplan (run `make floorplan` first), and the utilization's listed miss |
+| `make release-keys-check`, `make release-keys-selftest` | the stage keys of releases 1.1 and 1.2 against the recorded ones, and the check on a changed key |
 | `make commit-views`, `make eco-commit-views` | copy the current run's text views into `views/` or `views/over_range/` |
 | `make eco-write-except`, `make eco-frozen-except` | write the frozen check's exceptions from the insertion, or check them against it |
 | `make eco-picture`, `make eco-route-picture` | placement and routing pictures of the ECO |
 | `make check-views`, `make pin-map`, `make hold-buffer-count`, `make unloaded-cells` | own checks on the current build (`-selftest` adds the bad inputs) |
-| `make mutant-proofs`, `make eco-repair-markers-selftest` | proofs behind two surviving mutants, and the repair's marker reader on a good and a damaged report |
+| `make mutant-proofs`, `make mutant-proofs-over-range` | proofs behind two surviving mutants of release 1.1 and four of release 1.2 (`-selftest` runs them where they must fail) |
+| `make eco-repair-markers-selftest`, `make eco-marker-classes` | the repair's marker reader on a good and a damaged report, and the classes of the 592 markers in release 1.1's database |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `7be6f16` with an empty HOME in
@@ -116,10 +128,14 @@ CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `7be6f16` with a
 
 ## Open items
 
-Release 1.2 is signed off, and `signoff/pending` lists no miss. These items stand, each told in
-full in `runs/history.rst`.
+Release 1.2 is signed off and release 1.3 passed its record run, and `signoff/pending` lists no miss. These items stand,
+those of release 1.3 told in `runs/g1125a.rst` and the others in `runs/history.rst`.
 
-- Release 1.3 is not yet built, and its figures above are pending.
+- Release 1.3 misses the 48% starting utilization: release 1.2's netlist is 23.4 um2 larger than release 1.1's, so release 1.1's fixed outline starts at 48.18%, 0.05 points over the half-row window. `make grade-utilization` holds the check to that figure as a listed miss, and only a smaller netlist or another outline would close it.
+- At 888.9 ps the bench's `phase` test sees 15 cycles of latency, the limit, since its ADC clock offsets of up to 1.5 ns exceed one core period. Every other run sees at most 14.
+- The grade's bench and idle-power simulation run at 10 fs, because at 1 ps the 444.45 ps half period drifts from the bench's own cycle counts.
+- The SLVT pass after the clock tree estimated clock wires with the platform's default resistance rather than the clock stage's M5 setting, so it swapped 8 cells where the clock stage's own figures asked for fewer.
+- The grade's clock report times the shift mode with release 1.1's shift constraints, which differ only in the crossings' bounds.
 - The router does not judge corner spacing against held wires (run release4 failed on 114 such markers), so the ECO's repair stage mends them after the route.
 - The repair's check sets aside by place 592 markers of release 1.1's database, so a new marker at the same place would be missed.
 - The 1 nm line-end patch was judged by the router's check and sign-off in run eco7, not against the rule's text.
@@ -128,8 +144,8 @@ full in `runs/history.rst`.
 - The new loads on the `out_data` bits were not counted bit by bit.
 - The insertion names copied cells and nets with bare brackets, which the final stage escapes, since a fix there reroutes the whole ECO.
 - The ECO stages take 58.0 min (release5) against release 1.1's 46-minute ECO round (release2), mostly in whole-die checks.
-- Four of 25 hand-written mutants of the new logic survive, and a set edge off by a few cycles can also pass.
-- Release 1.2 changed four files that release 1.1 also uses, none of which feeds its database, and `make release` now builds release 1.2.
+- Four of 25 hand-written mutants of the new logic survive the bench. `make mutant-proofs-over-range` proves three of them equivalent at the ports (the trim detect's core reset and `load_all` with `test_mode` free, its locked-or-draining qualifier with `test_mode` low) and the fourth, a clear that wins over a set, different only inside the clear write's window, where the specification accepts either value (`test_mode` low). A set edge off by a few cycles can also pass.
+- Release 1.2 changed four files that release 1.1 also uses, none of which feeds its database. `make release` now builds release 1.3, and `make release-1.2` release 1.2.
 - Sign-off's `lock` was not applicable in run release5's clone, which has no locked limits beside it (it passed in run eco7).
 - Release 1.1's sign-off ran at `a92b8d2` on stages built from `84e573f`, and `a92b8d2` was not itself built from an empty `build/`.
 - The hold buffer count is a report, not a gate, and the joined chains' direction is read from one clock stage.
