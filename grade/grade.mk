@@ -111,6 +111,8 @@ grade-utilization: $(STAMPS)/floorplan
 	grep -q '^utilization_pct $(GRADE_UTILIZATION_MISS) target 48 tolerance 0.13 FAIL$$' $(OWN_WORK)/utilization.log
 	echo "utilization: listed miss, $(GRADE_UTILIZATION_MISS)% against 48% within 0.13 points on release 1.1's outline"
 
+# The crowded case repeats utilization-selftest's, since that target starts
+# with the plain check, which fails here on the listed miss.
 grade-utilization-selftest: grade-utilization
 	mkdir -p $(CASES)
 	SOURCE_DB=$(UTILIZATION_DB) CASE_DB=$(CASES)/crowded_floorplan.odb $(OPENROAD) tests/cases/crowded_floorplan.tcl \
