@@ -26,3 +26,4 @@ release4,92ab32b + eco/over_range,release (make release; record),+32.0,0,+15.7 (
 eco7,92ab32b + eco/over_range,ECO sign-off (record),+32.1,0,+15.7 (FF),0,0,,repair stage after the held-net route: 119 corner-spacing markers closed by line-end patches and 11 nets routed again in four rounds; 871 nets rerouted; SIGNOFF PASS 30 passed
 release5,92ab32b + eco/over_range,release (make release; --release),+32.1,0,+15.7 (FF),0,0,,clean clone from an empty build that started at b6a4ba9 and pulled later commits between stages (repair at f584b74; sign-off at 6c83cd3); 1.1 final DEF equal to release4's; ECO final DEF and views equal to eco7's; SIGNOFF PASS 30 passed; tagged v1.2
 g1125a,92ab32b + eco/over_range,grade sign-off (record),+19.2,0,+10.5 (FF),0,0,6300.5,1125 MHz grade from release 1.2 netlist: timing-driven placement met 888.9 ps; 11 SLVT swaps (10 at the end); utilization 48.18% listed miss; SIGNOFF PASS 29 passed
+release6,92ab32b + eco/over_range,release 1.3 (make release; --release),+19.2,0,+10.5 (FF),0,0,6300.5,clean clone of 7dc440d from an empty build beside the locked limits with no commit pulled in; 1.1 and 1.2 stage keys as recorded; final DEF and views equal to g1125a; SIGNOFF PASS 30 passed; own checks 13 of 13; tagged v1.3

@@ -43,9 +43,10 @@ default, and the flow repeats its results only at a fixed thread count.
 
 Releases 1.1 and 1.2 build from any later checkout as they did, since their stage keys are
 unchanged: `make release-1.2` builds both. In run release5 the stages took 61.0 min for release
-1.1's database and 58.0 min for the ECO,. The text views of each release are
-committed, release 1.1's in `views/`, release 1.2's in `views/over_range/` and release 1.3's in
-`views/tical_1125/`, and the integration notes say how to use them.
+1.1's database and 58.0 min for the ECO, and in run release6 74.5 min for the whole of release
+1.3. The text views of each release are committed, release 1.1's in `views/`, release 1.2's in
+`views/over_range/` and release 1.3's in `views/tical_1125/`, and the integration notes say how
+to use them.
 
 ## Targets and results
 
@@ -60,9 +61,11 @@ final database. Figures that touch the SRAMs rest on their typical-only views an
 
 Release 1.3's figures are from run g1125a (`runs/g1125a.rst`), the grade's stages built in the
 working build from the scripts of `a7241fb` with its sign-off record committed in `7dc440d`.
-Its release run (`make release` in a clean clone of `7dc440d`) had not finished when this README was written, so release 1.3 is not yet tagged. It is judged against the same limits at 888.9 ps, with the macros'
-power for IR scaled by 1.125 (`signoff/tical_1125.limits.toml`). The ECO rows apply to release
-1.2 alone.
+Run release6 (`runs/release6.rst`) confirmed them with `make release` of `7dc440d` in a clean
+clone beside the locked limits, from an empty `build/` with no commit pulled in between stages,
+and its final DEF and views equal run g1125a's. Release 1.3 is judged against the same limits at
+888.9 ps, with the macros' power for IR scaled by 1.125 (`signoff/tical_1125.limits.toml`). The
+ECO rows apply to release 1.2 alone.
 
 | Target | Limit | Release 1.1 | Release 1.2 | Release 1.3 |
 | --- | --- | --- | --- | --- |
@@ -79,6 +82,7 @@ power for IR scaled by 1.125 (`signoff/tical_1125.limits.toml`). The ECO rows ap
 | Throughput | 8 samples per cycle | 8.000 (release2) | 8.000 (eco7) | 8.000 (g1125a) |
 | Size | about 50,000 placed instances, nine macros | 47,518 placed (release2) | 49,844 cells from synthesis (eco7) | 47,896 placed, 49,844 cells from synthesis (g1125a) |
 | Die and utilization | at most 20,290 um2, 48% at the floorplan | 20,175.8 um2, 48.06% (release2) | 20,175.8 um2, outline unchanged (eco7) | 20,175.8 um2, **48.18%, missed** (g1125a) |
+| Outline, pins, pin order, layers and macros | release 1.1's, a drop-in | | unchanged (eco7) | equal to release 1.1's (drop-in check, g1125a and release6) |
 | Scan chains | at most 500 flops | 12 chains of 55 to 459 (release2) | 12 chains of 55 to 461 (eco7) | 12 chains of 55 to 460 (g1125a) |
 | Hold buffers on scan paths | at most 250 | 111 of 858 (release2) | none added (eco7) | 109 and 7 mixed, of 841 (g1125a) |
 | Cells without a load | none | none (release2) | none (eco7) | none (g1125a) |
@@ -87,7 +91,7 @@ power for IR scaled by 1.125 (`signoff/tical_1125.limits.toml`). The ECO rows ap
 | ECO cells added | at most 400 | | 336 (eco7) | |
 | ECO nets rerouted | at most 961 (2% of 48,068) | | 871 (eco7) | |
 | ECO ports, pins, outline, placement, clock tree and M7 | unchanged | | unchanged (eco7) | |
-| Sign-off, both modes | SIGNOFF PASS | 29 passed with `--record`, 30 with `--release` (release2) | 30 passed with `--record` (eco7) and with `--release` (release5) | 29 passed with `--record` (g1125a), `--release` not yet run |
+| Sign-off, both modes | SIGNOFF PASS | 29 passed with `--record`, 30 with `--release` (release2) | 30 passed with `--record` (eco7) and with `--release` (release5) | 29 passed with `--record` (g1125a), 30 with `--release` (release6) |
 
 ## Tools
 
@@ -130,7 +134,7 @@ the 1,125 MHz grade only through stitching, and leaves its clock tree, routing a
 
 ## Open items
 
-Release 1.2 is signed off and release 1.3 passed its record run, and `signoff/pending` lists no miss. These items stand,
+Releases 1.2 and 1.3 are signed off, and `signoff/pending` lists no miss. These items stand,
 those of release 1.3 told in `runs/g1125a.rst` and the others in `runs/history.rst`.
 
 - Release 1.3 misses the 48% starting utilization: release 1.2's netlist is 23.4 um2 larger than release 1.1's, so release 1.1's fixed outline starts at 48.18%, 0.05 points over the half-row window. `make grade-utilization` holds the check to that figure as a listed miss, and only a smaller netlist or another outline would close it.
