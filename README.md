@@ -8,8 +8,8 @@ A coefficient store with 24 calibration sets, a 512-vector capture buffer and an
 the chip firmware.
 
 The block is built flat as `tical` in ASAP7 at 1.0 GHz, and at 1.125 GHz as a second speed grade,
-with about 50,000 placed instances and nine SRAM macros. `core_clk` reaches every sink through one of six region gates beside its pin,
-which close the regions that are idle. ORFS synthesizes the SystemVerilog, and our own Tcl stages
+with about 50,000 placed instances and nine SRAM macros. `core_clk` reaches every sink through one
+of six region gates beside its pin, which close the regions that are idle. ORFS synthesizes the SystemVerilog, and our own Tcl stages
 place, stitch the scan chains, build the clock tree, route and write GDS. The specification, the
 plan, the review table and the integration notes are in `doc/`.
 
@@ -142,6 +142,7 @@ those of release 1.3 told in `runs/g1125a.rst` and the others in `runs/history.r
 - The grade's bench and idle-power simulation run at 10 fs, because at 1 ps the 444.45 ps half period drifts from the bench's own cycle counts.
 - The SLVT pass after the clock tree estimated clock wires with the platform's default resistance rather than the clock stage's M5 setting, so it swapped 8 cells where the clock stage's own figures asked for fewer.
 - The grade's clock report times the shift mode with release 1.1's shift constraints, which differ only in the crossings' bounds.
+- The grade keeps release 1.2's netlist, which was synthesized against the 1 GHz constraints, and sign-off notes that those are not among the grade's modes.
 - The router does not judge corner spacing against held wires (run release4 failed on 114 such markers), so the ECO's repair stage mends them after the route.
 - The repair's check sets aside by place 592 markers of release 1.1's database, so a new marker at the same place would be missed.
 - The 1 nm line-end patch was judged by the router's check and sign-off in run eco7, not against the rule's text.
