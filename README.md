@@ -127,8 +127,9 @@ A stage runs again only when the content of its inputs changes.
 | `make eco-repair-markers-selftest`, `make eco-marker-classes` | the repair's marker reader on a good and a damaged report, and the classes of the 592 markers in release 1.1's database |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve) |
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `395ae48` with an empty HOME in
-10 min 33 s (`ci: 9 passed, 0 failed`), beside a release run on 8 threads. For time it builds
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `db39cf5` with an empty HOME in
+11 min 57 s (`ci: 9 passed, 0 failed`), and on `395ae48` in 10 min 33 s beside a release run on
+8 threads. For time it builds
 the 1,125 MHz grade only through stitching, and leaves its clock tree, routing and sign-off to
 `make release`.
 
