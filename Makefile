@@ -16,6 +16,7 @@ LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
 RTL      := $(sort $(wildcard rtl/*.sv))
+STITCH_SCRIPT ?= flow/stitch.tcl
 FUNC_SDC ?= constraints/tical_func.sdc
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
@@ -64,12 +65,13 @@ export FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
 # A grade's own make sets GRADE and builds in a folder of its own, from
 # release 1.2's synthesized netlist (grade/grade.mk).
 include grade/settings.mk
+include lowpower/settings.mk
 
 SYNTH_KEY     := $(call key,$(RTL) $(FUNC_SDC) flow/config.mk flow/sweep.tcl flow/unloaded.tcl flow/synth_count.tcl flow/clock_source.tcl,$(FLOW_HOME) $(DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call key,flow/floorplan.tcl,$(SYNTH_KEY) $(MACRO_HALO))
 SCAN_KEY      := $(call key,flow/scan_swap.tcl,$(FLOORPLAN_KEY))
 GLOBAL_KEY    := $(call key,flow/global_place.tcl flow/read_constraints.tcl $(FUNC_SDC),$(SCAN_KEY) $(PLACE_DENSITY) $(SLOW_LIBS))
-STITCH_KEY    := $(call key,flow/stitch.tcl flow/clock_source.tcl flow/regions.tcl flow/unloaded.tcl,$(GLOBAL_KEY))
+STITCH_KEY    := $(call key,flow/stitch.tcl flow/clock_source.tcl flow/regions.tcl flow/unloaded.tcl$(GRADE_STITCH_FILES),$(GLOBAL_KEY))
 DETAIL_KEY    := $(call key,flow/detail_place.tcl flow/report_place.tcl$(GRADE_PLACE_FILES),$(STITCH_KEY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)$(GRADE_PLACE_SETTINGS))
 
 $(call keep_if,synth,$(SYNTH_KEY),$(BUILD)/1_synth.odb)
@@ -126,7 +128,7 @@ $(STAMPS)/global_place: | $(STAMPS)/scan
 	echo $(GLOBAL_KEY) > $@
 
 $(STAMPS)/stitch: | $(STAMPS)/global_place
-	$(call run,stitch) $(OPENROAD) flow/stitch.tcl | tee $(LOGS)/5_stitch.log
+	$(call run,stitch) $(OPENROAD) $(STITCH_SCRIPT) | tee $(LOGS)/5_stitch.log
 	echo $(STITCH_KEY) > $@
 
 $(STAMPS)/detail_place: | $(STAMPS)/stitch
@@ -250,27 +252,46 @@ include eco/over_range/eco.mk
 include tests/mutant_proofs/over_range.mk
 endif
 include grade/grade.mk
+include lowpower/lowpower.mk
+include lowpower/macro_offset.mk
+include lowpower/power.mk
 
 # Releases
-# Release 1.3 is the 1,125 MHz speed grade (grade/grade.mk). Its release
-# builds the grade and its views, runs the grade's own checks beside the
-# command with its release bars on the grade's configuration, and checks
-# that the stage keys of releases 1.1 and 1.2 are those recorded at their
-# release, so that both still build as they did. The record that the
-# release bars compare with is made by make grade-signoff and committed.
+# Release 1.4 is the 1 GHz block placed and routed anew for power
+# (lowpower/lowpower.mk). Its release builds it and its views, runs its own
+# checks beside the command with its release bars on its configuration,
+# compares the standard-cell power of that sign-off run with release 1.2's,
+# and first checks that the stage keys of releases 1.1, 1.2 and 1.3 are those
+# recorded at their release, so that each still builds as it did. The
+# record that the release bars compare with is made by make lp-signoff and
+# committed.
+#
+# Release 1.3 is the 1,125 MHz speed grade (grade/grade.mk), released the
+# same way on the grade's configuration.
 #
 # Release 1.2 is the over-range ECO on the release 1.1 database. Its release
 # builds both databases and their views, compares the rebuilt release 1.1
 # views with those committed for it, and runs the ECO's own checks beside the
 # command with its release bars on the ECO's configuration. Release 1.1 is
 # built from its commit.
-.PHONY: release release-1.2 release-keys release-keys-check release-keys-selftest
+.PHONY: release release-1.3 release-1.2 release-keys release-keys-check release-keys-selftest
 
 RELEASE_KEYS := runs/release_keys.txt
 RELEASE_KEY_NAMES := SYNTH FLOORPLAN SCAN GLOBAL STITCH DETAIL CTS ROUTE ECO ECO_HOLD FINAL VIEWS \
   ECO_SYNTH ECO_PLAN ECO_INSERT ECO_ROUTE ECO_REPAIR ECO_FINAL ECO_VIEWS
 
 release: release-keys-check
+	$(MAKE) --no-print-directory lp-views
+	$(MAKE) --no-print-directory lp-own > $(LP_DIR)/release_own.log 2>&1 & own_job=$$!; \
+	signoff run signoff/tical_low_power.toml -j $(NUM_CORES) --release --out $(LP_DIR)/signoff/release \
+	  | tee $(LP_DIR)/release.log; \
+	own_status=0; wait $$own_job || own_status=$$?; \
+	grep 'grade own step' $(LP_DIR)/release_own.log; \
+	power_status=0; $(MAKE) --no-print-directory power-compare POWER_NEW=$(LP_DIR)/signoff/release \
+	  | tee $(LP_DIR)/release_power.log || power_status=1; \
+	test $$own_status -eq 0 && test $$power_status -eq 0 && grep -q '^SIGNOFF PASS' $(LP_DIR)/release.log
+
+release-1.3: release-keys-check
 	$(MAKE) --no-print-directory grade-views
 	$(MAKE) --no-print-directory grade-own > $(GRADE_DIR)/release_own.log 2>&1 & own_job=$$!; \
 	signoff run signoff/tical_1125.toml -j $(NUM_CORES) --release --out $(GRADE_DIR)/signoff/release \
@@ -288,20 +309,23 @@ release-1.2: $(ECO_STAMPS)/eco_views $(STAMPS)/views
 	grep 'eco own step' $(ECO_LOGS)/5_release_own.log; \
 	test $$own_status -eq 0 && grep -q '^SIGNOFF PASS' $(ECO_LOGS)/5_release.log
 
-# Stage keys of releases 1.1 and 1.2
-# Generated by make release-keys from the checkout of release 1.2. The ECO's
-# patched copy is left out: it holds tests/cases, which later checks add to,
-# and its synthesis keys on the RTL alone.
+# Stage keys of releases 1.1, 1.2 and 1.3
+# Generated by make release-keys, those of releases 1.1 and 1.2 from the
+# checkout of release 1.2 and those of the grade from the checkout of
+# release 1.3. The ECO's patched copy is left out: it holds tests/cases,
+# which later checks add to, and its synthesis keys on the RTL alone.
+write_release_keys = { echo "\# Stage keys of releases 1.1, 1.2 and 1.3, written by make release-keys"; \
+  $(foreach name,$(RELEASE_KEY_NAMES),echo "$(name) $($(name)_KEY)";) \
+  $(GRADE_MAKE) -s stage-keys GRADE_KEY_PREFIX=GRADE_1125_; }
 release-keys:
-	{ echo "# Stage keys of releases 1.1 and 1.2, written by make release-keys"; \
-	  $(foreach name,$(RELEASE_KEY_NAMES),echo "$(name) $($(name)_KEY)";) } > $(RELEASE_KEYS)
+	$(write_release_keys) > $(RELEASE_KEYS)
 
 release-keys-check:
 	mkdir -p $(BUILD)
-	{ echo "# Stage keys of releases 1.1 and 1.2, written by make release-keys"; \
-	  $(foreach name,$(RELEASE_KEY_NAMES),echo "$(name) $($(name)_KEY)";) } > $(BUILD)/release_keys.txt
-	if diff $(RELEASE_KEYS) $(BUILD)/release_keys.txt; then echo "release keys: $(words $(RELEASE_KEY_NAMES)) stage keys of releases 1.1 and 1.2 as recorded"; \
-	else echo "release keys: a stage of release 1.1 or 1.2 has changed"; exit 1; fi
+	$(write_release_keys) > $(BUILD)/release_keys.txt
+	if diff $(RELEASE_KEYS) $(BUILD)/release_keys.txt; then \
+	  echo "release keys: $$(grep -vc '^#' $(RELEASE_KEYS)) stage keys of releases 1.1, 1.2 and 1.3 as recorded"; \
+	else echo "release keys: a stage of release 1.1, 1.2 or 1.3 has changed"; exit 1; fi
 
 # A key file with one key changed must fail the comparison.
 release-keys-selftest: release-keys-check
@@ -310,7 +334,7 @@ release-keys-selftest: release-keys-check
 	if $(MAKE) --no-print-directory release-keys-check RELEASE_KEYS=$(BUILD)/release_keys_damaged.txt > $(BUILD)/release_keys_damaged.log 2>&1; then \
 	  echo "release keys check passed a changed key"; exit 1; \
 	fi
-	grep 'a stage of release 1.1 or 1.2 has changed' $(BUILD)/release_keys_damaged.log
+	grep 'a stage of release 1.1, 1.2 or 1.3 has changed' $(BUILD)/release_keys_damaged.log
 
 # Pin map of the final database, and its check on a copy with a pin moved
 # into the core

@@ -7,6 +7,7 @@ FAST_LIBS := \
   $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
 
 # Clock tree settings
+CTS_SCRIPT   ?= flow/cts.tcl
 TRUNK_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS  := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 GATE_BUFFER  := BUFx16f_ASAP7_75t_L
@@ -81,7 +82,7 @@ final: $(STAMPS)/final
 
 # Clock tree and repair
 $(STAMPS)/cts: | $(STAMPS)/detail_place
-	$(call run,cts) $(OPENROAD) flow/cts.tcl | tee $(LOGS)/7_cts.log
+	$(call run,cts) $(OPENROAD) $(CTS_SCRIPT) | tee $(LOGS)/7_cts.log
 	$(GRADE_CTS_STEP)
 	echo $(CTS_KEY) > $@
 

@@ -66,7 +66,11 @@ ci-grade: $(ECO_STAMPS)/eco_synth
 
 else
 
+ifeq ($(GRADE),1125)
 include grade/views.mk
+else
+include lowpower/views.mk
+endif
 
 # Drop-in check
 # Outline, pins, pin order and layers, and macro placement must equal
@@ -121,6 +125,17 @@ grade-utilization-selftest: grade-utilization
 	  echo "utilization passed the crowded floorplan"; exit 1; \
 	fi
 	grep '^utilization_pct .* FAIL$$' $(CASES)/crowded_floorplan.report
+
+# Stage keys of this make, for the release keys check
+STAGE_KEY_NAMES := SYNTH FLOORPLAN SCAN GLOBAL STITCH DETAIL CTS ROUTE ECO ECO_HOLD FINAL
+
+.PHONY: stage-keys
+
+stage-keys:
+	@$(foreach name,$(STAGE_KEY_NAMES),echo "$(GRADE_KEY_PREFIX)$(name) $($(name)_KEY)";)
+ifeq ($(GRADE),1125)
+	@echo "$(GRADE_KEY_PREFIX)VIEWS $(GRADE_VIEWS_KEY)"
+endif
 
 ci-grade-flow: $(STAMPS)/stitch
 	status=0; \

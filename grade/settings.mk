@@ -1,6 +1,6 @@
-# Settings of a speed grade's own make (GRADE set)
+# Settings of the speed grade's own make (GRADE = 1125)
 
-ifdef GRADE
+ifeq ($(GRADE),1125)
 
 empty :=
 space := $(empty) $(empty)

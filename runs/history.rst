@@ -5,8 +5,8 @@ Release 1.2 is release 1.1's routed database with register map version 2, made a
 ECO. It took seven ECO trials and three release clones to reach sign-off. Each run's own record
 keeps its logs: eco1 to eco4 and release3 in ``runs/release3.rst``, eco5, eco6 and release4 in
 ``runs/release4.rst``, and eco7 and release5 in ``runs/release5.rst``. This record keeps the
-summary of those trials, the state of release 1.1 when it was released, and the detail behind the
-open items that the README lists in one line each.
+summary of those trials, the state of release 1.1 when it was released, and the open items of
+both releases. The README lists only the items that bind the current release.
 
 ECO trials of release 1.2
 -------------------------
@@ -103,8 +103,8 @@ ECO stage times
 Most of the repair's time goes to its check, which covers the whole die in every round and could
 be limited to the tiles that a round changed.
 
-Open items of release 1.2 in detail
------------------------------------
+Open items of release 1.2
+-------------------------
 
 Corner spacing against held wires
   The detailed router judges no corner spacing or end-of-line rule between its own wires and the
@@ -124,7 +124,8 @@ Files that release 1.1 also uses
   the committed ones in that order alone (with the fix they equal them byte for byte).
   ``scripts/idle_power.sh`` takes the bench from ``BENCH``, since release 1.1's bench expects
   register map version 1. ``scripts/reset_sim.sh`` and its bench take the ID version from
-  ``ID_VERSION`` (1 by default). The Makefile's ``release`` target now builds release 1.2.
+  ``ID_VERSION`` (1 by default). The Makefile's ``release`` target built release 1.2 then. It now
+  builds release 1.3, and ``make release-1.2`` builds release 1.2.
 
 Scope of the netlist comparison
   The comparison proves by SAT only the roots whose cones touch a module of a patched file. A
@@ -160,7 +161,11 @@ Mutants of the new logic
   the trim detect's three protections (core reset, ``load_all``, the locked-or-draining
   qualifier) alone changes no port, and a clear that wins over a set at the same edge cannot be
   seen inside the specification's clear window. A set edge off by a few cycles can also pass,
-  since a ``STATUS`` read samples somewhere in a 40 ns window.
+  since a ``STATUS`` read samples somewhere in a 40 ns window. ``make mutant-proofs-over-range``
+  proves three of the four equivalent at the ports: the dropped core reset and the dropped
+  ``load_all`` with ``test_mode`` free, and the dropped locked-or-draining qualifier with
+  ``test_mode`` low. It proves the fourth, the clear that wins over a set, different only inside
+  the clear write's window, where the specification accepts either value (``test_mode`` low).
 
 Lock in the release clone
   The release clone has no locked limits beside it, so sign-off's ``lock`` was not applicable in
@@ -227,9 +232,6 @@ These stayed open at release 1.1:
 - The placer does not form the plan's horizontal lane bands. Timing meets without them.
 - The DRC deck ran on the windows that the command draws, and its 15,054 markers in the classes
   that the stock blocks also break were not judged one by one (15,109 in run eco7).
-- The locked limits plan 100,000 cells, where the requirements speak of about 50,000 placed
-  instances. Sign-off's size check passes against either (47,518 placed in run release2), so the
-  locked figure was left as it stands.
 
 CI passed in 22 minutes (1,343 s) on a clean clone of ``584adb3`` with an empty HOME, niced beside
 the release run (``ci: 6 passed, 0 failed``), and in 26 minutes on ``a92b8d2``, against an aim of

@@ -1,0 +1,47 @@
+# Release 1.4: power recovery of the 1 GHz block
+#
+# Release 1.2's synthesized netlist, placed, clocked and routed anew at 1 GHz
+# on release 1.1's floorplan, with a clock stage of its own and power
+# recovery by slack. Each target lp-NAME runs target NAME of this Makefile in
+# release 1.4's own make (lowpower/settings.mk), as the speed grade does.
+
+LP_DIR       := build/low_power
+LP_VIEWS     := views/low_power
+LP_VIEWS_RUN ?= lp1
+
+ifndef GRADE
+
+LP_SYNTH_KEY := $(firstword $(shell echo '$(ECO_SYNTH_KEY) low power' | sha256sum))
+
+LP_MAKE = $(MAKE) --no-print-directory GRADE=lp GRADE_NETLIST=$(ECO_SYNTH) BUILD=$(LP_DIR)/flow \
+  SYNTH_KEY=$(LP_SYNTH_KEY) SIGNOFF_CONFIG=signoff/tical_low_power.toml SIGNOFF_OUT=$(LP_DIR)/signoff \
+  VIEWS=$(LP_DIR)/views COMMITTED_VIEWS=$(LP_VIEWS) VIEWS_RUN=$(LP_VIEWS_RUN) \
+  BENCH=$(ECO_COPY)/tb/tical_tb.sv ID_VERSION=2
+
+lp-%: $(ECO_STAMPS)/eco_synth
+	$(LP_MAKE) $*
+
+endif
+
+ifndef GRADE
+
+.PHONY: lp lp-views lp-signoff lp-own ci-lp
+
+lp: lp-final
+
+lp-views: $(ECO_STAMPS)/eco_synth
+	$(LP_MAKE) grade-views-stage
+
+lp-signoff: $(ECO_STAMPS)/eco_synth $(STAMPS)/floorplan
+	$(LP_MAKE) grade-signoff-steps REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
+
+lp-own: $(ECO_STAMPS)/eco_synth $(STAMPS)/floorplan
+	$(LP_MAKE) grade-own-steps REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
+
+# Release 1.4 through stitching, with the floorplan rules, the utilization's
+# listed miss, the drop-in check and the command's early checks, as for the
+# speed grade
+ci-lp: $(ECO_STAMPS)/eco_synth
+	$(LP_MAKE) ci-grade-flow REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
+
+endif

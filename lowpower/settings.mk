@@ -1,0 +1,47 @@
+# Settings of release 1.4's own make (GRADE = lp)
+
+ifeq ($(GRADE),lp)
+
+empty :=
+space := $(empty) $(empty)
+
+# Scan chains
+# Each region's chain follows the placement, which cuts the scan hops on the
+# flops' output nets by about 78% (runs/scan_hop_wire.txt).
+STITCH_SCRIPT      := lowpower/stitch.tcl
+GRADE_STITCH_FILES := $(space)lowpower/stitch.tcl
+
+# Clock stage
+# Leaves are clustered for the flops' share of the skew and for the clock
+# slew, not for the tree builder's best balance, which chose clusters of 10
+# sinks and left 541 leaf buffers of BUFx8 to BUFx12 in release 1.2. The
+# macros are clocked early by a planned offset at SS (lowpower/cts.tcl).
+CTS_SCRIPT            := lowpower/cts.tcl
+LEAF_CLUSTER_SIZE     := 20
+LEAF_CLUSTER_DIAMETER := 25
+MACRO_CLOCK_OFFSET    := 35
+
+# Power recovery by slack
+# At placement the margin keeps room for what the tree and routing take from
+# the worst paths, after the clock stage for what routing takes.
+RECOVER_PLACE_MARGIN := 60
+RECOVER_CTS_MARGIN   := 40
+RECOVER_SLEW_LIMIT   := 300
+
+recover_step = $(call run,recover_$(1)) RECOVER_STAGE=$(1) IN_DB=$(BUILD)/$(2)_before_recovery.odb \
+  OUT_DB=$(BUILD)/$(2).odb RECOVER_MARGIN=$(3) RECOVER_SLEW_LIMIT=$(RECOVER_SLEW_LIMIT) RECOVER_REPORT=$(REPORTS)/recover_$(1).txt SPEF=$(4) \
+  $(OPENROAD) lowpower/recover.tcl | tee $(LOGS)/$(2)_recover.log
+
+export LEAF_CLUSTER_SIZE LEAF_CLUSTER_DIAMETER MACRO_CLOCK_OFFSET
+
+GRADE_PLACE_FILES    := $(space)lowpower/recover.tcl
+GRADE_PLACE_SETTINGS := $(space)recover $(RECOVER_PLACE_MARGIN) $(RECOVER_SLEW_LIMIT)
+GRADE_PLACE_STEP = mv $(BUILD)/6_detail_place.odb $(BUILD)/6_detail_place_before_recovery.odb && \
+  $(call recover_step,place,6_detail_place,$(RECOVER_PLACE_MARGIN),)
+
+GRADE_CTS_FILES    := $(space)lowpower/cts.tcl lowpower/recover.tcl
+GRADE_CTS_SETTINGS := $(space)$(LEAF_CLUSTER_SIZE) $(LEAF_CLUSTER_DIAMETER) $(MACRO_CLOCK_OFFSET) recover $(RECOVER_CTS_MARGIN) $(RECOVER_SLEW_LIMIT)
+GRADE_CTS_STEP = mv $(BUILD)/7_cts.odb $(BUILD)/7_cts_before_recovery.odb && \
+  $(call recover_step,cts,7_cts,$(RECOVER_CTS_MARGIN),)
+
+endif

@@ -131,38 +131,22 @@ CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `db39cf5` with a
 11 min 57 s (`ci: 9 passed, 0 failed`), and on `395ae48` in 10 min 33 s beside a release run on
 8 threads. For time it builds
 the 1,125 MHz grade only through stitching, and leaves its clock tree, routing and sign-off to
-`make release`.
+`make release`. `make eco-marker-classes-selftest` stays out of CI, because its accepting case
+looks up each marker's nets and wires in release 1.1's routed database, which CI does not build.
 
 ## Open items
 
-Releases 1.2 and 1.3 are signed off, and `signoff/pending` lists no miss. These items stand,
-those of release 1.3 told in `runs/g1125a.rst` and the others in `runs/history.rst`.
+Release 1.2 is signed off. Release 1.3 passed sign-off under the release bars in run release6,
+but it is not signed off, because its floorplan misses the 48% starting utilization. That miss
+stands in `signoff/pending` for releases 1.3 and 1.4. The items below bind release 1.3. The
+grade's own are told in `runs/g1125a.rst`, and the others, with every open item of releases 1.1
+and 1.2, in `runs/history.rst`.
 
-- Release 1.3 misses the 48% starting utilization: release 1.2's netlist is 23.4 um2 larger than release 1.1's, so release 1.1's fixed outline starts at 48.18%, 0.05 points over the half-row window. `make grade-utilization` holds the check to that figure as a listed miss, and only a smaller netlist or another outline would close it.
+- The floorplan starts at 48.18% against 48% within 0.13 points (run g1125a), because release 1.2's netlist is 23.4 um2 larger than release 1.1's and the outline stays release 1.1's. `make grade-utilization` holds the check to that figure, and only a smaller netlist or another outline would close it.
 - At 888.9 ps the bench's `phase` test sees 15 cycles of latency, the limit, since its ADC clock offsets of up to 1.5 ns exceed one core period. Every other run sees at most 14.
 - The grade's bench and idle-power simulation run at 10 fs, because at 1 ps the 444.45 ps half period drifts from the bench's own cycle counts.
 - The SLVT pass after the clock tree estimated clock wires with the platform's default resistance rather than the clock stage's M5 setting, so it swapped 8 cells where the clock stage's own figures asked for fewer.
 - The grade's clock report times the shift mode with release 1.1's shift constraints, which differ only in the crossings' bounds.
 - The grade keeps release 1.2's netlist, which was synthesized against the 1 GHz constraints, and sign-off notes that those are not among the grade's modes.
-- The router does not judge corner spacing against held wires (run release4 failed on 114 such markers), so the ECO's repair stage mends them after the route.
-- The repair's check sets aside by place 592 markers of release 1.1's database, so a new marker at the same place would be missed.
-- The 1 nm line-end patch was judged by the router's check and sign-off in run eco7, not against the rule's text.
-- The ECO's check of held wires against new cells is our own geometric rule, not compared with the kit's rules one by one.
-- The netlist comparison proves by SAT only cones that touch a patched module, and sign-off's `equiv` covers the rest.
-- The new loads on the `out_data` bits were not counted bit by bit.
-- The insertion names copied cells and nets with bare brackets, which the final stage escapes, since a fix there reroutes the whole ECO.
-- The ECO stages take 58.0 min (release5) against release 1.1's 46-minute ECO round (release2), mostly in whole-die checks.
-- Four of 25 hand-written mutants of the new logic survive the bench. `make mutant-proofs-over-range` proves three of them equivalent at the ports (the trim detect's core reset and `load_all` with `test_mode` free, its locked-or-draining qualifier with `test_mode` low) and the fourth, a clear that wins over a set, different only inside the clear write's window, where the specification accepts either value (`test_mode` low). A set edge off by a few cycles can also pass.
-- Release 1.2 changed four files that release 1.1 also uses, none of which feeds its database. `make release` now builds release 1.3, and `make release-1.2` release 1.2.
-- Sign-off's `lock` was not applicable in run release5's clone, which has no locked limits beside it (it passed in run eco7).
-- Release 1.1's sign-off ran at `a92b8d2` on stages built from `84e573f`, and `a92b8d2` was not itself built from an empty `build/`.
-- The hold buffer count is a report, not a gate, and the joined chains' direction is read from one clock stage.
-- The SRAM pins took 623 hold buffers, and the 9% rise in wire length at release 1.1 was not traced net by net.
-- Release 1.1's ECO round reroutes the whole die (44 min in release2), and `output3646/A` stays at 304.9 ps of slew, inside 320 ps.
-- A comment in `flow/floorplan.tcl` says 47.82% where the floorplan measured 47.80%.
-- Mutants 106 and 107 survive in sign-off and are proved equivalent under stated conditions by `make mutant-proofs`.
-- Mutants 11 and 17 are caught only by the netlist simulations, and the bench leaves two drain cases unchecked.
-- At `TAPS` 4 or 5 the `core_clk` flops would need more chains than the 12 scan ports.
-- The placer does not form the plan's lane bands, and timing meets without them.
-- The DRC deck's 15,054 markers (release2) in the stock blocks' classes were not judged one by one.
-- The locked limits plan 100,000 cells where the requirements speak of about 50,000 placed instances.
+- Four of 25 hand-written mutants of release 1.2's new logic survive its bench, which the grade uses unchanged. `make mutant-proofs-over-range` proves three of them equivalent at the ports and the fourth different only where the specification accepts either value.
+- The hold buffer count is a report, not a gate. `make hold-buffer-count` prints its verdict against 250 buffers on scan paths and fails only when it cannot run.
