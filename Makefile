@@ -210,6 +210,7 @@ ci-own: $(STAMPS)/synth
 	scripts/reset_sim.sh gate $(BUILD)/1_synth.v
 	scripts/reset_sim.sh --selftest $(BUILD)/1_synth.v
 	$(MAKE) --no-print-directory eco-repair-markers-selftest
+	$(MAKE) --no-print-directory power-compare-selftest
 
 docs-check:
 	for file in doc/*.rst runs/*.rst; do python3 -m docutils --report=2 --halt=2 $$file /dev/null; done
@@ -217,7 +218,8 @@ docs-check:
 ci:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco-copy > $(SIGNOFF_OUT)/ci-eco-copy.log 2>&1
-	$(MAKE) --no-print-directory ci-grade > $(SIGNOFF_OUT)/ci-grade.log 2>&1 & grade_job=$$!; \
+	$(MAKE) --no-print-directory ci-grade CI_LOCK=$(SIGNOFF_OUT)/ci-synth.lock > $(SIGNOFF_OUT)/ci-grade.log 2>&1 & grade_job=$$!; \
+	$(MAKE) --no-print-directory ci-lp CI_LOCK=$(SIGNOFF_OUT)/ci-synth.lock > $(SIGNOFF_OUT)/ci-lp.log 2>&1 & lp_job=$$!; \
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-selftest mutant-proofs-over-range mutant-proofs-over-range-selftest \
 	  > $(SIGNOFF_OUT)/ci-proofs.log 2>&1 & proofs_job=$$!; \
@@ -240,7 +242,8 @@ ci:
 	  if wait $$proofs_job; then count mutant-proofs 0; else count mutant-proofs 1; fi; \
 	  if wait $$eco_function_job; then count ci-function-over-range 0; else count ci-function-over-range 1; fi; \
 	  if wait $$grade_job; then count ci-grade 0; else count ci-grade 1; fi; \
-	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-eco-patch ci-grade; do \
+	  if wait $$lp_job; then count ci-lp 0; else count ci-lp 1; fi; \
+	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-eco-patch ci-grade ci-lp; do \
 	    if [ -f $(SIGNOFF_OUT)/$$log.log ]; then echo "== $$log"; cat $(SIGNOFF_OUT)/$$log.log; fi; \
 	  done; \
 	  echo "ci: $$passed passed, $$failed failed"; \

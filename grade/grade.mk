@@ -55,13 +55,19 @@ grade-signoff: $(ECO_STAMPS)/eco_synth $(STAMPS)/floorplan
 grade-own: $(ECO_STAMPS)/eco_synth $(STAMPS)/floorplan
 	$(GRADE_MAKE) grade-own-steps REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
 
+# Release 1.2's synthesis, which the grade and release 1.4 share. CI builds
+# both beside each other, so each takes it under one lock.
+CI_LOCK ?= build/ci-synth.lock
+ci_synth = mkdir -p $(dir $(CI_LOCK)) && flock $(CI_LOCK) $(MAKE) --no-print-directory $(ECO_STAMPS)/eco_synth
+
 # The grade's flow through stitching, its floorplan rules, the drop-in check
 # against release 1.1's floorplan and the command's early checks. Release
 # 1.1's floorplan is not a prerequisite, so that make ci can build it beside
 # this target: run make floorplan first when this runs alone.
 .PHONY: ci-grade
 
-ci-grade: $(ECO_STAMPS)/eco_synth
+ci-grade:
+	$(ci_synth)
 	$(GRADE_MAKE) ci-grade-flow REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
 
 else
@@ -155,6 +161,9 @@ check-floorplan-stitched: $(STAMPS)/stitch
 GRADE_OWN_STEPS := clock-report-selftest slvt-share-selftest grade-utilization-selftest unloaded-cells-selftest \
   idle-power-selftest check-views-selftest clock-slew-selftest pin-map-selftest scan-sim-final reset-sim-final \
   hold-buffer-count drop-in-final
+ifeq ($(GRADE),lp)
+GRADE_OWN_STEPS += lp-hold-buffer-limits lp-standby lp-macro-offset
+endif
 
 grade-signoff-steps: $(STAMPS)/grade_views
 	status=0; \

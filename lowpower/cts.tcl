@@ -464,6 +464,66 @@ foreach buffer $macro_buffers {
   puts [format "  %s fed from %s, %.1f ps against a target of %.1f ps" [$buffer getName] \
     [[[$buffer findITerm A] getNet] getName] [leaf_arrival $buffer] $target]
 }
+
+# Region trees behind their SRAMs
+# A macro fed from the top of its region tree still comes only 10 to 20 ps
+# ahead of the flops, so the region's own tree is delayed instead, by delay
+# buffers at its root, until its latest macro lies the offset ahead of its
+# median flop. The common insertion target below then moves every region
+# alike.
+foreach net $tree_nets {
+  set late -1e9
+  foreach buffer $macro_buffers {
+    if { [tree_root_net $buffer] == $net && [net_driver [[$buffer findITerm A] getNet]] != "" } {
+      set late [expr { max($late, [leaf_arrival $buffer] - ([median_arrival $net] - $macro_offset)) }]
+    }
+  }
+  if { $late <= 0 } {
+    continue
+  }
+  foreach iterm [net_loads $net] {
+    set feed [[[$iterm getInst] findITerm Y] getNet]
+  }
+  set roots {}
+  foreach iterm [net_loads $feed] {
+    if { ![string match clock_macro_* [[$iterm getInst] getName]] } {
+      lappend roots $iterm
+    }
+  }
+  lassign [[[lindex $roots 0] getInst] getLocation] x y
+  set target [expr { [median_arrival $net] + $late }]
+  while { [median_arrival $net] < $target - 5.0 } {
+    set buffer [insert_clock_buffer clock_delay_$delay_index $::env(DELAY_BUFFER) $feed $roots $x $y]
+    incr delay_index
+    estimate_buffer_nets $buffer
+    estimate_parasitics -placement
+    set feed [[$buffer findITerm Y] getNet]
+  }
+  puts [format "  %s: tree median %.1f ps for a target of %.1f ps" [$net getName] [median_arrival $net] $target]
+}
+
+# ADC clock trees
+# A FIFO write clock hangs on its ADC clock port by a single buffer, and its
+# flops' tree is only 5 to 8 ps wide, so the write side takes a larger
+# offset, MACRO_CLOCK_OFFSET_ADC, within the same 80 ps. The tree's root is
+# delayed until its median flop lies that far behind the SRAM clock.
+set adc_offset $::env(MACRO_CLOCK_OFFSET_ADC)
+set macro_offsets {}
+foreach buffer $macro_buffers {
+  set feed [[$buffer findITerm A] getNet]
+  if { [net_driver $feed] != "" } {
+    dict set macro_offsets $buffer $macro_offset
+    continue
+  }
+  dict set macro_offsets $buffer $adc_offset
+  foreach iterm [net_loads $feed] {
+    if { [$iterm getInst] ni $macro_buffers } {
+      set root $iterm
+    }
+  }
+  pad_to $root [list median_arrival $feed] [expr { [leaf_arrival $buffer] + $adc_offset }] clock_delay
+  puts [format "  %s: tree median %.1f ps, SRAM clock %.1f ps" [$feed getName] [median_arrival $feed] [leaf_arrival $buffer]]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -476,7 +536,7 @@ foreach net $tree_nets {
   set median [median_arrival $net]
   foreach leaf [leaf_buffers $net] {
     if { $leaf in $macro_buffers } {
-      dict set medians $leaf [expr { $median - $macro_offset }]
+      dict set medians $leaf [expr { $median - [dict get $macro_offsets $leaf] }]
     } else {
       dict set medians $leaf $median
     }

@@ -7,7 +7,7 @@
 
 LP_DIR       := build/low_power
 LP_VIEWS     := views/low_power
-LP_VIEWS_RUN ?= lp1
+LP_VIEWS_RUN ?= lp4
 
 ifndef GRADE
 
@@ -38,10 +38,11 @@ lp-signoff: $(ECO_STAMPS)/eco_synth $(STAMPS)/floorplan
 lp-own: $(ECO_STAMPS)/eco_synth $(STAMPS)/floorplan
 	$(LP_MAKE) grade-own-steps REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
 
-# Release 1.4 through stitching, with the floorplan rules, the utilization's
-# listed miss, the drop-in check and the command's early checks, as for the
-# speed grade
-ci-lp: $(ECO_STAMPS)/eco_synth
+# Release 1.4 through global placement and stitching, with the floorplan
+# rules, the utilization's listed miss, the drop-in check and the command's
+# early checks, as for the speed grade
+ci-lp:
+	$(ci_synth)
 	$(LP_MAKE) ci-grade-flow REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
 
 endif

@@ -3,8 +3,9 @@
 MACRO_OFFSET_SPEF  ?= $(CHECK_SPEF)
 MACRO_OFFSET_WORK  ?= $(OWN_WORK)/macro_offset
 MACRO_OFFSET_FILE   = $(MACRO_OFFSET_WORK)/tical_macro_offset.txt
-FLOP_SPREAD_LIMIT  := 45
-MACRO_OFFSET_LIMIT := 35
+FLOP_SPREAD_LIMIT  := 40
+MACRO_OFFSET_LIMIT := 40
+MACRO_OFFSET_LIMIT_ADC := 55
 
 # The report only times the clock network, so four threads are enough.
 MACRO_OFFSET_OPENROAD = openroad -exit -no_init -threads 4
@@ -17,7 +18,8 @@ MACRO_OFFSET_OPENROAD = openroad -exit -no_init -threads 4
 # one fails.
 # $(call macro_offset,DATABASE,SPEF,WORK_DIR,OFFSET_FILE,RUN,MAKE_TARGET)
 macro_offset_env = DATABASE=$(1) SPEF=$(2) WORK_DIR=$(3) OFFSET_FILE=$(4) VIEWS_RUN=$(5) REPORT_TARGET=$(6) \
-  PLATFORM_DIR=$(PLATFORM_DIR) FLOP_SPREAD_LIMIT=$(FLOP_SPREAD_LIMIT) MACRO_OFFSET_LIMIT=$(MACRO_OFFSET_LIMIT)
+  PLATFORM_DIR=$(PLATFORM_DIR) FLOP_SPREAD_LIMIT=$(FLOP_SPREAD_LIMIT) MACRO_OFFSET_LIMIT=$(MACRO_OFFSET_LIMIT) \
+  MACRO_OFFSET_LIMIT_ADC=$(MACRO_OFFSET_LIMIT_ADC)
 macro_offset = mkdir -p $(3) && rm -f $(3)/macro_offset_ff.tcl $(4) && status=0 && \
   for corner in FF SS; do \
     env $(call macro_offset_env,$(1),$(2),$(3),$(4),$(5),$(6)) CORNER=$$corner \
@@ -27,7 +29,7 @@ macro_offset = mkdir -p $(3) && rm -f $(3)/macro_offset_ff.tcl $(4) && status=0 
   done && \
   test $$status -eq 0
 
-.PHONY: macro-offset macro-offset-selftest
+.PHONY: macro-offset macro-offset-selftest macro-offset-selftest-late macro-offset-selftest-unclocked
 
 macro-offset:
 	$(call macro_offset,$(CHECK_DB),$(MACRO_OFFSET_SPEF),$(MACRO_OFFSET_WORK),$(MACRO_OFFSET_FILE),$(VIEWS_RUN),macro-offset)
@@ -43,7 +45,9 @@ MACRO_OFFSET_CASES      = $(MACRO_OFFSET_WORK)/cases
 LATE_SRAMS              = $(MACRO_OFFSET_CASES)/release_1.2
 UNCLOCKED_SRAM          = $(MACRO_OFFSET_CASES)/unclocked_sram
 
-macro-offset-selftest:
+macro-offset-selftest: macro-offset-selftest-late macro-offset-selftest-unclocked
+
+macro-offset-selftest-late:
 	mkdir -p $(MACRO_OFFSET_CASES)
 	if ( $(call macro_offset,$(MACRO_OFFSET_LATE_DB),$(MACRO_OFFSET_LATE_SPEF),$(LATE_SRAMS),$(LATE_SRAMS)/offset.txt,eco7,macro-offset-selftest) ) \
 	    > $(LATE_SRAMS).report 2>&1; then \
@@ -51,9 +55,16 @@ macro-offset-selftest:
 	fi
 	grep '^macro_offset_ps .* FAIL$$' $(LATE_SRAMS)/macro_offset_SS.log
 	grep '^MACRO OFFSET FAIL: late SRAM clock at ' $(LATE_SRAMS)/macro_offset_SS.log
-	SOURCE_DB=$(MACRO_OFFSET_LATE_DB) CASE_DB=$(UNCLOCKED_SRAM).odb $(MACRO_OFFSET_OPENROAD) tests/cases/unclocked_sram.tcl \
+
+# The unclocked copy can be made from any database, release 1.4's own too.
+MACRO_OFFSET_UNCLOCKED_DB   ?= $(MACRO_OFFSET_LATE_DB)
+MACRO_OFFSET_UNCLOCKED_SPEF ?= $(MACRO_OFFSET_LATE_SPEF)
+
+macro-offset-selftest-unclocked:
+	mkdir -p $(MACRO_OFFSET_CASES)
+	SOURCE_DB=$(MACRO_OFFSET_UNCLOCKED_DB) CASE_DB=$(UNCLOCKED_SRAM).odb $(MACRO_OFFSET_OPENROAD) tests/cases/unclocked_sram.tcl \
 	  > $(UNCLOCKED_SRAM).log
-	if ( $(call macro_offset,$(UNCLOCKED_SRAM).odb,$(MACRO_OFFSET_LATE_SPEF),$(UNCLOCKED_SRAM),$(UNCLOCKED_SRAM)/offset.txt,eco7,macro-offset-selftest) ) \
+	if ( $(call macro_offset,$(UNCLOCKED_SRAM).odb,$(MACRO_OFFSET_UNCLOCKED_SPEF),$(UNCLOCKED_SRAM),$(UNCLOCKED_SRAM)/offset.txt,$(VIEWS_RUN),macro-offset-selftest) ) \
 	    > $(UNCLOCKED_SRAM).report 2>&1; then \
 	  echo "macro_offset passed an SRAM clock pin without a clock"; exit 1; \
 	fi

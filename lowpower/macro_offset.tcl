@@ -5,7 +5,7 @@ proc stop { message } {
   exit 1
 }
 
-foreach name {DATABASE SPEF CORNER WORK_DIR PLATFORM_DIR FLOP_SPREAD_LIMIT MACRO_OFFSET_LIMIT} {
+foreach name {DATABASE SPEF CORNER WORK_DIR PLATFORM_DIR FLOP_SPREAD_LIMIT MACRO_OFFSET_LIMIT MACRO_OFFSET_LIMIT_ADC} {
   if { ![info exists ::env($name)] } {
     stop "$name is not set"
   }
@@ -33,13 +33,14 @@ if { $spef != "" && ![file exists $spef] } {
 }
 
 # Limits
-foreach name {FLOP_SPREAD_LIMIT MACRO_OFFSET_LIMIT} {
+foreach name {FLOP_SPREAD_LIMIT MACRO_OFFSET_LIMIT MACRO_OFFSET_LIMIT_ADC} {
   if { ![string is double -strict $::env($name)] } {
     stop "$name is not a number"
   }
 }
 set flop_spread_limit $::env(FLOP_SPREAD_LIMIT)
 set offset_limit $::env(MACRO_OFFSET_LIMIT)
+set adc_offset_limit $::env(MACRO_OFFSET_LIMIT_ADC)
 set skew_limit 80.0
 # The clock stage sets each offset with whole delay buffers and leaf sizes on
 # placement estimates, and routing moves the arrivals by a few picoseconds
@@ -390,7 +391,8 @@ verdict flop_spread_ps core_clk [dict get $domains core_clk spread] "" $flop_spr
 dict for {pin figures} $macros {
   set offset [dict get $figures from_median]
   set reason [expr { $offset < 0 ? "late SRAM clock" : "SRAM clock early past the planned offset" }]
-  verdict macro_offset_ps $pin $offset [expr { -$offset_tolerance }] [expr { $offset_limit + $offset_tolerance }] $reason
+  set limit [expr { [string match adc_clk* [dict get $figures clock]] ? $adc_offset_limit : $offset_limit }]
+  verdict macro_offset_ps $pin $offset [expr { -$offset_tolerance }] [expr { $limit + $offset_tolerance }] $reason
 }
 foreach clock $judged_clocks {
   verdict skew_with_srams_ps $clock [dict get $domains $clock skew] "" $skew_limit "skew with SRAMs over the limit"

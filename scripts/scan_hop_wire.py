@@ -478,8 +478,6 @@ def block_labels(order, part_of):
     return labels, seen
 
 
-# Main
-
 def chain_units(chain, flops, first_stages):
     """A synchronizer's two stages as one unit, since the stitch keeps them together."""
     units = []
@@ -499,6 +497,8 @@ def chain_units(chain, flops, first_stages):
 
 BINS = (0.0, 1.0, 2.0, 5.0, 10.0, 20.0, 50.0, float("inf"))
 
+
+# Main
 
 def main():
     parser = argparse.ArgumentParser()
