@@ -258,6 +258,7 @@ include grade/grade.mk
 include lowpower/lowpower.mk
 include lowpower/macro_offset.mk
 include lowpower/power.mk
+include lowpower/hold_loss.mk
 
 # Releases
 # Release 1.4 is the 1 GHz block placed and routed anew for power

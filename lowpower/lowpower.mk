@@ -13,7 +13,15 @@ ifndef GRADE
 
 LP_SYNTH_KEY := $(firstword $(shell echo '$(ECO_SYNTH_KEY) low power' | sha256sum))
 
-LP_MAKE = $(MAKE) --no-print-directory GRADE=lp GRADE_NETLIST=$(ECO_SYNTH) BUILD=$(LP_DIR)/flow \
+# The routed database's worst slew is 314.5 ps on extracted parasitics, on
+# 199 pins of the multiplier and coefficient buses, all under sign-off's
+# 320 ps. Release 1.1's ECO round at 300 ps buffered eight of those nets, and
+# its reroute stopped on a pin without access (DRT-1231) and, with a wider
+# reroute, left 411 markers (run lp4). Release 1.4's ECO stage repairs only
+# past sign-off's own limit, so that the routed database passes it unchanged
+# to the hold round. The setting goes on the command line because
+# flow/backend.mk sets it after lowpower/settings.mk.
+LP_MAKE = $(MAKE) --no-print-directory GRADE=lp ECO_MAX_SLEW=320 GRADE_NETLIST=$(ECO_SYNTH) BUILD=$(LP_DIR)/flow \
   SYNTH_KEY=$(LP_SYNTH_KEY) SIGNOFF_CONFIG=signoff/tical_low_power.toml SIGNOFF_OUT=$(LP_DIR)/signoff \
   VIEWS=$(LP_DIR)/views COMMITTED_VIEWS=$(LP_VIEWS) VIEWS_RUN=$(LP_VIEWS_RUN) \
   BENCH=$(ECO_COPY)/tb/tical_tb.sv ID_VERSION=2

@@ -28,7 +28,7 @@ LP_STANDBY_LIMIT_MW := 1.663
 LP_HOLD_BUFFER_LIMIT := 430
 LP_SCAN_HOLD_BUFFER_LIMIT := 250
 
-.PHONY: lp-hold-buffer-limits lp-standby lp-macro-offset
+.PHONY: lp-hold-buffer-limits lp-standby lp-macro-offset lp-slvt-none
 
 lp-hold-buffer-limits: hold-buffer-count
 	python3 lowpower/limit_check.py $(OWN_WORK)/hold_buffer_count.log \
@@ -52,3 +52,7 @@ lp-macro-offset:
 	$(MAKE) --no-print-directory macro-offset
 	$(MAKE) --no-print-directory macro-offset-selftest-unclocked MACRO_OFFSET_UNCLOCKED_DB=$(CHECK_DB) \
 	  MACRO_OFFSET_UNCLOCKED_SPEF=$(CHECK_SPEF)
+
+# No SLVT cell, from the share that slvt-share-selftest has just logged
+lp-slvt-none:
+	python3 lowpower/limit_check.py $(OWN_WORK)/slvt_share.log "vt SLVT" 0
