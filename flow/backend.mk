@@ -63,7 +63,7 @@ CTS_KEY := $(call key,flow/cts.tcl flow/clock_slew.tcl flow/stage_reports.tcl fl
 
 ROUTE_KEY := $(call key,flow/route.tcl flow/hold_repair.tcl$(GRADE_ROUTE_FILES),$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT)$(GRADE_ROUTE_SETTINGS))
 ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_MAX_SLEW))
-ECO_HOLD_KEY := $(call key,flow/eco_hold.tcl,$(ECO_KEY) $(ECO_HOLD_MARGIN))
+ECO_HOLD_KEY := $(call key,flow/eco_hold.tcl$(GRADE_ECO_HOLD_FILES),$(ECO_KEY) $(ECO_HOLD_MARGIN)$(GRADE_ECO_HOLD_SETTINGS))
 FINAL_KEY := $(call key,flow/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_HOLD_KEY) $(FILL_CELLS) $(GDS_FILES))
 
 $(call keep_if,cts,$(CTS_KEY),$(BUILD)/7_cts.odb)
@@ -100,6 +100,7 @@ $(STAMPS)/eco: | $(STAMPS)/route
 # Hold ECO round, rerouting only the nets that it touches
 $(STAMPS)/eco_hold: | $(STAMPS)/eco
 	$(call run,eco_hold) $(OPENROAD) flow/eco_hold.tcl | tee $(LOGS)/9_eco_hold.log
+	$(GRADE_ECO_HOLD_STEP)
 	echo $(ECO_HOLD_KEY) > $@
 
 # Fill and GDS

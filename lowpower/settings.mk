@@ -51,4 +51,19 @@ GRADE_CTS_SETTINGS := $(space)$(LEAF_CLUSTER_SIZE) $(LEAF_CLUSTER_DIAMETER) $(MA
 GRADE_CTS_STEP = mv $(BUILD)/7_cts.odb $(BUILD)/7_cts_before_recovery.odb && \
   $(call recover_step,cts,7_cts,$(RECOVER_CTS_MARGIN),)
 
+# SRAM clock trim after the hold round
+# Routing moved FIFO a's read clock to 63.5 ps ahead of the median flop at SS
+# in run lp4 (39.4 ps at the clock stage). Each core_clk SRAM that lies more
+# than TRIM_OFFSET ps ahead gets delay buffers ahead of its own clock buffer
+# (lowpower/clock_trim.tcl), and hold is repaired again after it.
+TRIM_OFFSET := 38
+
+GRADE_ECO_HOLD_FILES    := $(space)lowpower/clock_trim.tcl
+GRADE_ECO_HOLD_SETTINGS := $(space)trim $(TRIM_OFFSET)
+GRADE_ECO_HOLD_STEP = mv $(BUILD)/9_eco_hold.odb $(BUILD)/9_eco_hold_before_trim.odb && \
+  mv $(BUILD)/9_eco_hold.spef $(BUILD)/9_eco_hold_before_trim.spef && \
+  $(call run,clock_trim) IN_DB=$(BUILD)/9_eco_hold_before_trim.odb IN_SPEF=$(BUILD)/9_eco_hold_before_trim.spef \
+  OUT_DB=$(BUILD)/9_eco_hold.odb OUT_SPEF=$(BUILD)/9_eco_hold.spef TRIM_OFFSET=$(TRIM_OFFSET) \
+  $(OPENROAD) lowpower/clock_trim.tcl | tee $(LOGS)/9_clock_trim.log
+
 endif

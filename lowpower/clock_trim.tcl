@@ -1,0 +1,187 @@
+# SRAM clock trim on the routed database, release 1.4
+#
+# Once routed and extracted, an SRAM clock can come further ahead of its
+# flops than planned (run lp4: FIFO a's read clock 63.5 ps ahead at SS, and
+# core_clk's skew with its SRAMs at 84.1 ps). Delay buffers go in ahead of
+# each such SRAM's own clock buffer until it lies at most TRIM_OFFSET ps ahead
+# of the median core_clk flop at SS. A later SRAM clock costs hold at its
+# inputs, so hold is repaired again at the ECO margin before the new cells
+# are routed.
+
+source [file dirname [info script]]/../flow/stage_reports.tcl
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+source [file dirname [info script]]/../flow/read_constraints.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TREE_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(IN_SPEF)
+}
+
+set block [ord::get_db_block]
+set target $::env(TRIM_OFFSET)
+
+# Median core_clk flop at SS
+proc slow_arrival { pin_name } {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc core_median { } {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set pin "[$inst getName]/CLK"
+    if { [get_name [get_clocks -of_objects [get_pins $pin]]] == "core_clk" } {
+      lappend arrivals [slow_arrival $pin]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+}
+
+# Cells before the round
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Delay buffers ahead of early SRAM clocks
+set median [core_median]
+set added 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isClocked] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { [get_name [get_clocks -of_objects [get_pins $pin]]] != "core_clk" } {
+      continue
+    }
+    set buffer ""
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set buffer [$other getInst]
+      }
+    }
+    set before_offset [expr { $median - [slow_arrival $pin] }]
+    set count 0
+    while { $median - [slow_arrival $pin] > $target } {
+      # A BUFx2 adds about 10 ps here, so eight more mean the timer did not
+      # see the change: stop rather than loop.
+      if { $count == 8 } {
+        puts "Error: SRAM clock $pin still more than $target ps ahead after 8 delay buffers"
+        exit 1
+      }
+      incr count
+      lassign [$buffer getLocation] x y
+      set input [[$buffer findITerm A] getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DELAY_BUFFER)] clock_trim_$added]
+      set output [odb::dbNet_create $block clock_trim_${added}_out]
+      $output setSigType CLOCK
+      $delay setSourceType TIMING
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $output
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $output
+      foreach net [list $input $output] {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+      incr added
+    }
+    puts [format "SRAM clock %s: %.1f ps ahead of the median flop, %.1f ps after trim" $pin $before_offset \
+      [expr { $median - [slow_arrival $pin] }]]
+  }
+}
+puts "Clock trim: $added delay buffers, median core_clk flop at [format %.1f $median] ps at SS"
+
+# Hold at the ECO margin
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] &&
+       [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_clock_trim_congestion.rpt
+global_connect
+
+# Nets to route again, as in the hold round
+set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+    [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+}
+set touched {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area left bottom right top
+    if { [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set touched [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Clock trim: [llength $boxes] cells placed anew, [dict size $touched] nets rerouted"
+
+set drc_report $::env(REPORT_DIR)/9_clock_trim_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+write_db $::env(OUT_DB)
+check_route $drc_report
+check_antennas -report_file $::env(REPORT_DIR)/9_clock_trim_antennas.rpt
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(OUT_SPEF)
+}
+timing_report $::env(REPORT_DIR)/9_clock_trim.rpt "After the SRAM clock trim, extracted parasitics"
+clock_report $::env(REPORT_DIR)/9_clock_trim_clock_tree.rpt "Clock tree after the SRAM clock trim, extracted parasitics, slow corner"

@@ -21,7 +21,10 @@ repair the markers that the route leaves against those wires. Release 1.3 is a 1
 grade of release 1.2's function (`core_clk` and the ADC clocks at 888.9 ps). It is placed and
 routed anew from release 1.2's synthesized netlist on release 1.1's outline, pins and macros, with
 release 1.1's stage scripts and three steps of its own that move the slowest cells of the failing
-paths to SLVT (`grade/`).
+paths to SLVT (`grade/`). Release 1.4 is the 1 GHz block of release 1.2 placed and routed anew
+for the chip's power budget (`lowpower/`): the same netlist, outline, pins and macros, a denser
+placement, scan chains ordered by placement, larger leaf clusters, SRAM clocks early by a planned
+offset in place of hold buffers, and sizing by slack.
 
 ![Routed tical at 1,125 MHz, run g1125a](runs/img/g1125a_routed.png)
 
@@ -32,7 +35,8 @@ paths to SLVT (`grade/`).
 | 1.0 | `e5c602d` | the first signed-off build | `make release` at its commit |
 | 1.1 | `a92b8d2` | the frozen RTL of `92ab32b` with a swept netlist, the outline at 48%, chains by clock region and hold of at least +8 ps at FF | `make release` at its commit, or `make views` and `make signoff` in a later checkout |
 | 1.2 | `6c83cd3` | release 1.1's database with register map version 2, made as a functional ECO | `make release` at its commit, or `make release-1.2` in a later checkout, which builds both databases and both sets of views and runs `signoff run signoff/tical_over_range.toml --release` |
-| 1.3 | `7dc440d` | the 1,125 MHz speed grade of release 1.2 | `make release`, which builds the grade and its views, runs `signoff run signoff/tical_1125.toml --release` beside the grade's own checks, and checks that the stage keys of releases 1.1 and 1.2 are those recorded in `runs/release_keys.txt` |
+| 1.3 | `7dc440d` | the 1,125 MHz speed grade of release 1.2 | `make release` at its commit, or `make release-1.3` in a later checkout, which builds the grade and its views and runs `signoff run signoff/tical_1125.toml --release` beside the grade's own checks |
+| 1.4 | see below | release 1.2's function at 1 GHz, placed and routed anew for power, a drop-in for release 1.2 | `make release`, which builds it and its views, runs `signoff run signoff/tical_low_power.toml --release` beside its own checks, compares its cell power with release 1.2's, and first checks that the stage keys of releases 1.1 to 1.3 are those recorded in `runs/release_keys.txt` |
 
 Check out the release's commit in a clean folder and build on 8 threads. `NUM_CORES` is 8 by
 default, and the flow repeats its results only at a fixed thread count.
@@ -41,12 +45,13 @@ default, and the flow repeats its results only at a fixed thread count.
     git checkout 7dc440d        # release 1.3, 6c83cd3 for 1.2, a92b8d2 for 1.1
     make release
 
-Releases 1.1 and 1.2 build from any later checkout as they did, since their stage keys are
-unchanged: `make release-1.2` builds both. In run release5 the stages took 61.0 min for release
-1.1's database and 58.0 min for the ECO, and in run release6 74.5 min for the whole of release
-1.3. The text views of each release are committed, release 1.1's in `views/`, release 1.2's in
-`views/over_range/` and release 1.3's in `views/tical_1125/`, and the integration notes say how
-to use them.
+Releases 1.1 to 1.3 build from any later checkout as they did, since their stage keys are
+unchanged: `make release-1.2` builds releases 1.1 and 1.2, and `make release-1.3` the grade. In
+run release5 the stages took 61.0 min for release 1.1's database and 58.0 min for the ECO, and in
+run release6 74.5 min for the whole of release 1.3. The text views of each release are
+committed, release 1.1's in `views/`, release 1.2's in `views/over_range/`, release 1.3's in
+`views/tical_1125/` and release 1.4's in `views/low_power/`, and the integration notes say how to
+use them.
 
 ## Targets and results
 
@@ -113,12 +118,18 @@ A stage runs again only when the content of its inputs changes.
 | `make eco-final`, `make eco-views` | the ECO on release 1.1's database to GDS, and its views in `build/eco/over_range/views` |
 | `make eco-route`, `make eco-repair` | the held-net route to the spliced database, and the repair rounds after it, which resume after the last round kept |
 | `make signoff`, `make eco-signoff` | `signoff run --record` on `signoff/tical.toml` or `signoff/tical_over_range.toml`, then the own checks and the scan and reset simulations |
-| `make release` | release 1.3: the grade, its views, its own checks and `signoff run --release`, and the stage keys of releases 1.1 and 1.2 against `runs/release_keys.txt` |
+| `make release` | release 1.4: its build, views, own checks, `signoff run --release` and the power comparison with release 1.2, after the stage keys of releases 1.1 to 1.3 against `runs/release_keys.txt` |
+| `make release-1.3` | release 1.3: the grade, its views, its own checks and `signoff run --release` |
 | `make release-1.2` | release 1.2 with release 1.1's rebuilt views compared, and `signoff run --release` |
 | `make grade-NAME` | target NAME of the release 1.1 flow in the grade's own make and folder (`build/grade_1125`), for example `grade-route`, `grade-final`, `grade-slvt-share` |
 | `make grade-views`, `make grade-commit-views`, `make grade-signoff` | the grade's views, their copy into `views/tical_1125/`, and `signoff run --record` on `signoff/tical_1125.toml` with the grade's own checks |
 | `make ci-grade`, `make grade-drop-in-check-selftest`, `make grade-utilization` | the grade through stitching with its floorplan rules, the drop-in check against release 1.1's floorplan (run `make floorplan` first), and the utilization's listed miss |
-| `make release-keys-check`, `make release-keys-selftest` | the stage keys of releases 1.1 and 1.2 against the recorded ones, and the check on a changed key |
+| `make release-keys-check`, `make release-keys-selftest` | the stage keys of releases 1.1 to 1.3 against the recorded ones, and the check on a changed key |
+| `make lp-NAME` | target NAME of the release 1.1 flow in release 1.4's own make and folder (`build/low_power`), for example `lp-place`, `lp-cts`, `lp-final` |
+| `make lp-views`, `make lp-commit-views`, `make lp-signoff`, `make lp-own` | release 1.4's views, their copy into `views/low_power/`, `signoff run --record` on `signoff/tical_low_power.toml` with its own checks, and the own checks alone |
+| `make ci-lp` | release 1.4 through global placement and stitching, with its floorplan rules, utilization, drop-in check and `signoff --early` |
+| `make power-compare`, `make power-compare-listed`, `make power-compare-selftest`, `make power-base` | the cell power of a sign-off run against release 1.2's (`runs/power_release12.json`), the same with a miss of the 90% target listed, the comparison's bad inputs, and the summary's regeneration from release 1.2's sign-off run |
+| `make macro-offset`, `make hold-loss` | the SRAM clocks' offset from their flops at SS and FF, and the hold slack lost from the clock stage to extraction by endpoint class (`-selftest` adds the bad inputs) |
 | `make commit-views`, `make eco-commit-views` | copy the current run's text views into `views/` or `views/over_range/` |
 | `make eco-write-except`, `make eco-frozen-except` | write the frozen check's exceptions from the insertion, or check them against it |
 | `make eco-picture`, `make eco-route-picture` | placement and routing pictures of the ECO |
@@ -127,12 +138,14 @@ A stage runs again only when the content of its inputs changes.
 | `make eco-repair-markers-selftest`, `make eco-marker-classes` | the repair's marker reader on a good and a damaged report, and the classes of the 592 markers in release 1.1's database |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve) |
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `db39cf5` with an empty HOME in
-11 min 57 s (`ci: 9 passed, 0 failed`), and on `395ae48` in 10 min 33 s beside a release run on
-8 threads. For time it builds
-the 1,125 MHz grade only through stitching, and leaves its clock tree, routing and sign-off to
-`make release`. `make eco-marker-classes-selftest` stays out of CI, because its accepting case
-looks up each marker's nets and wires in release 1.1's routed database, which CI does not build.
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `33fbf86` with an empty HOME in
+13 min 42 s (`ci: 10 passed, 0 failed`), beside run lp4 on 8 threads. For time it builds the
+1,125 MHz grade and release 1.4 only through global placement and stitching, each with its
+floorplan rules, utilization, drop-in check and `signoff --early`, and leaves their clock trees,
+routing and sign-off to `make release-1.3` and `make release`. The power comparison's self-test
+runs in CI on the committed summary of release 1.2 alone. `make eco-marker-classes-selftest`,
+`make macro-offset-selftest` and `make hold-loss-selftest` stay out of CI, because they read
+routed databases (release 1.1's, release 1.2's and a clock stage's) that CI does not build.
 
 ## Open items
 
