@@ -32,25 +32,73 @@ foreach scene {slow fast} {
 set block [ord::get_db_block]
 set target $::env(TRIM_OFFSET)
 
-# Median core_clk flop at SS
+# core_clk's clocked pins
+# From the core_clk port through buffers, inverters and clock gates, as the
+# macro offset check walks it, so that the trim sees the same flops and SRAMs.
+set flop_pins {}
+set sram_terms {}
+
+proc walk { net depth } {
+  global flop_pins sram_terms
+  if { $depth > 64 } {
+    puts "Error: core_clk network deeper than 64 cells at [$net getName]"
+    exit 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [string match ICG* [$master getName]] } {
+      if { [[$iterm getMTerm] getName] == "CLK" } {
+        walk [[$inst findITerm GCLK] getNet] [expr { $depth + 1 }]
+      }
+    } elseif { [$master isBlock] } {
+      lappend sram_terms $iterm
+    } elseif { [$iterm isClocked] } {
+      lappend flop_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} [$master getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          walk [$output getNet] [expr { $depth + 1 }]
+        }
+      }
+    }
+  }
+}
+
+set bterm [$block findBTerm core_clk]
+if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+  puts "Error: no core_clk port"
+  exit 1
+}
+walk [$bterm getNet] 0
+if { [llength $flop_pins] == 0 || [llength $sram_terms] == 0 } {
+  puts "Error: [llength $flop_pins] flops and [llength $sram_terms] SRAM clock pins on core_clk"
+  exit 1
+}
+
+# Late arrival at SS
 proc slow_arrival { pin_name } {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
+  set time [get_property [get_pins $pin_name] arrival_max_rise]
+  if { ![string is double -strict $time] || abs($time) > 1e6 } {
+    puts "Error: no clock arrival at $pin_name"
+    exit 1
+  }
+  return $time
 }
 
 proc core_median { } {
+  global flop_pins
   set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match SDF* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set pin "[$inst getName]/CLK"
-    if { [get_name [get_clocks -of_objects [get_pins $pin]]] == "core_clk" } {
-      lappend arrivals [slow_arrival $pin]
-    }
+  foreach pin $flop_pins {
+    lappend arrivals [slow_arrival $pin]
   }
   set arrivals [lsort -real $arrivals]
   return [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 }
+puts "core_clk: [llength $flop_pins] flop clock pins, [llength $sram_terms] SRAM clock pins"
 
 # Cells before the round
 set before {}
@@ -61,54 +109,48 @@ foreach inst [$block getInsts] {
 # Delay buffers ahead of early SRAM clocks
 set median [core_median]
 set added 0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
+foreach iterm $sram_terms {
+  set inst [$iterm getInst]
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  set buffer ""
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      set buffer [$other getInst]
+    }
   }
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isClocked] || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    if { [get_name [get_clocks -of_objects [get_pins $pin]]] != "core_clk" } {
-      continue
-    }
-    set buffer ""
-    foreach other [[$iterm getNet] getITerms] {
-      if { [$other isOutputSignal] } {
-        set buffer [$other getInst]
-      }
-    }
-    set before_offset [expr { $median - [slow_arrival $pin] }]
-    set count 0
-    while { $median - [slow_arrival $pin] > $target } {
-      # A BUFx2 adds about 10 ps here, so eight more mean the timer did not
-      # see the change: stop rather than loop.
-      if { $count == 8 } {
-        puts "Error: SRAM clock $pin still more than $target ps ahead after 8 delay buffers"
-        exit 1
-      }
-      incr count
-      lassign [$buffer getLocation] x y
-      set input [[$buffer findITerm A] getNet]
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DELAY_BUFFER)] clock_trim_$added]
-      set output [odb::dbNet_create $block clock_trim_${added}_out]
-      $output setSigType CLOCK
-      $delay setSourceType TIMING
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $output
-      [$delay findITerm A] connect $input
-      [$delay findITerm Y] connect $output
-      foreach net [list $input $output] {
-        est::estimate_parasitic_net [get_nets [$net getName]]
-      }
-      incr added
-    }
-    puts [format "SRAM clock %s: %.1f ps ahead of the median flop, %.1f ps after trim" $pin $before_offset \
-      [expr { $median - [slow_arrival $pin] }]]
+  if { $buffer == "" || ![string match BUF* [[$buffer getMaster] getName]] } {
+    puts "Error: SRAM clock pin $pin is not driven by a buffer"
+    exit 1
   }
+  set before_offset [expr { $median - [slow_arrival $pin] }]
+  set count 0
+  while { $median - [slow_arrival $pin] > $target } {
+    # A BUFx2 adds about 10 ps here, so eight more mean the timer did not
+    # see the change: stop rather than loop.
+    if { $count == 8 } {
+      puts "Error: SRAM clock $pin still more than $target ps ahead after 8 delay buffers"
+      exit 1
+    }
+    incr count
+    lassign [$buffer getLocation] x y
+    set input [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DELAY_BUFFER)] clock_trim_$added]
+    set output [odb::dbNet_create $block clock_trim_${added}_out]
+    $output setSigType CLOCK
+    $delay setSourceType TIMING
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $output
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $output
+    foreach net [list $input $output] {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+    incr added
+  }
+  puts [format "SRAM clock %s: %.1f ps ahead of the median flop, %.1f ps after trim" $pin $before_offset \
+    [expr { $median - [slow_arrival $pin] }]]
 }
 puts "Clock trim: $added delay buffers, median core_clk flop at [format %.1f $median] ps at SS"
 

@@ -158,7 +158,7 @@ and 1.2, in `runs/history.rst`.
 - The floorplan starts at 48.18% against 48% within 0.13 points (run g1125a), because release 1.2's netlist is 23.4 um2 larger than release 1.1's and the outline stays release 1.1's. `make grade-utilization` holds the check to that figure, and only a smaller netlist or another outline would close it.
 - At 888.9 ps the bench's `phase` test sees 15 cycles of latency, the limit, since its ADC clock offsets of up to 1.5 ns exceed one core period. Every other run sees at most 14.
 - The grade's bench and idle-power simulation run at 10 fs, because at 1 ps the 444.45 ps half period drifts from the bench's own cycle counts.
-- The SLVT pass after the clock tree estimated clock wires with the platform's default resistance rather than the clock stage's M5 setting, so it swapped 8 cells where the clock stage's own figures asked for fewer.
+- The SLVT pass after the clock tree estimated clock wires with the platform's default resistance rather than the clock stage's M5 setting, so it swapped 8 cells where the clock stage's own figures asked for fewer. It stays: `grade/slvt.tcl` is keyed into every grade stage from detailed placement on, so the fix would change release 1.3's recorded stage keys.
 - The grade's clock report times the shift mode with release 1.1's shift constraints, which differ only in the crossings' bounds.
 - The grade keeps release 1.2's netlist, which was synthesized against the 1 GHz constraints, and sign-off notes that those are not among the grade's modes.
 - Four of 25 hand-written mutants of release 1.2's new logic survive its bench, which the grade uses unchanged. `make mutant-proofs-over-range` proves three of them equivalent at the ports and the fourth different only where the specification accepts either value.
