@@ -3,10 +3,19 @@
 # Once routed and extracted, an SRAM clock can come further ahead of its
 # flops than planned (run lp4: FIFO a's read clock 63.5 ps ahead at SS, and
 # core_clk's skew with its SRAMs at 84.1 ps). Delay buffers go in ahead of
-# each such SRAM's own clock buffer until it lies at most TRIM_OFFSET ps ahead
-# of the median core_clk flop at SS. A later SRAM clock costs hold at its
-# inputs, so hold is repaired again at the ECO margin before the new cells
-# are routed.
+# each such SRAM's own clock buffer, so that it lies at most TRIM_OFFSET ps
+# ahead of the median core_clk flop at SS and no later than TRIM_FF_FLOOR ps
+# ahead of it at FF. A later SRAM clock costs hold at its inputs, so hold is
+# repaired again at the ECO margin before the new cells are routed.
+#
+# The number of buffers comes from the offsets on the extracted parasitics
+# before any edit and from the delay of one buffer in the chain once routed
+# and extracted: TRIM_STEP_SS at SS, at most TRIM_STEP_FF at FF (run lp5:
+# 18.2 to 19.6 ps and 9.1 to 10.8 ps for BUFx2). The timer's own figure after
+# each insertion is not used, because estimating the buffer's input net
+# drops that net's extracted wire: in run lp5 it put FIFO a's read clock
+# 29.0 ps ahead at SS where extraction after the reroute found it 9.8 ps
+# behind, with four buffers where two were enough.
 
 source [file dirname [info script]]/../flow/stage_reports.tcl
 
@@ -89,11 +98,27 @@ proc slow_arrival { pin_name } {
   return $time
 }
 
-proc core_median { } {
+# Late rising arrival at FF, from the fast scene's report
+proc fast_arrival { pin_name } {
+  sta::redirect_string_begin
+  set failed [catch { report_arrival -scene fast -digits 3 [get_pins $pin_name] } message]
+  set report [sta::redirect_string_end]
+  if { $failed } {
+    puts "Error: report_arrival at $pin_name: $message"
+    exit 1
+  }
+  if { ![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $report match time] } {
+    puts "Error: no clock arrival at $pin_name at FF"
+    exit 1
+  }
+  return $time
+}
+
+proc core_median { corner } {
   global flop_pins
   set arrivals {}
   foreach pin $flop_pins {
-    lappend arrivals [slow_arrival $pin]
+    lappend arrivals [${corner}_arrival $pin]
   }
   set arrivals [lsort -real $arrivals]
   return [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
@@ -107,7 +132,11 @@ foreach inst [$block getInsts] {
 }
 
 # Delay buffers ahead of early SRAM clocks
-set median [core_median]
+set median [core_median slow]
+set median_fast [core_median fast]
+set step_slow $::env(TRIM_STEP_SS)
+set step_fast $::env(TRIM_STEP_FF)
+set floor_fast $::env(TRIM_FF_FLOOR)
 set added 0
 foreach iterm $sram_terms {
   set inst [$iterm getInst]
@@ -122,16 +151,22 @@ foreach iterm $sram_terms {
     puts "Error: SRAM clock pin $pin is not driven by a buffer"
     exit 1
   }
-  set before_offset [expr { $median - [slow_arrival $pin] }]
+  set offset [expr { $median - [slow_arrival $pin] }]
+  set offset_fast [expr { $median_fast - [fast_arrival $pin] }]
   set count 0
-  while { $median - [slow_arrival $pin] > $target } {
-    # A BUFx2 adds about 10 ps here, so eight more mean the timer did not
-    # see the change: stop rather than loop.
-    if { $count == 8 } {
-      puts "Error: SRAM clock $pin still more than $target ps ahead after 8 delay buffers"
-      exit 1
-    }
-    incr count
+  if { $offset > $target } {
+    set count [expr { int(ceil(($offset - $target) / $step_slow)) }]
+  }
+  set fast_limit [expr { int(floor(($offset_fast - $floor_fast) / $step_fast)) }]
+  if { $count > $fast_limit } {
+    puts [format "SRAM clock %s: %d buffers at SS, %d allowed by FF" $pin $count [expr { max($fast_limit, 0) }]]
+    set count [expr { max($fast_limit, 0) }]
+  }
+  if { $count > 8 } {
+    puts "Error: SRAM clock $pin would need $count delay buffers"
+    exit 1
+  }
+  for { set n 0 } { $n < $count } { incr n } {
     lassign [$buffer getLocation] x y
     set input [[$buffer findITerm A] getNet]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DELAY_BUFFER)] clock_trim_$added]
@@ -149,10 +184,10 @@ foreach iterm $sram_terms {
     }
     incr added
   }
-  puts [format "SRAM clock %s: %.1f ps ahead of the median flop, %.1f ps after trim" $pin $before_offset \
-    [expr { $median - [slow_arrival $pin] }]]
+  puts [format "SRAM clock %s: %.1f ps ahead of the median flop at SS and %.1f ps at FF, %d delay buffers, planned %.1f ps at SS and at least %.1f ps at FF" \
+    $pin $offset $offset_fast $count [expr { $offset - $count * $step_slow }] [expr { $offset_fast - $count * $step_fast }]]
 }
-puts "Clock trim: $added delay buffers, median core_clk flop at [format %.1f $median] ps at SS"
+puts "Clock trim: $added delay buffers, median core_clk flop at [format %.1f $median] ps at SS and [format %.1f $median_fast] ps at FF"
 
 # Hold at the ECO margin
 global_route -start_incremental

@@ -7,7 +7,7 @@
 
 LP_DIR       := build/low_power
 LP_VIEWS     := views/low_power
-LP_VIEWS_RUN ?= lp5
+LP_VIEWS_RUN ?= lp6
 
 ifndef GRADE
 

@@ -57,13 +57,20 @@ GRADE_CTS_STEP = mv $(BUILD)/7_cts.odb $(BUILD)/7_cts_before_recovery.odb && \
 # than TRIM_OFFSET ps ahead gets delay buffers ahead of its own clock buffer
 # (lowpower/clock_trim.tcl), and hold is repaired again after it.
 TRIM_OFFSET := 38
+# Delay of one BUFx2 in the chain once routed and extracted, at SS and the
+# most at FF (run lp5), and the least offset that the trim leaves at FF, so
+# that the offset check's 5 ps tolerance stays free
+TRIM_STEP_SS  := 18
+TRIM_STEP_FF  := 11
+TRIM_FF_FLOOR := 0
 
 GRADE_ECO_HOLD_FILES    := $(space)lowpower/clock_trim.tcl
-GRADE_ECO_HOLD_SETTINGS := $(space)trim $(TRIM_OFFSET)
+GRADE_ECO_HOLD_SETTINGS := $(space)trim $(TRIM_OFFSET) $(TRIM_STEP_SS) $(TRIM_STEP_FF) $(TRIM_FF_FLOOR)
 GRADE_ECO_HOLD_STEP = mv $(BUILD)/9_eco_hold.odb $(BUILD)/9_eco_hold_before_trim.odb && \
   mv $(BUILD)/9_eco_hold.spef $(BUILD)/9_eco_hold_before_trim.spef && \
   $(call run,clock_trim) IN_DB=$(BUILD)/9_eco_hold_before_trim.odb IN_SPEF=$(BUILD)/9_eco_hold_before_trim.spef \
   OUT_DB=$(BUILD)/9_eco_hold.odb OUT_SPEF=$(BUILD)/9_eco_hold.spef TRIM_OFFSET=$(TRIM_OFFSET) \
+  TRIM_STEP_SS=$(TRIM_STEP_SS) TRIM_STEP_FF=$(TRIM_STEP_FF) TRIM_FF_FLOOR=$(TRIM_FF_FLOOR) \
   $(OPENROAD) lowpower/clock_trim.tcl | tee $(LOGS)/9_clock_trim.log
 
 endif
