@@ -162,7 +162,7 @@ GRADE_OWN_STEPS := clock-report-selftest slvt-share-selftest grade-utilization-s
   idle-power-selftest check-views-selftest clock-slew-selftest pin-map-selftest scan-sim-final reset-sim-final \
   hold-buffer-count drop-in-final
 ifeq ($(GRADE),lp)
-GRADE_OWN_STEPS += lp-slvt-none lp-hold-buffer-limits lp-standby lp-macro-offset
+GRADE_OWN_STEPS += lp-slvt-none lp-hold-buffer-limits lp-standby lp-macro-offset routed-nets-selftest
 endif
 
 grade-signoff-steps: $(STAMPS)/grade_views

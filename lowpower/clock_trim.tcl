@@ -132,6 +132,9 @@ foreach inst [$block getInsts] {
 }
 
 # Delay buffers ahead of early SRAM clocks
+# The incremental global route starts first, so that it gives guides to the
+# new nets even where no cell moves afterwards (lowpower/routed_nets.tcl).
+global_route -start_incremental
 set median [core_median slow]
 set median_fast [core_median fast]
 set step_slow $::env(TRIM_STEP_SS)
@@ -190,7 +193,6 @@ foreach iterm $sram_terms {
 puts "Clock trim: $added delay buffers, median core_clk flop at [format %.1f $median] ps at SS and [format %.1f $median_fast] ps at FF"
 
 # Hold at the ECO margin
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 foreach inst [$block getInsts] {
@@ -251,6 +253,8 @@ puts "Clock trim: [llength $boxes] cells placed anew, [dict size $touched] nets 
 set drc_report $::env(REPORT_DIR)/9_clock_trim_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 write_db $::env(OUT_DB)
+source [file dirname [info script]]/routed_nets.tcl
+check_routed_nets $block "the trimmed database"
 check_route $drc_report
 check_antennas -report_file $::env(REPORT_DIR)/9_clock_trim_antennas.rpt
 

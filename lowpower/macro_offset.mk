@@ -69,3 +69,12 @@ macro-offset-selftest-unclocked:
 	  echo "macro_offset passed an SRAM clock pin without a clock"; exit 1; \
 	fi
 	grep '^MACRO OFFSET FAIL: no clock reaches SRAM clock pin fifo_b/regfile/wclk$$' $(UNCLOCKED_SRAM)/macro_offset_FF.log
+
+# Nets without a wire: the check that the clock trim makes on its database,
+# seen to pass on the final database and to fail once one net's wire is gone
+.PHONY: routed-nets-selftest
+
+routed-nets-selftest: $(STAMPS)/final
+	mkdir -p $(OWN_WORK)
+	DATABASE=$(FINAL_DB) $(OPENROAD) tests/cases/unrouted_net.tcl | tee $(OWN_WORK)/routed_nets_selftest.log
+	grep -q '^routed nets self-test: the routed database passes and the damaged one fails on ' $(OWN_WORK)/routed_nets_selftest.log

@@ -64,7 +64,7 @@ TRIM_STEP_SS  := 18
 TRIM_STEP_FF  := 11
 TRIM_FF_FLOOR := 0
 
-GRADE_ECO_HOLD_FILES    := $(space)lowpower/clock_trim.tcl
+GRADE_ECO_HOLD_FILES    := $(space)lowpower/clock_trim.tcl lowpower/routed_nets.tcl
 GRADE_ECO_HOLD_SETTINGS := $(space)trim $(TRIM_OFFSET) $(TRIM_STEP_SS) $(TRIM_STEP_FF) $(TRIM_FF_FLOOR)
 GRADE_ECO_HOLD_STEP = mv $(BUILD)/9_eco_hold.odb $(BUILD)/9_eco_hold_before_trim.odb && \
   mv $(BUILD)/9_eco_hold.spef $(BUILD)/9_eco_hold_before_trim.spef && \
