@@ -12,7 +12,7 @@ grade-views-stage: $(STAMPS)/grade_views
 
 $(STAMPS)/grade_views: | $(STAMPS)/final
 	$(MAKE) --no-print-directory write-views
-	$(call macro_offset,$(VIEWS_DB),$(VIEWS)/tical_ss.spef,$(VIEWS_WORK)/macro_offset,$(VIEWS_WORK)/tical_macro_offset.txt,$(VIEWS_RUN),views) \
+	( $(call macro_offset,$(VIEWS_DB),$(VIEWS)/tical_ss.spef,$(VIEWS_WORK)/macro_offset,$(VIEWS_WORK)/tical_macro_offset.txt,$(VIEWS_RUN),views) ) \
 	  > $(LOGS)/11_views_macro_offset.log 2>&1 || true
 	grep -E '^MACRO OFFSET (PASS|FAIL)' $(LOGS)/11_views_macro_offset.log
 	test -s $(VIEWS_WORK)/tical_macro_offset.txt
