@@ -265,9 +265,7 @@ include lowpower/hold_loss.mk
 # (lowpower/lowpower.mk). Its release builds it and its views, runs its own
 # checks beside the command with its release bars on its configuration,
 # compares the standard-cell power of that sign-off run with release 1.2's
-# (a miss of the 90% target alone is a listed miss, row tical_low_power-power
-# in signoff/pending, and passes; any other failure of the comparison fails),
-# and first checks that the stage keys of releases 1.1, 1.2 and 1.3 are those
+# (at most 90%; run lp6 drew 89.8%), and first checks that the stage keys of releases 1.1, 1.2 and 1.3 are those
 # recorded at their release, so that each still builds as it did. The
 # record that the release bars compare with is made by make lp-signoff and
 # committed.
@@ -293,7 +291,7 @@ release: release-keys-check
 	  | tee $(LP_DIR)/release.log; \
 	own_status=0; wait $$own_job || own_status=$$?; \
 	grep 'grade own step' $(LP_DIR)/release_own.log; \
-	power_status=0; $(MAKE) --no-print-directory power-compare-listed POWER_NEW=$(LP_DIR)/signoff/release \
+	power_status=0; $(MAKE) --no-print-directory power-compare POWER_NEW=$(LP_DIR)/signoff/release \
 	  | tee $(LP_DIR)/release_power.log || power_status=1; \
 	test $$own_status -eq 0 && test $$power_status -eq 0 && grep -q '^SIGNOFF PASS' $(LP_DIR)/release.log
 

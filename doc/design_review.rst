@@ -7,8 +7,9 @@ clock and power plans, and the design's own hazards. Only faults that could be s
 case are kept. Findings 1 to 11 came from that check and 12 to 15 from a second reading of the plan.
 Findings 16 to 20 came from a review of the release 1.1 plan (chains by clock region, a sweep of
 cells without a load, and hold margin at the memories), findings 21 to 24 from a review of the
-release 1.2 plan (the over-range flags, made as a functional ECO on the release 1.1 database), and
-findings 25 and 26 from a review of the release 1.3 plan (the 1,125 MHz speed grade).
+release 1.2 plan (the over-range flags, made as a functional ECO on the release 1.1 database),
+findings 25 and 26 from a review of the release 1.3 plan (the 1,125 MHz speed grade), and findings
+27 to 30 from a review of the release 1.4 plan (power recovery at 1 GHz).
 The plan (Tomtit-TICAL design plan) and the specification (Tomtit-TICAL interface) carry the fixes
 below.
 
@@ -291,3 +292,47 @@ run yet".
      - held in run g1125a: the SLVT stage after placement leaves gate enables out of its count
        (none failed there in any case), and the clock report on the final database passes every
        gate enable with no exception (worst 268.6 ps at SS in ``func``, and 239.4 ps in the clock report on the clock stage's database)
+   * - 27
+     - A leakage target of half of release 1.2's cannot be met, and a swap from LVT to RVT saves
+       nothing. Each of the nine macro views leaks 128.9 uW, 1.16 mW in all at every corner,
+       while the standard cells leak about 10 to 20 uW at TT, so the swap saves about 0.01 mW,
+       under 1% of the 1.66 mW standby figure.
+     - high
+     - Leakage is not a lever at TT: release 1.4 makes no Vt swap, and the cells' leakage from
+       sign-off's per-instance power, macros left out, is reported at TT and SS beside release
+       1.2's.
+     - the breakdown of both releases' per-instance power (``make power-breakdown``), and
+       ``make power-compare-selftest`` with a bad input that counts a macro as a cell
+     - held in run lp6: no Vt swap and no SLVT cell; the cells leak 0.0260 mW at TT and 0.2642 mW at SS against release 1.2's 0.0270 and 0.2762 mW (``runs/lp6_power.txt``), and ``make power-compare-selftest`` fails on a macro counted as a cell (CI)
+   * - 28
+     - The full-load baseline was wrong and release 1.2's split was not on record. Taking 54.42 mW
+       less the 19 mW that the limits add for the macros leaves 35.4 mW for the cells, whose 90%
+       release 1.2 already meets; sign-off's own split for release 1.1 was 21.68 of 54.28 mW.
+     - medium
+     - One sign-off power run on release 1.2's final database, its figures committed, and every
+       power target stated as a number from it.
+     - ``make power-compare`` of the two sign-off reports, which fails when a figure is missing
+       (``make power-compare-selftest``)
+     - held: run r12_power put release 1.2's cells at 21.825 mW, so the target is 19.642 mW, and run lp6 drew 19.609 mW (89.8%); the comparison fails on a missing figure (``make power-compare-selftest``, CI)
+   * - 29
+     - Power recovery on the routed database is bounded by setup slack alone. An RVT or smaller
+       driver is about 22% slower at SS, so a net near 262 ps passes 320 ps of slew while its
+       path has hundreds of picoseconds of setup, with the ECO stage's setup margin at 0 ps and
+       an estimate-to-extraction loss of 2.9 ps on record.
+     - medium
+     - A routed power stage keeps every slew under 300 ps and every capacitance within its limit,
+       keeps setup above the 2.9 ps loss, leaves clock cells and gates alone, and is extracted
+       and timed before the ECO stage.
+     - sign-off's electrical and setup checks on the final database; the stage seen to refuse a
+       resize that breaks slew
+     - not held: no routed sizing stage was built, since sizing by slack saved about 0.03 mW at placement (runs lp1 to lp3), so the refusal test does not exist; sign-off's ``electrical`` and ``slack`` checks pass on run lp6's final database
+   * - 30
+     - The leaf lever and the SRAM clock offset share one 80 ps skew budget. Paying the 26 ps
+       hold margin at the SRAM pins by clock alone needs about 35 ps at FF and 59 ps at SS, and
+       with a flop spread of 60 ps the skew is about 85 ps.
+     - medium
+     - The budget at SS is split between the flops' spread and the SRAMs' offset, derived at FF
+       and checked at SS; port registers keep sign-off's 30 ps from the mean arrival.
+     - the clock report at SS and FF on the final database with each SRAM's offset from the median
+       flop and the flops' spread (``make macro-offset``)
+     - held in run lp6: at SS the flops spread over 37.5 ps (budget 40) and the SRAMs lie 23.4 to 35.9 ps ahead of the median flop (budget 40), skew 56.5 ps; at FF 26.1 ps and 13.1 to 21.8 ps, skew 37.0 ps (``views/low_power/tical_clock_trunk.txt``). Routing had moved FIFO a's read clock to 63.5 ps, and the clock trim after the hold round brought it to 27.7 ps

@@ -690,3 +690,48 @@ grade use SLVT.
 
 ``make release`` builds the grade, and ``make grade-views`` writes its views into
 ``build/grade_1125/views``. The text views name run g1125a in their header.
+
+Power recovery at 1 GHz (release 1.4)
+-------------------------------------
+
+Release 1.4 is release 1.2's function at 1 GHz, placed and routed anew from release 1.2's
+synthesized netlist for the chip's power budget, and it replaces release 1.2's views in the chip.
+Register map version 2, 12 cycles of latency and eight samples per cycle are release 1.2's. The
+figures below are from run lp6 in the working build. Release 1.4 is not yet made from a clean
+clone, and its views in ``views/low_power/`` name run lp6 in their header.
+
+Its outline, pins, pin order, pin layers and macro placement equal release 1.1's (the project's
+drop-in check), so ``views/low_power/tical.lef`` has the same pins as release 1.2's and differs
+only in its obstructions. No cell of release 1.4 is SLVT.
+
+.. list-table:: What release 1.4 changes for the chip against release 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View or figure
+     - Change
+   * - ``tical_func_ss.lib``, ``tical_func_tt.lib``, ``tical_func_ff.lib``, ``tical_shift_ss.lib``,
+       ``tical_shift_ff.lib``
+     - written from release 1.4's database with the same constraints, in ``views/low_power/``. Use
+       them in place of release 1.2's.
+   * - ``tical_func.sdc``, ``tical_shift.sdc``
+     - release 1.2's constraints, read on release 1.4's database: the same clocks, budgets and
+       exceptions, with the reference pins' mean arrivals of release 1.4's tree.
+   * - ``tical_clock_trunk.txt``
+     - the same trunk and six gates, 31.1 to 77.3 ps after the pin at SS. The 3,964 ``core_clk``
+       sinks see the clock 215.1 to 271.6 ps after the pin at SS (56.5 ps of skew) and 127.0 to
+       164.0 ps at FF (37.0 ps). The SRAM clocks are early by plan: the file's last section, the
+       SRAM clock offset, gives each SRAM's arrival and its offset from the median flop, 23.4 to
+       35.9 ps at SS and 13.1 to 21.8 ps at FF for the ``core_clk`` SRAMs, with the flops spread
+       over 37.5 ps at SS. The FIFO write clocks are 53.8 and 53.1 ps ahead of the ADC flops at
+       SS, and the ADC clocks reach their 58 sinks within 105.4 and 103.7 ps. A chip clock owner
+       who balances ``core_clk`` against the block takes the flops' mean arrival, not the SRAMs'.
+   * - supply
+     - the busy window draws 52.20 mW at TT, of which 19.61 mW is standard cells against release
+       1.2's 54.42 and 21.83 mW (89.8%), with the macros unchanged at 32.59 mW. The block's own
+       static drop is 1.60% on VDD and 1.51% on VSS, which leaves the chip's grid about 1.4% of
+       the 3% limit. For four channels the cells draw 8.86 mW less than release 1.2's.
+   * - ``tical.gds``, ``tical.v``, SPEF
+     - built from release 1.4's final database and not committed
+
+``make lp-views`` writes release 1.4's views into ``build/low_power/views``.

@@ -27,3 +27,5 @@ eco7,92ab32b + eco/over_range,ECO sign-off (record),+32.1,0,+15.7 (FF),0,0,,repa
 release5,92ab32b + eco/over_range,release (make release; --release),+32.1,0,+15.7 (FF),0,0,,clean clone from an empty build that started at b6a4ba9 and pulled later commits between stages (repair at f584b74; sign-off at 6c83cd3); 1.1 final DEF equal to release4's; ECO final DEF and views equal to eco7's; SIGNOFF PASS 30 passed; tagged v1.2
 g1125a,92ab32b + eco/over_range,grade sign-off (record),+19.2,0,+10.5 (FF),0,0,6300.5,1125 MHz grade from release 1.2 netlist: timing-driven placement met 888.9 ps; 11 SLVT swaps (10 at the end); utilization 48.18% listed miss; SIGNOFF PASS 29 passed
 release6,92ab32b + eco/over_range,release 1.3 (make release; --release),+19.2,0,+10.5 (FF),0,0,6300.5,clean clone of 7dc440d from an empty build beside the locked limits with no commit pulled in; 1.1 and 1.2 stage keys as recorded; final DEF and views equal to g1125a; SIGNOFF PASS 30 passed; own checks 13 of 13; tagged v1.3
+lp5,92ab32b + eco/over_range,release 1.4 build to GDS (working build),,,,,,,make lp-final from an empty build on 8 threads at 4727223; clock trim by the timer's figure put 7 buffers and left FIFO a's read clock 9.8 ps late at SS; views failed the SRAM offset check; power check alone 19.611 mW of cells (89.9%)
+lp6,92ab32b + eco/over_range,release 1.4 sign-off (record),+27.4,0,+13.8 (FF),0,0,6083.5,lp5's hold ECO output with the clock trim planned from extracted offsets (4 buffers; cbc9bed); core_clk skew 56.5 ps with SRAMs; cells 19.609 mW (89.8%); 410 hold buffers; SIGNOFF PASS 29 passed; release not made

@@ -1,4 +1,5 @@
-# Clock tree database with the leaf buffer of the most flops moved 35 um away
+# Clock tree database with the leaf buffer of the most flops moved 70 um away
+# (35 um left release 1.4's larger leaves under the slew limit in run lp6)
 
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
@@ -28,10 +29,10 @@ foreach inst [$block getInsts] {
 # Toward the middle of the core, so that the buffer stays inside it
 lassign [$leaf getLocation] x y
 set core [$block getCoreArea]
-set step [expr { 35 * [$block getDbUnitsPerMicron] / 2 }]
+set step [expr { 70 * [$block getDbUnitsPerMicron] / 2 }]
 set x [expr { $x < ([$core xMin] + [$core xMax]) / 2 ? $x + $step : $x - $step }]
 set y [expr { $y < ([$core yMin] + [$core yMax]) / 2 ? $y + $step : $y - $step }]
 $leaf setLocation $x $y
-puts "Moved [$leaf getName], which clocks $most flops, by 35 um"
+puts "Moved [$leaf getName], which clocks $most flops, by 70 um"
 
 write_db $::env(CASE_DB)

@@ -36,7 +36,7 @@ offset in place of hold buffers, and sizing by slack.
 | 1.1 | `a92b8d2` | the frozen RTL of `92ab32b` with a swept netlist, the outline at 48%, chains by clock region and hold of at least +8 ps at FF | `make release` at its commit, or `make views` and `make signoff` in a later checkout |
 | 1.2 | `6c83cd3` | release 1.1's database with register map version 2, made as a functional ECO | `make release` at its commit, or `make release-1.2` in a later checkout, which builds both databases and both sets of views and runs `signoff run signoff/tical_over_range.toml --release` |
 | 1.3 | `7dc440d` | the 1,125 MHz speed grade of release 1.2 | `make release` at its commit, or `make release-1.3` in a later checkout, which builds the grade and its views and runs `signoff run signoff/tical_1125.toml --release` beside the grade's own checks |
-| 1.4 | see below | release 1.2's function at 1 GHz, placed and routed anew for power, a drop-in for release 1.2 | `make release`, which builds it and its views, runs `signoff run signoff/tical_low_power.toml --release` beside its own checks, compares its cell power with release 1.2's, and first checks that the stage keys of releases 1.1 to 1.3 are those recorded in `runs/release_keys.txt` |
+| 1.4 | not made yet | release 1.2's function at 1 GHz, placed and routed anew for power, a drop-in for release 1.2 | `make release`, which builds it and its views, runs `signoff run signoff/tical_low_power.toml --release` beside its own checks, compares its cell power with release 1.2's, and first checks that the stage keys of releases 1.1 to 1.3 are those recorded in `runs/release_keys.txt` |
 
 Check out the release's commit in a clean folder and build on 8 threads. `NUM_CORES` is 8 by
 default, and the flow repeats its results only at a fixed thread count.
@@ -98,6 +98,32 @@ ECO rows apply to release 1.2 alone.
 | ECO ports, pins, outline, placement, clock tree and M7 | unchanged | | unchanged (eco7) | |
 | Sign-off, both modes | SIGNOFF PASS | 29 passed with `--record`, 30 with `--release` (release2) | 30 passed with `--record` (eco7) and with `--release` (release5) | 29 passed with `--record` (g1125a), 30 with `--release` (release6) |
 
+Release 1.4's figures are from run lp6 (`runs/lp6.rst`) in the working build on 8 threads: run
+lp5's stages to the hold ECO, built from an empty folder at `4727223`, the clock trim of
+`cbc9bed`, and the final stage, views and sign-off record of `64f8bb4`. Release 1.2's figures
+beside them are from the same commands on release 1.2's final database (run r12_power for power,
+`runs/power_release12.rst`; run eco7 for the rest). Release 1.4 is not yet made from a clean
+clone, so none of these is a release figure.
+
+| Target | Limit | Release 1.2 | Release 1.4 (lp6) |
+| --- | --- | --- | --- |
+| Standard-cell power at full load (TT, `func`, busy window) | at most 90% of release 1.2's, 19.642 mW | 21.825 mW (r12_power) | **19.609 mW, 89.8%** (`make power-compare`, `runs/lp6_power.txt`) |
+| Sign-off total and macros | reported | 54.421 and 32.596 mW | 52.202 and 32.593 mW |
+| Standard-cell leakage at TT and SS | reported | 0.0270 and 0.2762 mW | 0.0260 and 0.2642 mW |
+| Standby standard-cell power and idle ratio | at most release 1.2's 1.663 mW; at most 15% | 1.663 mW; 7.63% | not read into this record: `make lp-standby` was still running when it was written |
+| Hold buffers | at most 430, at most 250 on scan paths | 858, 108 and 3 mixed on scan paths | 410, 112 and 3 mixed on scan paths |
+| `core_clk` skew and insertion at SS, SRAMs included | at most 80 and 350 ps | 36.0 and 270.5 ps (eco7) | 56.5 and 271.6 ps: flops spread 37.5 ps (budget 40), SRAMs 23.4 to 35.9 ps ahead of the median flop (budget 40) |
+| ADC clocks insertion and skew at SS | at most 350 and 80 ps | 77.6 and 77.2 ps, 3.8 and 4.7 ps | 105.4 and 103.7 ps, 56.0 and 54.3 ps with the FIFO write clocks 53.8 and 53.1 ps early |
+| Setup at SS; hold at FF | at least 0; at least +8 ps | +32.1 ps; +15.7 ps (eco7) | +27.4 ps in `func`, +565.0 ps in `shift`; +13.8 ps |
+| Region gates; gate enables at SS | within 120 ps; met, no exception | 31.4 to 57.4 ps; 367.3 ps | 31.1 to 77.3 ps; 313.0 ps, no exception |
+| SLVT cells | 0 | 0 | 0 (`make lp-slvt-none`) |
+| Static IR drop | at most 3% per rail | 1.61% | 1.60% VDD, 1.51% VSS |
+| Latency and throughput | at most 15 cycles, 8 samples per cycle | 12, at most 14; 8.000 | 12, at most 14; 8 |
+| Scan chains | at most 500 flops, each flushed | 12 of 55 to 461 | 12 of up to 460, each flushed in exactly its length |
+| Outline, pins and macros | release 1.1's | unchanged | equal to release 1.1's (drop-in check) |
+| Die and utilization | 20,290 um2, 48% at the floorplan | 20,175.8 um2 | 20,175.8 um2, **48.18%, missed** (as release 1.3) |
+| Sign-off | `SIGNOFF PASS` | 30 passed with `--release` (release5) | 29 passed with `--record` (lp6); `--release` not run |
+
 ## Tools
 
 The project needs the installed `signoff` command, which gives the sign-off verdict, and OpenROAD,
@@ -138,8 +164,9 @@ A stage runs again only when the content of its inputs changes.
 | `make eco-repair-markers-selftest`, `make eco-marker-classes` | the repair's marker reader on a good and a damaged report, and the classes of the 592 markers in release 1.1's database |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve) |
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `33fbf86` with an empty HOME in
-13 min 42 s (`ci: 10 passed, 0 failed`), beside run lp4 on 8 threads. For time it builds the
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `7466fcb` with an empty HOME in
+31 min 7 s (`ci: 10 passed, 0 failed`), beside run lp5's global placement and clock stage on 8
+threads (13 min 42 s at `33fbf86` beside run lp4's routing). For time it builds the
 1,125 MHz grade and release 1.4 only through global placement and stitching, each with its
 floorplan rules, utilization, drop-in check and `signoff --early`, and leaves their clock trees,
 routing and sign-off to `make release-1.3` and `make release`. The power comparison's self-test
@@ -151,7 +178,8 @@ routed databases (release 1.1's, release 1.2's and a clock stage's) that CI does
 
 Release 1.2 is signed off. Release 1.3 passed sign-off under the release bars in run release6,
 but it is not signed off, because its floorplan misses the 48% starting utilization. That miss
-stands in `signoff/pending` for releases 1.3 and 1.4. The items below bind release 1.3. The
+stands in `signoff/pending` for releases 1.3 and 1.4. Release 1.4 is open: it is not made yet,
+and it would carry the same utilization miss. The items below bind releases 1.3 and 1.4. The
 grade's own are told in `runs/g1125a.rst`, and the others, with every open item of releases 1.1
 and 1.2, in `runs/history.rst`.
 
@@ -162,4 +190,9 @@ and 1.2, in `runs/history.rst`.
 - The grade's clock report times the shift mode with release 1.1's shift constraints, which differ only in the crossings' bounds.
 - The grade keeps release 1.2's netlist, which was synthesized against the 1 GHz constraints, and sign-off notes that those are not among the grade's modes.
 - Four of 25 hand-written mutants of release 1.2's new logic survive its bench, which the grade uses unchanged. `make mutant-proofs-over-range` proves three of them equivalent at the ports and the fourth different only where the specification accepts either value.
+- Release 1.4 is not made: the clean-clone `make release` of one commit on 8 threads beside the locked limits has not run, so it has no `--release` verdict, no tag and no release commit. Its figures are run lp6's, in the working build, which took run lp5's hold ECO output and ran the clock trim again with the stage's own recipe.
+- Release 1.4's floorplan starts at 48.18%, the same miss with the same cause as release 1.3's (`signoff/pending`, row `tical_low_power-utilization`).
+- Release 1.4's clock trim is a fix after routing: routing left FIFO a's read clock 63.5 ps ahead of the median flop at SS (skew 84.1 ps with the SRAMs), and the trim adds 4 delay buffers planned from the extracted offsets and a buffer delay measured in run lp5. The clock stage's planned offset does not hold through routing on that pin, and the fix comes after routing rather than in the clock stage.
+- Release 1.4 keeps the 26 ps hold margin at the SRAM pins, and the margin was not derived again from `make hold-loss` on this database. No routed sizing stage was built, since sizing by slack saved about nothing at placement, so the refusal test of such a stage does not exist.
+- `lowpower/cts.tcl` and `lowpower/stitch.tcl` start as copies of release 1.1's scripts, because those scripts' keys are recorded for releases 1.1 to 1.3.
 - The hold buffer count is a report, not a gate. `make hold-buffer-count` prints its verdict against 250 buffers on scan paths and fails only when it cannot run.
