@@ -178,11 +178,13 @@ The target of 19.642 mW is met by 0.033 mW: the clock network gives almost all o
 The hold buffers number 410, 232 of them at SRAM pins (623 in release 1.2) and 115 on scan paths
 or mixed with scan (``make hold-buffer-count``).
 
-Of the own steps, 15 had passed when this record was written, and ``clock-slew-selftest``
-failed: moving the leaf buffer of the most flops by 35 um left release 1.4's larger leaves under
+Of the 18 own steps, 17 passed, among them ``lp-standby`` (standard cells 1.356 mW in the idle
+stretch against release 1.2's 1.663 mW, and 19.584 mW busy: an idle ratio of 6.92%),
+``lp-macro-offset``, ``lp-hold-buffer-limits``, ``lp-slvt-none``, the scan flush of the 12
+chains and ``routed-nets-selftest``. ``clock-slew-selftest`` failed: moving the leaf buffer of the most flops by 35 um left release 1.4's larger leaves under
 the 60 ps limit, so the bad input did not fail. The case now moves it 70 um, and the check then
-fails with 24 clock pins over the limit. ``lp-standby``, ``lp-macro-offset`` and
-``routed-nets-selftest`` had not ended.
+fails with 24 clock pins over the limit (``make lp-clock-slew-selftest``, run once after the
+record); the record's own steps have not run again as a whole since.
 
 The five worst paths of each mode are in ``runs/lp6_worst_paths.txt``. The worst in ``func`` at
 SS run from the register port's index into the coefficient staging registers (+27.4 to +28.9 ps),

@@ -110,7 +110,7 @@ clone, so none of these is a release figure.
 | Standard-cell power at full load (TT, `func`, busy window) | at most 90% of release 1.2's, 19.642 mW | 21.825 mW (r12_power) | **19.609 mW, 89.8%** (`make power-compare`, `runs/lp6_power.txt`) |
 | Sign-off total and macros | reported | 54.421 and 32.596 mW | 52.202 and 32.593 mW |
 | Standard-cell leakage at TT and SS | reported | 0.0270 and 0.2762 mW | 0.0260 and 0.2642 mW |
-| Standby standard-cell power and idle ratio | at most release 1.2's 1.663 mW; at most 15% | 1.663 mW; 7.63% | not read into this record: `make lp-standby` was still running when it was written |
+| Standby standard-cell power and idle ratio | at most release 1.2's 1.663 mW; at most 15% | 1.663 mW; 7.63% | 1.356 mW; 6.92% (`make lp-standby`, idle stretch at TT on the final netlist) |
 | Hold buffers | at most 430, at most 250 on scan paths | 858, 108 and 3 mixed on scan paths | 410, 112 and 3 mixed on scan paths |
 | `core_clk` skew and insertion at SS, SRAMs included | at most 80 and 350 ps | 36.0 and 270.5 ps (eco7) | 56.5 and 271.6 ps: flops spread 37.5 ps (budget 40), SRAMs 23.4 to 35.9 ps ahead of the median flop (budget 40) |
 | ADC clocks insertion and skew at SS | at most 350 and 80 ps | 77.6 and 77.2 ps, 3.8 and 4.7 ps | 105.4 and 103.7 ps, 56.0 and 54.3 ps with the FIFO write clocks 53.8 and 53.1 ps early |
