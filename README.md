@@ -170,7 +170,9 @@ threads (13 min 42 s at `33fbf86` beside run lp4's routing). On a clean clone of
 ended in 27 min 21 s with `ci: 9 passed, 1 failed`, beside run lp6's sign-off steps: the
 `clear_window` proof of the over-range mutant `clear_wins` gave no verdict within its 600 s limit
 (`UNDECIDED`, which counts as a failure), where the previous CI proved it in 299 s. Nothing that
-this proof reads changed between the two commits; CI was not run again before the session's end. For time it builds the
+this proof reads changed between the two commits. Run alone afterwards on the same clone, the
+proof passed in 364 s (`PROVED clear_window`); the whole of CI was not run again before the
+session's end, and the 600 s limit leaves less than a factor of two over that time. For time it builds the
 1,125 MHz grade and release 1.4 only through global placement and stitching, each with its
 floorplan rules, utilization, drop-in check and `signoff --early`, and leaves their clock trees,
 routing and sign-off to `make release-1.3` and `make release`. The power comparison's self-test
