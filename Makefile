@@ -177,7 +177,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/tical.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci ci-function ci-function-over-range ci-eco-patch ci-early ci-own docs-check
+.PHONY: ci ci-function ci-function-over-range ci-function-short-reset ci-eco-patch ci-early ci-own docs-check
 
 ci-function:
 	mkdir -p $(SIGNOFF_OUT)
@@ -186,6 +186,10 @@ ci-function:
 ci-function-over-range: eco-copy
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function-over-range
+
+ci-function-short-reset: sr-copy
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/tical_low_power.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function-short-reset
 
 # The ECO's netlist comparison on the stitched database: the unchanged
 # netlist must give an empty patch, and a damaged copy its known one. The
@@ -217,13 +221,14 @@ docs-check:
 
 ci:
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory eco-copy > $(SIGNOFF_OUT)/ci-eco-copy.log 2>&1
+	$(MAKE) --no-print-directory eco-copy sr-copy > $(SIGNOFF_OUT)/ci-eco-copy.log 2>&1
 	$(MAKE) --no-print-directory ci-grade CI_LOCK=$(SIGNOFF_OUT)/ci-synth.lock > $(SIGNOFF_OUT)/ci-grade.log 2>&1 & grade_job=$$!; \
 	$(MAKE) --no-print-directory ci-lp CI_LOCK=$(SIGNOFF_OUT)/ci-synth.lock > $(SIGNOFF_OUT)/ci-lp.log 2>&1 & lp_job=$$!; \
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-selftest mutant-proofs-over-range mutant-proofs-over-range-selftest \
 	  > $(SIGNOFF_OUT)/ci-proofs.log 2>&1 & proofs_job=$$!; \
 	$(MAKE) --no-print-directory ci-function-over-range > $(SIGNOFF_OUT)/ci-function-over-range.log 2>&1 & eco_function_job=$$!; \
+	$(MAKE) --no-print-directory ci-function-short-reset > $(SIGNOFF_OUT)/ci-function-short-reset.log 2>&1 & repair_function_job=$$!; \
 	  passed=0; failed=0; \
 	  count() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$1 failed"; fi; }; \
 	  if $(MAKE) --no-print-directory docs-check; then count docs-check 0; else count docs-check 1; fi; \
@@ -241,9 +246,10 @@ ci:
 	  if wait $$function_job; then count ci-function 0; else count ci-function 1; fi; \
 	  if wait $$proofs_job; then count mutant-proofs 0; else count mutant-proofs 1; fi; \
 	  if wait $$eco_function_job; then count ci-function-over-range 0; else count ci-function-over-range 1; fi; \
+	  if wait $$repair_function_job; then count ci-function-short-reset 0; else count ci-function-short-reset 1; fi; \
 	  if wait $$grade_job; then count ci-grade 0; else count ci-grade 1; fi; \
 	  if wait $$lp_job; then count ci-lp 0; else count ci-lp 1; fi; \
-	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-eco-patch ci-grade ci-lp; do \
+	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-function-short-reset ci-eco-patch ci-grade ci-lp; do \
 	    if [ -f $(SIGNOFF_OUT)/$$log.log ]; then echo "== $$log"; cat $(SIGNOFF_OUT)/$$log.log; fi; \
 	  done; \
 	  echo "ci: $$passed passed, $$failed failed"; \
@@ -252,6 +258,7 @@ include flow/backend.mk
 include flow/views.mk
 ifndef GRADE
 include eco/over_range/eco.mk
+include eco/short_reset/short_reset.mk
 include tests/mutant_proofs/over_range.mk
 endif
 include grade/grade.mk

@@ -1,8 +1,9 @@
-# Release 1.4: power recovery of the 1 GHz block
+# Releases 1.4 and 1.5: power recovery of the 1 GHz block
 #
-# Release 1.2's synthesized netlist, placed, clocked and routed anew at 1 GHz
-# on release 1.1's floorplan, with a clock stage of its own and power
-# recovery by slack. Each target lp-NAME runs target NAME of this Makefile in
+# Release 1.2's function with the short-reset repair (eco/short_reset),
+# placed, clocked and routed anew at 1 GHz on release 1.1's floorplan, with a
+# clock stage of its own and power recovery by slack. Release 1.4 is the same
+# flow on release 1.2's netlist, at its own commit. Each target lp-NAME runs target NAME of this Makefile in
 # release 1.4's own make (lowpower/settings.mk), as the speed grade does.
 
 LP_DIR       := build/low_power
@@ -11,7 +12,7 @@ LP_VIEWS_RUN ?= lp6
 
 ifndef GRADE
 
-LP_SYNTH_KEY := $(firstword $(shell echo '$(ECO_SYNTH_KEY) low power' | sha256sum))
+LP_SYNTH_KEY := $(firstword $(shell echo '$(SR_SYNTH_KEY) low power' | sha256sum))
 
 # The routed database's worst slew is 314.5 ps on extracted parasitics, on
 # 199 pins of the multiplier and coefficient buses, all under sign-off's
@@ -21,12 +22,12 @@ LP_SYNTH_KEY := $(firstword $(shell echo '$(ECO_SYNTH_KEY) low power' | sha256su
 # past sign-off's own limit, so that the routed database passes it unchanged
 # to the hold round. The setting goes on the command line because
 # flow/backend.mk sets it after lowpower/settings.mk.
-LP_MAKE = $(MAKE) --no-print-directory GRADE=lp ECO_MAX_SLEW=320 GRADE_NETLIST=$(ECO_SYNTH) BUILD=$(LP_DIR)/flow \
+LP_MAKE = $(MAKE) --no-print-directory GRADE=lp ECO_MAX_SLEW=320 GRADE_NETLIST=$(SR_SYNTH) BUILD=$(LP_DIR)/flow \
   SYNTH_KEY=$(LP_SYNTH_KEY) SIGNOFF_CONFIG=signoff/tical_low_power.toml SIGNOFF_OUT=$(LP_DIR)/signoff \
   VIEWS=$(LP_DIR)/views COMMITTED_VIEWS=$(LP_VIEWS) VIEWS_RUN=$(LP_VIEWS_RUN) \
-  BENCH=$(ECO_COPY)/tb/tical_tb.sv ID_VERSION=2
+  BENCH=$(SR_COPY)/tb/tical_tb.sv ID_VERSION=2
 
-lp-%: $(ECO_STAMPS)/eco_synth
+lp-%: $(SR_STAMPS)/sr_synth
 	$(LP_MAKE) $*
 
 endif
@@ -37,20 +38,20 @@ ifndef GRADE
 
 lp: lp-final
 
-lp-views: $(ECO_STAMPS)/eco_synth
+lp-views: $(SR_STAMPS)/sr_synth
 	$(LP_MAKE) grade-views-stage
 
-lp-signoff: $(ECO_STAMPS)/eco_synth $(STAMPS)/floorplan
+lp-signoff: $(SR_STAMPS)/sr_synth $(STAMPS)/floorplan
 	$(LP_MAKE) grade-signoff-steps REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
 
-lp-own: $(ECO_STAMPS)/eco_synth $(STAMPS)/floorplan
+lp-own: $(SR_STAMPS)/sr_synth $(STAMPS)/floorplan
 	$(LP_MAKE) grade-own-steps REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
 
-# Release 1.4 through global placement and stitching, with the floorplan
+# The flow through global placement and stitching, with the floorplan
 # rules, the utilization's listed miss, the drop-in check and the command's
 # early checks, as for the speed grade
 ci-lp:
-	$(ci_synth)
+	$(MAKE) --no-print-directory $(SR_STAMPS)/sr_synth
 	$(LP_MAKE) ci-grade-flow REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
 
 endif

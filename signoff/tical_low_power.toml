@@ -1,6 +1,6 @@
-# Release 1.4: release 1.2's function placed and routed anew for power at 1 GHz
+# Release 1.5: release 1.2's function with the short-reset repair, placed and routed anew for power at 1 GHz
 include = "signoff/tical.limits.toml"
-design = "designs/tical_over_range.json"
+design = "designs/tical_short_reset.json"
 patience = 3
 
 [vars]
