@@ -22,6 +22,10 @@ over_range_prove = $(OVER_RANGE_PROVE) --rtl $(OVER_RANGE_PROOFS_WORK)/$(1)/rtl 
 # proof lets clear_wins lose only a set on the clear's own edge, which lies after the pclk edge
 # that takes the COMMAND write and before pready rises, where the specification accepts either
 # value (test_mode low). Both proofs run on the patched copy as well.
+# The clear_wins proof took 299 s and 364 s alone and was still undecided after
+# 600 s beside a layout run's sign-off steps, so it gets a longer limit.
+CLEAR_WINS_PDR_SECONDS := 1500
+
 mutant-proofs-over-range: eco-copy
 	mkdir -p $(OVER_RANGE_PROOFS_WORK)
 	$(call over_range_copy,patched,)
@@ -34,7 +38,7 @@ mutant-proofs-over-range: eco-copy
 	$(call over_range_prove,detect_reset,trim_flag trim_flag_test_mode) || status=1; \
 	$(call over_range_prove,detect_load_all,trim_flag trim_flag_test_mode) || status=1; \
 	$(call over_range_prove,detect_qualifier,trim_flag) || status=1; \
-	$(call over_range_prove,clear_wins,clear_window) || status=1; \
+	PDR_SECONDS=$(CLEAR_WINS_PDR_SECONDS) $(call over_range_prove,clear_wins,clear_window) || status=1; \
 	cat $(addprefix $(OVER_RANGE_PROOFS_WORK)/,patched.log detect_reset.log detect_load_all.log \
 	  detect_qualifier.log clear_wins.log) | tee $(OVER_RANGE_PROOFS_WORK)/summary.log; \
 	exit $$status
