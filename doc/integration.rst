@@ -527,9 +527,9 @@ A channel is brought up in this order:
    the first valid vector (sections Input and alignment, and Valid vectors).
 #. Capture is armed with ``COMMAND.ARM`` when raw samples are wanted (section Capture buffer).
 
-The channel stops when ``acq_run`` is sampled low, and ``out_valid`` is low no later than the
-twelfth core cycle after that. ``COMMAND.STANDBY`` closes every clock region of the core, and only
-``rst_n`` ends standby.
+The channel stops when ``acq_run`` is sampled low, and ``out_valid`` is low from the eighth
+``core_clk`` edge after the one that samples it low. ``COMMAND.STANDBY`` closes every clock region
+of the core, and only ``rst_n`` ends standby.
 
 Registers
 ---------
@@ -543,7 +543,7 @@ where version 1 answered ``pslverr``. Nothing else at the ports or in the map ch
 written for version 1 sees bits 7:6 of ``STATUS`` read 0 until a full-scale sample arrives, and
 may ignore them. Each block decodes ``paddr[11:0]`` on its own, so the
 chip's APB decoder gives each of the four blocks its own ``psel``. An access to a core register
-holds ``pready`` low for about eight ``pclk`` cycles, and the chip's APB fabric must accept that
+holds ``pready`` low for at most five wait states, and the chip's APB fabric must accept that
 wait.
 
 Release 1.2

@@ -77,8 +77,8 @@ The alignment vector itself is never valid: it is only a tap input for the first
 vector after it is the first valid vector, and every later vector is valid until the channel stops.
 The FIFOs are read without a gap while the channel runs, so the vectors on either side of the valid
 stream are real samples and are used as tap inputs. After ``acq_run`` is sampled low, the vector
-being aligned in that cycle and every later one is not valid, and ``out_valid`` is low no later
-than the twelfth core cycle after that sample. ``out_valid`` is high for consecutive vectors with no gap
+being aligned in that cycle and every later one is not valid, and ``out_valid`` is low from the
+eighth ``core_clk`` edge after the one that samples ``acq_run`` low. ``out_valid`` is high for consecutive vectors with no gap
 from the first valid vector to the last.
 
 Trim
@@ -161,7 +161,9 @@ Six 256x32 macros hold 512 raw vectors of 96 bits (lane ``m`` in bits ``12m+11:1
 in order from the next valid vector on, until 512 are written, when ``CAP_DONE`` is set and
 ``CAP_ARMED`` clears. Armed while the channel is stopped, capture writes nothing until the channel
 runs. If the channel stops in mid-capture, capture resumes with the next valid vector of the next
-run. ``COMMAND.DISARM`` stops capture and keeps what has been written.
+run. ``COMMAND.DISARM`` stops capture and keeps what has been written. Capture takes each valid
+vector from the aligned vector register six ``core_clk`` edges before ``out_data`` launches it, so a
+vector captured just before ``rst_n`` may never leave on ``out_data``.
 
 Firmware reads vector ``v`` as three words (word ``w`` is bits ``32w+31:32w``) through ``CAP_ADDR``
 and ``CAP_DATA``. Each read of ``CAP_DATA`` advances ``CAP_ADDR`` by one word, and after word 2 to
@@ -171,9 +173,9 @@ Registers
 ---------
 
 All registers are 32 bits wide at word addresses. The identification register is answered in the
-``pclk`` domain. Every other register lives in the core and is reached through a handshake into
-``core_clk``, so an access to it takes about eight ``pclk`` cycles with ``pready`` low until the core
-answers. Unused bits read 0 and writes to them are ignored.
+``pclk`` domain, with one wait state. Every other register lives in the core and is reached through
+a handshake into ``core_clk``, so an access to it holds ``pready`` low for at most five wait states
+until the core answers. Unused bits read 0 and writes to them are ignored.
 
 This is version 2 of the register map, reported in ``ID``. Version 1 (release 1.1) has no
 over-range flags, so there ``STATUS`` bits 7:6 read 0 and a ``COMMAND`` write of 0x20 ends with
@@ -189,7 +191,7 @@ Address   Name            Access Fields
 0x010     ``COEF_ADDR``   RW     [7:0] word address in the coefficient macro, reset 0
 0x014     ``COEF_LO``     RW     write: stage bits 31:0; read: read the word at ``COEF_ADDR``, return bits 31:0
 0x018     ``COEF_HI``     RW     write: write the staged word at ``COEF_ADDR``; read: bits 63:32 of the last read; both advance ``COEF_ADDR``
-0x01C     ``CAP_ADDR``    RW     [8:0] vector, [17:16] word (0 to 2), reset 0
+0x01C     ``CAP_ADDR``    RW     [8:0] vector, [17:16] word (0 to 2; at 3 a ``CAP_DATA`` read returns 0), reset 0
 0x020     ``CAP_DATA``    RO     captured word at ``CAP_ADDR``, then ``CAP_ADDR`` advances
 ========= =============== ====== =====================================================================
 
@@ -199,7 +201,7 @@ Address   Name            Access Fields
 Bits   Field                 Meaning
 ====== ===================== ====================================================================================
 0      ``RUNNING``           the channel is started, aligning, locked or draining [0]
-1      ``LOCKED``            the half-banks are paired and valid vectors flow [0]
+1      ``LOCKED``            the half-banks are paired, from the pairing until ``acq_run`` is sampled low [0]
 2      ``SLIP``              sticky: a FIFO read distance left its window while locked [0]
 3      ``LOAD_BUSY``         a load or its swap is in progress [0]
 4      ``CAP_ARMED``         capture is armed and not done [0]
@@ -243,16 +245,24 @@ The four clocks are unrelated. Each reset is asserted at once, wherever it is se
 synchronously in each clock domain.
 
 ``rst_n`` resets the channel: sequencer, alignment, loader, capture state, standby and the core side
-of the register port. The channel stops at once and ``out_valid`` is low from the first ``core_clk``
-edge in reset. A ``pclk`` access that is waiting for the core when ``rst_n`` is asserted ends with
-``pslverr`` within three ``pclk`` cycles, and core registers answer with ``pslverr`` at once until the
-core is out of reset and the ``pclk`` side has seen it. ``rst_n`` is captured asynchronously in
-``pclk``, so a pulse of any width is seen there. ``CONFIG`` keeps its value, the pending coefficient
-bank returns to the identity, and the memories keep their contents.
+of the register port. It has no minimum width: a pulse of any width resets the channel as a long
+one does, and ``pclk`` sees it too. The channel stops at once and ``out_valid`` is low from the
+first ``core_clk`` edge in reset. A ``pclk`` access that is waiting for the core when ``rst_n`` is
+asserted ends with ``pslverr`` within three ``pclk`` cycles, and core registers answer with
+``pslverr`` after one wait state until the core is out of reset and the ``pclk`` side has seen it,
+for at most four ``pclk`` cycles after ``rst_n`` rises. ``COEF_ADDR``, the staged coefficient word,
+the word that a ``COEF_HI`` read returns and ``CAP_ADDR`` return to 0, as under ``presetn``, and
+``CONFIG`` keeps its value. The pending coefficient bank returns to the identity, and the memories
+keep their contents.
+
+The core leaves reset on the second ``core_clk`` edge after ``rst_n`` rises. A start then also waits
+until the write pointers of both half-banks are seen to move, so with ``acq_run`` held high
+``STATUS.RUNNING`` reads 1 from the sixth ``core_clk`` edge after ``rst_n`` rises, or from the
+seventh where a pointer synchronizer resolves late, and the channel starts on the edge after.
 
 ``presetn`` resets the ``pclk`` side of the register port and, through its own synchronizer in
 ``core_clk``, the core side of the handshake and the registers ``CONFIG``, ``COEF_ADDR``, the
-staged coefficient word and ``CAP_ADDR``. The channel, a load in progress and capture are not
+staged coefficient word, the word that a ``COEF_HI`` read returns and ``CAP_ADDR``. The channel, a load in progress and capture are not
 affected, and a running channel keeps the ``READ_OFFSET`` that it took at its start.
 
 After either reset both ends of the handshake start from the same state, so no transfer is replayed
@@ -261,7 +271,7 @@ answered normally once the core side is out of reset.
 
 ``STANDBY`` closes every clock region of the core, the control region included. Only ``rst_n`` ends
 standby. While in standby ``acq_run`` is ignored and every access other than to ``ID`` ends with
-``pslverr`` at once.
+``pslverr`` after one wait state.
 
 Settings and runs
 ~~~~~~~~~~~~~~~~~
@@ -271,11 +281,13 @@ copies ``READ_OFFSET`` once at its start, so a setting can never change under a 
 both half-banks use the same value.
 
 ``acq_run`` is registered on ``core_clk``. The channel starts in the cycle after it is first
-sampled high (after reset too) and stops when it is sampled low. A stop drains the pipeline, after
+sampled high and stops when it is sampled low. After ``rst_n`` the start waits for the core and the
+write pointers as described in section Clocking, reset and standby. A stop drains the pipeline, after
 which the data path's clock regions close. Up to and including the ninth ``core_clk`` edge after the
 one that samples ``acq_run`` low, ``out_data`` carries the corrected vectors that follow the last valid
 one, and it then holds the last of them until the channel starts again or ``rst_n`` is asserted.
-``STATUS.RUNNING`` stays 1 until the regions have closed.
+``STATUS.RUNNING`` stays 1 until the regions have closed, at the ninth ``core_clk`` edge after the one
+that samples ``acq_run`` low.
 
 Slip monitor
 ~~~~~~~~~~~~
@@ -343,16 +355,17 @@ APB access to the coefficient macro during a load          the access waits unti
 APB read of ``CAP_DATA`` while capture is armed            ``pslverr``, ``CAP_ADDR`` unchanged
 ``ARM`` while capture is armed                             capture restarts at index 0
 ``acq_run`` rises while a load reads its words               the start waits until the ten words are read
-``acq_run`` falls while a swap is pending                  the new set is used from the next run on
+``acq_run`` falls while a swap is pending                  the swap is made at the stop: ``ACTIVE_SET`` shows the new set and ``LOAD_BUSY`` clears before ``RUNNING`` reads 0, the vectors of the drain keep the old set, and the next run uses the new set from its first vector
 ``acq_run`` falls during a load                            the load completes, and the set is used from the next run
 ``acq_run`` falls during capture                           capture pauses until the next valid vector
-``acq_run`` rises while the channel drains                 the drain completes, and the channel starts as if ``acq_run`` had first been sampled high on the ninth edge after the one that sampled it low
+``acq_run`` rises while the channel drains                 the drain completes, and the channel starts as if ``acq_run`` had first been sampled high on the ninth edge after the one that sampled it low; a rise that is low again at that ninth edge is ignored
 ``rst_n`` during a load or capture                         both end; the pending bank returns to the identity
 ``presetn`` during a load, capture or run                  not affected
-``rst_n`` or ``presetn`` during an APB access              the access ends with ``pslverr`` (``rst_n``) or is dropped (``presetn``)
+``rst_n`` or ``presetn`` during an APB access              the access ends with ``pslverr`` (``rst_n``) or is dropped (``presetn``); it may or may not have taken effect, and nothing is carried out after the reset
 access in the first ``pclk`` cycle after ``presetn``       served normally
-access in the first ``pclk`` cycle after ``rst_n``         ``pslverr`` until the ``pclk`` side has seen the core out of reset
-``acq_run`` high in the first cycle after ``rst_n``        the channel starts in the next cycle
+access in the first ``pclk`` cycle after ``rst_n``         ``pslverr`` until the ``pclk`` side has seen the core out of reset, for at most four ``pclk`` cycles
+``acq_run`` high in the first cycle after ``rst_n``        ``STATUS.RUNNING`` reads 1 from the sixth or seventh ``core_clk`` edge after ``rst_n`` rises, once both write pointers are seen to move
 ``CONFIG`` write in the cycle in which the channel starts   ``pslverr``, because the start has already copied ``READ_OFFSET``
+``STANDBY`` written as ``acq_run`` is first sampled high     either ``STANDBY`` ends with ``pslverr`` and the channel starts, or ``STANDBY`` is accepted and the channel does not start
 ``CLEAR_OVER_RANGE`` and a flag set at the same edge       the flag stays set
 ========================================================== ==================================================
