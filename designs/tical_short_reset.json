@@ -75,16 +75,14 @@
       "+test=swap",
       "+test=capture",
       "+test=startstop",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_core +then=short_reset",
+      "+test=reset_apb +then=short_reset_apb",
       "+test=apb",
       "+test=phase",
       "+test=trim",
       "+test=standby",
       "+test=over_range",
-      "+test=flag_states",
-      "+test=short_reset",
-      "+test=short_reset_apb"
+      "+test=flag_states"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,14 +8,35 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  
  out=build/bench
 -tests=(workload swap capture startstop reset_core reset_apb apb phase trim standby over_range flag_states)
-+tests=(workload swap capture startstop reset_core reset_apb apb phase trim standby over_range flag_states short_reset short_reset_apb)
++tests=(workload swap capture startstop reset_core,short_reset reset_apb,short_reset_apb apb phase trim standby over_range flag_states)
  period_ns=1.0
  jobs=${JOBS:-4}
  
+@@ -75,7 +75,9 @@
+   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+     wait -n
+   done
+-  "$out/obj/bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" > "$out/run.$test.log" 2>&1 &
++  then=
++  [ "${test#*,}" != "$test" ] && then="+then=${test#*,}"
++  "$out/obj/bench" +verilator+seed+1 "+test=${test%%,*}" $then "+period_ns=$period_ns" > "$out/run.$test.log" 2>&1 &
+ done
+ wait
+ run_end=$(date +%s.%N)
 diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
 --- a/tb/tical_tb.sv
 +++ b/tb/tical_tb.sv
-@@ -264,6 +264,7 @@
+@@ -104,6 +104,9 @@
+ 
+   // run settings
+   string test_name = "";
++  // +then=NAME runs a second scenario in the same run, after the first
++  string then_name = "";
++  bit then_go = 1'b0;
+   bit configured = 1'b0;
+   bit started = 1'b0;
+   real period = 1.0;
+@@ -264,6 +267,7 @@
    int edges_b = 0;
  
    int marker_period = 16;
@@ -23,7 +44,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
    int next_marker = 8;
    int last_marker = -1000;
    bit marker_quiet = 1'b0;
-@@ -365,6 +366,8 @@
+@@ -365,6 +369,8 @@
      if (!marker_quiet && index >= next_marker) begin
        frame = 1'b1;
        next_marker = index + marker_period;
@@ -32,7 +53,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
        last_marker = index;
        if (swap_waiting) begin
          swap_waiting = 1'b0;
-@@ -566,6 +569,15 @@
+@@ -566,6 +572,15 @@
  
    always @(negedge rst_n) reset_hit = 1'b1;
  
@@ -48,7 +69,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
    function automatic longint to_ps(realtime value);
      return longint'(value * 1000.0 + 0.5);
    endfunction
-@@ -781,6 +793,9 @@
+@@ -781,6 +796,9 @@
                       launch, candidates.size(), candidates[0], lanes_text(expected_output(candidates[0])), lanes_text(out_data)));
      if (chosen != candidates[0])
        later_frame_starts++;
@@ -58,7 +79,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
      streaming = 1'b1;
      stream_stopped = 1'b0;
      stream_offset = start_offset;
-@@ -799,6 +814,9 @@
+@@ -799,6 +817,9 @@
      was_hit = reset_hit;
      reset_hit = 1'b0;
  
@@ -68,7 +89,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
      // reset
      if (reset_now || was_hit) begin
        if (reset_now) begin
-@@ -929,6 +947,7 @@
+@@ -929,6 +950,7 @@
    bit apb_dropped = 1'b0;
    int apb_waits = 0;
    bit apb_in_access = 1'b0;
@@ -76,7 +97,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
    realtime apb_done_time = 0.0;
    realtime apb_access_edge = 0.0;
    // pwdata driven in reads
-@@ -940,6 +959,9 @@
+@@ -940,6 +962,9 @@
    logic [11:0] request_address = '0;
    logic [31:0] request_data = '0;
  
@@ -86,7 +107,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
    // One master process serves every transfer, which keeps the compiled bench small.
    task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data, bit at_once = 1'b0);
      request_write = write;
-@@ -960,6 +982,7 @@
+@@ -960,6 +985,7 @@
          #(APB_DRIVE);
        end
        apb_dropped = 1'b0;
@@ -94,7 +115,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
        apb_error = 1'b0;
        apb_rdata = '0;
        apb_waits = 0;
-@@ -976,7 +999,7 @@
+@@ -976,7 +1002,7 @@
        forever begin
          @(negedge pclk);
          #(PCLK_PERIOD / 2.0 - APB_SAMPLE);
@@ -103,7 +124,27 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
            apb_dropped = 1'b1;
            break;
          end
-@@ -2523,6 +2546,278 @@
+@@ -1192,6 +1218,9 @@
+ 
+   task automatic bring_up();
+     #(1.3);
++    // A follow-on scenario resets a channel that has already run
++    if (epoch_first.size() > 0)
++      core_reset_assert();
+     rst_n = 1'b0;
+     presetn = 1'b0;
+     repeat (3) @(posedge pclk);
+@@ -1203,7 +1232,8 @@
+     expected_active = IDENTITY_SET;
+     wait_core_answers();
+     read_id();
+-    add_epoch(0, 0);
++    if (epoch_first.size() == 0)
++      add_epoch(0, 0);
+     reg_expect(ADDR_STATUS, STATUS_AFTER_RESET);
+     reg_expect(ADDR_CONFIG, 32'h0);
+     note($sformatf("out of reset, TAPS %0d", taps));
+@@ -2523,11 +2553,284 @@
      note($sformatf("%0d STATUS reads, %0d decide TRIM_OVER_RANGE and %0d OUT_OVER_RANGE", flag_reads, flag_decided[0], flag_decided[1]));
    endtask
  
@@ -129,7 +170,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
 +    int offsets [3] = '{2, 1, 0};
 +    int pulses = 0;
 +
-+    watchdog_limit = 200_000.0;
++    watchdog_limit = $realtime + 200_000.0;
 +    strict_restart = 1'b1;
 +    bring_up();
 +    marker_period = 4;
@@ -328,7 +369,7 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
 +    int id_waits;
 +    int core_waits;
 +
-+    watchdog_limit = 200_000.0;
++    watchdog_limit = $realtime + 200_000.0;
 +    strict_restart = 1'b1;
 +    marker_period = 5;
 +    marker_spread = 1;
@@ -382,7 +423,13 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
    // main
  
    initial begin
-@@ -2554,7 +2849,8 @@
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
++    void'($value$plusargs("then=%s", then_name));
+     if (!$value$plusargs("period_ns=%f", period))
+       period = 1.0;
+     if ($value$plusargs("seed=%d", seed))
+@@ -2554,12 +2857,21 @@
      join_none
  
      note($sformatf("test %s, core_clk period %0.3f ns", test_name, period));
@@ -390,15 +437,30 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
 +    if (!(test_name inside {"workload", "swap", "capture", "startstop", "reset_core", "reset_apb", "apb", "phase", "trim", "standby", "over_range", "flag_states",
 +                          "short_reset", "short_reset_apb"}))
        fail($sformatf("unknown test %s", test_name));
++    if (!(then_name inside {"", "short_reset", "short_reset_apb"}))
++      fail($sformatf("unknown follow-on test %s", then_name));
      started = 1'b1;
    end
-@@ -2666,5 +2962,21 @@
+ 
+   task automatic finish_run();
++    if (then_name != "" && !then_go) begin
++      note($sformatf("test %s done, test %s follows", test_name, then_name));
++      test_name = then_name;
++      then_go = 1'b1;
++      wait (1'b0);
++    end
+     repeat (20) @(posedge core_clk);
+     if (latency_samples == 0)
+       fail("no sample latency was measured");
+@@ -2666,5 +2978,25 @@
        finish_run();
      end
    end
 +
 +  initial begin
 +    wait (started);
++    if (then_name == "short_reset")
++      wait (then_go);
 +    if (test_name == "short_reset") begin
 +      test_short_reset();
 +      finish_run();
@@ -407,6 +469,8 @@ diff -ruN a/tb/tical_tb.sv b/tb/tical_tb.sv
 +
 +  initial begin
 +    wait (started);
++    if (then_name == "short_reset_apb")
++      wait (then_go);
 +    if (test_name == "short_reset_apb") begin
 +      test_short_reset_apb();
 +      finish_run();
