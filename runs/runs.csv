@@ -29,3 +29,4 @@ g1125a,92ab32b + eco/over_range,grade sign-off (record),+19.2,0,+10.5 (FF),0,0,6
 release6,92ab32b + eco/over_range,release 1.3 (make release; --release),+19.2,0,+10.5 (FF),0,0,6300.5,clean clone of 7dc440d from an empty build beside the locked limits with no commit pulled in; 1.1 and 1.2 stage keys as recorded; final DEF and views equal to g1125a; SIGNOFF PASS 30 passed; own checks 13 of 13; tagged v1.3
 lp5,92ab32b + eco/over_range,release 1.4 build to GDS (working build),,,,,,,make lp-final from an empty build on 8 threads at 4727223; clock trim by the timer's figure put 7 buffers and left FIFO a's read clock 9.8 ps late at SS; views failed the SRAM offset check; power check alone 19.611 mW of cells (89.9%)
 lp6,92ab32b + eco/over_range,release 1.4 sign-off (record),+27.4,0,+13.8 (FF),0,0,6083.5,lp5's hold ECO output with the clock trim planned from extracted offsets (4 buffers; cbc9bed); core_clk skew 56.5 ps with SRAMs; cells 19.609 mW (89.8%); 410 hold buffers; SIGNOFF PASS 29 passed; release not made
+release7,92ab32b + eco/over_range,release 1.4 (make release; --release),+27.4,0,+13.8 (FF),0,0,6083.5,clean clone of 2cb3e16 from an empty build beside the locked limits with no commit pulled in; 1.1 to 1.3 stage keys as recorded; final database and views equal to lp6; SIGNOFF PASS 30 passed; own checks 17 of 17; cells 19.609 mW (89.8%); tagged v1.4
