@@ -110,7 +110,7 @@ drop-in-check-selftest: drop-in-check
 # the grade is a drop-in, and the miss is listed. The check must report
 # exactly that figure: any other result, a pass included, stops the build so
 # that the listing is revisited.
-GRADE_UTILIZATION_MISS := 48.18
+GRADE_UTILIZATION_MISS ?= 48.18
 
 .PHONY: grade-utilization grade-utilization-selftest
 

@@ -290,8 +290,14 @@ proc median_location { iterms } {
     lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
     lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
   }
-  set middle [expr { [llength $xs] / 2 }]
-  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+  # An even count takes the mean of the two middle values, so that a driver
+  # of two far loads stands between them rather than on one of them.
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set upper [expr { [llength $xs] / 2 }]
+  set lower [expr { ([llength $xs] - 1) / 2 }]
+  return [list [expr { ([lindex $xs $lower] + [lindex $xs $upper]) / 2 }] \
+    [expr { ([lindex $ys $lower] + [lindex $ys $upper]) / 2 }]]
 }
 
 set moved_leaves 0
@@ -336,7 +342,10 @@ set_propagated_clock [all_clocks]
 # R0 branch drove 21 leaves 40 um away, at 95 ps once routed). With the design
 # routed globally, the driver of each tree net whose slowest load passes
 # 60 ps at SS moves to the median of its loads, and this repeats while any
-# such net is left. A driver that already stands there is sized up instead.
+# such net is left, up to eight passes. A driver that already stands there is
+# sized up instead. The first run must settle every branch, since only the
+# padding after it balances them (run lp7: repeaters added in the second run
+# left R0 15 ps later than the other regions).
 # It runs again once padding and sizing have loaded the branches, and then
 # moves a driver only when the largest size is not enough, because a move at
 # that point upsets the balance: moving the R4 root and a branch below it
@@ -374,8 +383,35 @@ proc split_branch { driver loads } {
   return $twin
 }
 
-proc place_branch_buffers { may_move } {
-  for { set pass 1 } { $pass <= 5 } { incr pass } {
+# Upper branches
+# A driver of a few loads stands between far branches (R0 spans the die
+# from west to east). Moving it or giving it a twin only moves the long wire
+# onto the net that feeds it, so it is sized up where it stands, and at the
+# largest size each of its loads is fed through a repeater halfway along.
+# Every load gets one, near or far, so that its branches stay equal.
+set repeat_index 0
+proc repeat_loads { driver loads } {
+  global repeat_index
+  set box [$driver getBBox]
+  set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set master [[ord::get_db] findMaster [lindex $::env(LEAF_BUFFERS) end]]
+  set output [[$driver findITerm Y] getNet]
+  set repeaters {}
+  foreach iterm $loads {
+    set load_box [[$iterm getInst] getBBox]
+    set load_x [expr { ([$load_box xMin] + [$load_box xMax]) / 2 }]
+    set load_y [expr { ([$load_box yMin] + [$load_box yMax]) / 2 }]
+    set x [expr { ($load_x + $driver_x) / 2 - [$master getWidth] / 2 }]
+    set y [expr { ($load_y + $driver_y) / 2 - [$master getHeight] / 2 }]
+    lappend repeaters [insert_clock_buffer clock_repeat_$repeat_index [$master getName] $output [list $iterm] $x $y]
+    incr repeat_index
+  }
+  return $repeaters
+}
+
+proc place_branch_buffers { may_move passes } {
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
     clock_global_route
     set slow_nets [slow_clock_nets 60.0]
     puts "Branch pass $pass: [llength $slow_nets] tree nets over 60 ps"
@@ -391,11 +427,16 @@ proc place_branch_buffers { may_move } {
       set sizes $::env(LEAF_BUFFERS)
       set next [expr { [lsearch $sizes [$master getName]] + 1 }]
       set stays [expr { !$may_move || $offset < 3 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+      set few [expr { [llength $loads] <= 4 }]
       if { ![string match BUF* [$master getName]] } {
         puts [format "  %s is a region gate and stays, %.1f ps for its %d loads" [$driver getName] $slew [llength $loads]]
-      } elseif { $stays && $next > 0 && $next < [llength $sizes] } {
+      } elseif { ($stays || $few) && $next > 0 && $next < [llength $sizes] } {
         replace_cell [$driver getName] [lindex $sizes $next]
         puts [format "  %s sized up to %s for its %d loads, %.1f ps" [$driver getName] [lindex $sizes $next] [llength $loads] $slew]
+      } elseif { $few && $next == [llength $sizes] } {
+        set repeaters [repeat_loads $driver $loads]
+        puts [format "  %s at the largest size feeds %d of its %d loads through repeaters, %.1f ps" [$driver getName] \
+          [llength $repeaters] [llength $loads] $slew]
       } elseif { $stays && $next == [llength $sizes] } {
         set twin [split_branch $driver $loads]
         puts [format "  %s at the largest size split with %s over its %d loads, %.1f ps" [$driver getName] \
@@ -408,7 +449,7 @@ proc place_branch_buffers { may_move } {
     detailed_placement
   }
 }
-place_branch_buffers 1
+place_branch_buffers 1 8
 estimate_parasitics -placement
 
 # Macro clock offset
@@ -614,7 +655,7 @@ foreach gate $gates {
   trim_size [lindex [tree_buffers $gated] 0] $::env(GATE_BUFFER_SIZES) [list median_arrival $gated] $target
 }
 detailed_placement
-place_branch_buffers 0
+place_branch_buffers 0 5
 estimate_parasitics -placement
 
 write_db $::env(BUILD_DIR)/7_cts_tree.odb

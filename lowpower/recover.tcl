@@ -170,9 +170,11 @@ puts [format "Recovery at %s: %d candidates, setup %.1f ps, hold %.1f ps, %d sle
 
 # Resizing rounds
 set resized {}
+set round_changes {}
 set refused_slack 0
 set refused_slew 0
 for { set round 1 } { $round <= $rounds } { incr round } {
+  set changes {}
   set ranked {}
   foreach inst $candidates {
     if { ![dict exists $smaller [[$inst getMaster] getName]] } {
@@ -213,12 +215,38 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     } else {
       dict set resized $name [list [lindex [dict get $resized $name] 0] $to]
     }
+    lappend changes [list $name $from]
     incr changed
   }
+  lappend round_changes $changes
   puts "Round $round: $changed cells resized"
   if { $changed == 0 } {
     break
   }
+}
+
+# Rounds taken back
+# A resize is judged by the slack through its own cell, but its input pins
+# also load the nets of other paths, and the worst path can then lose a few
+# hundredths of a picosecond (run lp7 at the clock stage). Whole rounds are
+# taken back, the last first, until setup is at its bound again.
+set bound [expr { min($margin, $start_slack) }]
+set end_slack [worst_slack max]
+while { $end_slack < $bound && [llength $round_changes] > 0 } {
+  set changes [lindex $round_changes end]
+  set round_changes [lrange $round_changes 0 end-1]
+  foreach change [lreverse $changes] {
+    lassign $change name from
+    resize $name $from
+    if { [lindex [dict get $resized $name] 0] == $from } {
+      dict unset resized $name
+    } else {
+      dict set resized $name [list [lindex [dict get $resized $name] 0] $from]
+    }
+  }
+  set end_slack [worst_slack max]
+  puts [format "Round %d taken back: %d cells, setup %.1f ps" [expr { [llength $round_changes] + 1 }] \
+    [llength $changes] $end_slack]
 }
 
 # Electrical limits
@@ -229,8 +257,7 @@ if { [sta::max_slew_violation_count] > $start_slew_violations ||
   utl::error FLW 60 "Power recovery left [sta::max_slew_violation_count] slew and\
     [sta::max_capacitance_violation_count] capacitance violations, from $start_slew_violations and $start_cap_violations"
 }
-set end_slack [worst_slack max]
-if { $end_slack < min($margin, $start_slack) } {
+if { $end_slack < $bound } {
   report_checks -path_delay max -digits 1 -fields {slew cap}
   utl::error FLW 61 [format "Power recovery left setup at %.1f ps, under the margin of %.1f ps" $end_slack $margin]
 }
