@@ -509,7 +509,11 @@ low, may be asserted at any time, and are released synchronously in each domain 
 What each reset alone does, and how an access that meets it ends, is given in the specification
 (Tomtit-TICAL interface, sections Clocking, reset and standby, and Requests that meet). The control
 registers reset synchronously behind the reset synchronizers, so all four clocks must run while a
-reset is asserted and released.
+reset is asserted and released. Releases 1.1 to 1.4 can restart the channel on FIFO entries
+written before the reset after an ``rst_n`` pulse shorter than about 2.5 ns with ``acq_run`` high,
+so with those releases ``rst_n`` must be held low for at least 5 ns, the shortest pulse that
+their testbench gives in mid-traffic. The specification's rule that ``rst_n`` has no minimum
+width holds from release 1.5, which repairs this.
 
 A channel is brought up in this order:
 
@@ -697,8 +701,9 @@ Power recovery at 1 GHz (release 1.4)
 Release 1.4 is release 1.2's function at 1 GHz, placed and routed anew from release 1.2's
 synthesized netlist for the chip's power budget, and it replaces release 1.2's views in the chip.
 Register map version 2, 12 cycles of latency and eight samples per cycle are release 1.2's. The
-figures below are from run lp6 in the working build. Release 1.4 is not yet made from a clean
-clone, and its views in ``views/low_power/`` name run lp6 in their header.
+figures below are from run lp6 in the working build, whose final database run release7 built
+again, byte for byte, by ``make release`` of ``2cb3e16`` in a clean clone. Release 1.4's views
+are committed at that commit, in ``views/low_power/``, and name run lp6 in their header.
 
 Its outline, pins, pin order, pin layers and macro placement equal release 1.1's (the project's
 drop-in check), so ``views/low_power/tical.lef`` has the same pins as release 1.2's and differs

@@ -8,7 +8,7 @@
 
 LP_DIR       := build/low_power
 LP_VIEWS     := views/low_power
-LP_VIEWS_RUN ?= lp6
+LP_VIEWS_RUN ?= lp7
 
 ifndef GRADE
 

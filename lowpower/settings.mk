@@ -6,7 +6,7 @@ empty :=
 space := $(empty) $(empty)
 
 # Utilization at the floorplan
-# The repaired netlist holds 6,215.6 um2 of cells, 82.7 um2 more than release
+# The repaired netlist holds 6,215.6 um2 of cells, 82.6 um2 more than release
 # 1.2's: the repair adds 34 cells in the sequencer, and synthesis maps the
 # untouched skew and trim lanes with 2 to 3% more cells. On release 1.1's
 # outline the floorplan starts at 48.60%, and the miss is listed.

@@ -24,7 +24,11 @@ release 1.1's stage scripts and three steps of its own that move the slowest cel
 paths to SLVT (`grade/`). Release 1.4 is the 1 GHz block of release 1.2 placed and routed anew
 for the chip's power budget (`lowpower/`): the same netlist, outline, pins and macros, a denser
 placement, scan chains ordered by placement, larger leaf clusters, SRAM clocks early by a planned
-offset in place of hold buffers, and sizing by slack.
+offset in place of hold buffers, and sizing by slack. Release 1.5 is release 1.4's flow on release
+1.2's function with the repair of short `rst_n` pulses (`eco/short_reset/`): after a pulse
+shorter than about 2.5 ns with `acq_run` high, releases 1.1 to 1.4 can restart the channel on
+FIFO entries written before the reset. The repair is a patch that `make` applies to the
+over-range copy, and release 1.4's flow places and routes the result anew.
 
 ![Routed tical at 1,125 MHz, run g1125a](runs/img/g1125a_routed.png)
 
@@ -36,22 +40,30 @@ offset in place of hold buffers, and sizing by slack.
 | 1.1 | `a92b8d2` | the frozen RTL of `92ab32b` with a swept netlist, the outline at 48%, chains by clock region and hold of at least +8 ps at FF | `make release` at its commit, or `make views` and `make signoff` in a later checkout |
 | 1.2 | `6c83cd3` | release 1.1's database with register map version 2, made as a functional ECO | `make release` at its commit, or `make release-1.2` in a later checkout, which builds both databases and both sets of views and runs `signoff run signoff/tical_over_range.toml --release` |
 | 1.3 | `7dc440d` | the 1,125 MHz speed grade of release 1.2 | `make release` at its commit, or `make release-1.3` in a later checkout, which builds the grade and its views and runs `signoff run signoff/tical_1125.toml --release` beside the grade's own checks |
-| 1.4 | not made yet | release 1.2's function at 1 GHz, placed and routed anew for power, a drop-in for release 1.2 | `make release`, which builds it and its views, runs `signoff run signoff/tical_low_power.toml --release` beside its own checks, compares its cell power with release 1.2's, and first checks that the stage keys of releases 1.1 to 1.3 are those recorded in `runs/release_keys.txt` |
+| 1.4 | `2cb3e16` (`v1.4`) | release 1.2's function at 1 GHz, placed and routed anew for power, a drop-in for release 1.2 | `make release` at its commit, which builds it and its views, runs `signoff run signoff/tical_low_power.toml --release` beside its own checks, compares its cell power with release 1.2's, and first checks that the stage keys of releases 1.1 to 1.3 are those recorded in `runs/release_keys.txt` |
+| 1.5 | not made yet | release 1.4's flow on release 1.2's function with the short-reset repair, a drop-in for release 1.2 | `make release`, as for release 1.4, once its layout meets its own clock budgets (see Open items) |
 
 Check out the release's commit in a clean folder and build on 8 threads. `NUM_CORES` is 8 by
 default, and the flow repeats its results only at a fixed thread count.
 
     git clone <repository> tical && cd tical
-    git checkout 7dc440d        # release 1.3, 6c83cd3 for 1.2, a92b8d2 for 1.1
+    git checkout 2cb3e16        # release 1.4, 7dc440d for 1.3, 6c83cd3 for 1.2, a92b8d2 for 1.1
     make release
 
 Releases 1.1 to 1.3 build from any later checkout as they did, since their stage keys are
 unchanged: `make release-1.2` builds releases 1.1 and 1.2, and `make release-1.3` the grade. In
-run release5 the stages took 61.0 min for release 1.1's database and 58.0 min for the ECO, and in
-run release6 74.5 min for the whole of release 1.3. The text views of each release are
+run release5 the stages took 61.0 min for release 1.1's database and 58.0 min for the ECO, in
+run release6 74.5 min for the whole of release 1.3, and in run release7 106 min for the whole of
+release 1.4. Release 1.4 builds only at its own commit, because the low-power flow now takes the
+repaired netlist and has a changed clock stage and power recovery.
+
+Only release 1.5 carries the short-reset repair. Releases 1.1 to 1.4 keep the fault: after a
+`rst_n` pulse shorter than about 2.5 ns with `acq_run` high, the channel can restart on FIFO
+entries written before the reset (`runs/lp7.rst`). The specification describes the repaired
+function. The text views of each release are
 committed, release 1.1's in `views/`, release 1.2's in `views/over_range/`, release 1.3's in
 `views/tical_1125/` and release 1.4's in `views/low_power/`, and the integration notes say how to
-use them.
+use them. Release 1.5 has no committed views yet.
 
 ## Targets and results
 
@@ -102,8 +114,9 @@ Release 1.4's figures are from run lp6 (`runs/lp6.rst`) in the working build on 
 lp5's stages to the hold ECO, built from an empty folder at `4727223`, the clock trim of
 `cbc9bed`, and the final stage, views and sign-off record of `64f8bb4`. Release 1.2's figures
 beside them are from the same commands on release 1.2's final database (run r12_power for power,
-`runs/power_release12.rst`; run eco7 for the rest). Release 1.4 is not yet made from a clean
-clone, so none of these is a release figure.
+`runs/power_release12.rst`; run eco7 for the rest). Run release7 (`runs/release7.rst`) made
+release 1.4 by `make release` of `2cb3e16` in a clean clone beside the locked limits, and its
+final database and views equal run lp6's.
 
 | Target | Limit | Release 1.2 | Release 1.4 (lp6) |
 | --- | --- | --- | --- |
@@ -122,7 +135,17 @@ clone, so none of these is a release figure.
 | Scan chains | at most 500 flops, each flushed | 12 of 55 to 461 | 12 of up to 460, each flushed in exactly its length |
 | Outline, pins and macros | release 1.1's | unchanged | equal to release 1.1's (drop-in check) |
 | Die and utilization | 20,290 um2, 48% at the floorplan | 20,175.8 um2 | 20,175.8 um2, **48.18%, missed** (as release 1.3) |
-| Sign-off | `SIGNOFF PASS` | 30 passed with `--release` (release5) | 29 passed with `--record` (lp6); `--release` not run |
+| Sign-off | `SIGNOFF PASS` | 30 passed with `--release` (release5) | 29 passed with `--record` (lp6), 30 with `--release` (release7) |
+
+Release 1.5 is not made. Run lp7 (`runs/lp7.rst`) built it to GDS in the working build with the
+flow of `28bb695`, and `signoff run signoff/tical_low_power.toml` without `--record` passed 28
+checks, failing only `rebuilt` (no views of run lp7 were written) and `record` (which holds run
+lp6's figures). It misses three of release 1.4's targets: its cells draw 19.902 mW, 91.2% of
+release 1.2's (`runs/lp7_power.txt`), because synthesis of the repaired copy maps the untouched
+skew and trim lanes with more cells (50,909 cells against 49,844); the `core_clk` flops spread
+over 48.5 ps at SS against the budget of 40 ps; and the coefficient SRAM's clock comes 15.1 ps
+after the median flop at FF, where at most 5 ps is allowed. Its setup is +46.6 ps at SS, hold
++12.6 ps at FF, and the floorplan starts at 48.60%.
 
 ## Tools
 
@@ -138,22 +161,23 @@ A stage runs again only when the content of its inputs changes.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants for both configurations (release 1.1's RTL and the ECO's patched copy), the mutant proofs of both releases with their self-tests, flow through stitching, floorplan and constraint checks, the ECO comparison's cases on the stitched database, `signoff --early`, own checks, and the 1,125 MHz grade through stitching with its floorplan rules, utilization, drop-in check and `signoff --early` |
+| `make ci` | the test command: function checks with mutants for three configurations (release 1.1's RTL with coverage, the ECO's patched copy, and the repaired copy of release 1.5), the mutant proofs of both releases with their self-tests, flow through stitching, floorplan and constraint checks, the ECO comparison's cases on the stitched database, `signoff --early`, own checks, and the 1,125 MHz grade and the low-power flow each through stitching with its floorplan rules, utilization, drop-in check and `signoff --early` |
 | `make place`, `make final`, `make views` | release 1.1's database to detailed placement, to GDS, and its hand-off views in `build/views` |
 | `make eco-copy`, `make eco-synth` | the patched RTL and bench in `build/eco/over_range/src`, and its synthesis with the frozen script |
 | `make eco-final`, `make eco-views` | the ECO on release 1.1's database to GDS, and its views in `build/eco/over_range/views` |
 | `make eco-route`, `make eco-repair` | the held-net route to the spliced database, and the repair rounds after it, which resume after the last round kept |
 | `make signoff`, `make eco-signoff` | `signoff run --record` on `signoff/tical.toml` or `signoff/tical_over_range.toml`, then the own checks and the scan and reset simulations |
-| `make release` | release 1.4: its build, views, own checks, `signoff run --release` and the power comparison with release 1.2, after the stage keys of releases 1.1 to 1.3 against `runs/release_keys.txt` |
+| `make release` | release 1.5: its build, views, own checks, `signoff run --release` and the power comparison with release 1.2, after the stage keys of releases 1.1 to 1.3 against `runs/release_keys.txt` (release 1.4 at `2cb3e16`) |
+| `make sr-copy`, `make sr-synth` | the repaired RTL and bench in `build/eco/short_reset/src` (the over-range copy with the patches of `eco/short_reset/`), and its synthesis with the frozen script |
 | `make release-1.3` | release 1.3: the grade, its views, its own checks and `signoff run --release` |
 | `make release-1.2` | release 1.2 with release 1.1's rebuilt views compared, and `signoff run --release` |
 | `make grade-NAME` | target NAME of the release 1.1 flow in the grade's own make and folder (`build/grade_1125`), for example `grade-route`, `grade-final`, `grade-slvt-share` |
 | `make grade-views`, `make grade-commit-views`, `make grade-signoff` | the grade's views, their copy into `views/tical_1125/`, and `signoff run --record` on `signoff/tical_1125.toml` with the grade's own checks |
 | `make ci-grade`, `make grade-drop-in-check-selftest`, `make grade-utilization` | the grade through stitching with its floorplan rules, the drop-in check against release 1.1's floorplan (run `make floorplan` first), and the utilization's listed miss |
 | `make release-keys-check`, `make release-keys-selftest` | the stage keys of releases 1.1 to 1.3 against the recorded ones, and the check on a changed key |
-| `make lp-NAME` | target NAME of the release 1.1 flow in release 1.4's own make and folder (`build/low_power`), for example `lp-place`, `lp-cts`, `lp-final` |
-| `make lp-views`, `make lp-commit-views`, `make lp-signoff`, `make lp-own` | release 1.4's views, their copy into `views/low_power/`, `signoff run --record` on `signoff/tical_low_power.toml` with its own checks, and the own checks alone |
-| `make ci-lp` | release 1.4 through global placement and stitching, with its floorplan rules, utilization, drop-in check and `signoff --early` |
+| `make lp-NAME` | target NAME of the release 1.1 flow in the low-power flow's own make and folder (`build/low_power`), for example `lp-place`, `lp-cts`, `lp-final`, on the repaired netlist |
+| `make lp-views`, `make lp-commit-views`, `make lp-signoff`, `make lp-own` | the low-power flow's views, their copy into `views/low_power/`, `signoff run --record` on `signoff/tical_low_power.toml` with its own checks, and the own checks alone |
+| `make ci-lp`, `make ci-function-short-reset` | the low-power flow through global placement and stitching, with its floorplan rules, utilization, drop-in check and `signoff --early`; and `signoff --only lock,design,bench,mutants` on the repaired copy |
 | `make power-compare`, `make power-compare-listed`, `make power-compare-selftest`, `make power-base` | the cell power of a sign-off run against release 1.2's (`runs/power_release12.json`), the same with a miss of the 90% target listed, the comparison's bad inputs, and the summary's regeneration from release 1.2's sign-off run |
 | `make macro-offset`, `make hold-loss` | the SRAM clocks' offset from their flops at SS and FF, and the hold slack lost from the clock stage to extraction by endpoint class (`-selftest` adds the bad inputs) |
 | `make commit-views`, `make eco-commit-views` | copy the current run's text views into `views/` or `views/over_range/` |
@@ -162,7 +186,7 @@ A stage runs again only when the content of its inputs changes.
 | `make check-views`, `make pin-map`, `make hold-buffer-count`, `make unloaded-cells` | own checks on the current build (`-selftest` adds the bad inputs) |
 | `make mutant-proofs`, `make mutant-proofs-over-range` | proofs behind two surviving mutants of release 1.1 and four of release 1.2 (`-selftest` runs them where they must fail) |
 | `make eco-repair-markers-selftest`, `make eco-marker-classes` | the repair's marker reader on a good and a damaged report, and the classes of the 592 markers in release 1.1's database |
-| `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve) |
+| `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve, and `build/eco/short_reset/src/tb/run.sh` the repaired bench's twelve, of which `reset_core` and `reset_apb` go on into `short_reset` and `short_reset_apb`) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `7466fcb` with an empty HOME in
 31 min 7 s (`ci: 10 passed, 0 failed`), beside run lp5's global placement and clock stage on 8
@@ -182,10 +206,11 @@ routed databases (release 1.1's, release 1.2's and a clock stage's) that CI does
 
 ## Open items
 
-Release 1.2 is signed off. Release 1.3 passed sign-off under the release bars in run release6,
-but it is not signed off, because its floorplan misses the 48% starting utilization. That miss
-stands in `signoff/pending` for releases 1.3 and 1.4. Release 1.4 is open: it is not made yet,
-and it would carry the same utilization miss. The items below bind releases 1.3 and 1.4. The
+Release 1.2 is signed off. Releases 1.3 and 1.4 passed sign-off under the release bars in runs
+release6 and release7, but they are not signed off, because their floorplans miss the 48%
+starting utilization, which stands in `signoff/pending`. Release 1.5, the short-reset repair,
+is open: it is not made, and run lp7 misses the targets named above. The items below bind
+releases 1.3 to 1.5. The
 grade's own are told in `runs/g1125a.rst`, and the others, with every open item of releases 1.1
 and 1.2, in `runs/history.rst`.
 
@@ -196,8 +221,10 @@ and 1.2, in `runs/history.rst`.
 - The grade's clock report times the shift mode with release 1.1's shift constraints, which differ only in the crossings' bounds.
 - The grade keeps release 1.2's netlist, which was synthesized against the 1 GHz constraints, and sign-off notes that those are not among the grade's modes.
 - Four of 25 hand-written mutants of release 1.2's new logic survive its bench, which the grade uses unchanged. `make mutant-proofs-over-range` proves three of them equivalent at the ports and the fourth different only where the specification accepts either value.
-- Release 1.4 is not made: the clean-clone `make release` of one commit on 8 threads beside the locked limits has not run, so it has no `--release` verdict, no tag and no release commit. Its figures are run lp6's, in the working build, which took run lp5's hold ECO output and ran the clock trim again with the stage's own recipe.
-- Release 1.4's floorplan starts at 48.18%, the same miss with the same cause as release 1.3's (`signoff/pending`, row `tical_low_power-utilization`).
+- Releases 1.1 to 1.4 carry the short-reset fault. Release 1.5 repairs it in the RTL and the bench (`eco/short_reset/`), but its layout (run lp7) misses release 1.4's power target and two of its clock budgets, so it has no views, no `--release` verdict and no tag. A repair spliced into release 1.2's netlist by register name, as release 1.2's ECO did, would keep the skew and trim lanes as they are. The clock stage's region balance does not hold through routing for R4, and the coefficient SRAM's feed from R5's gate driver is late at FF.
+- The short-reset repair counts on every clock running at its rate while `rst_n` is asserted and released, as the integration notes require: the pointers are trusted from the sixth `core_clk` edge after the rise because each writer takes its reset value within one period. A half-bank clock that stops across a reset is outside the repair.
+- The register port's synchronizers were checked against short `rst_n` and `presetn` pulses by `short_reset_apb` and by reading the RTL, and left as they are. The `pclk` side takes `core_ready` through a synchronizer that may still hold a sample from before the reset, which is harmless only because the core is ready again before the third `pclk` edge after `rst_n` rises at the rated clocks. For a pulse of a few tens of picoseconds the core side's first sample of the request toggle after the reset could be metastable, which RTL simulation cannot show.
+- Release 1.4's floorplan starts at 48.18% and release 1.5's at 48.60% (`signoff/pending`, row `tical_low_power-utilization`), on release 1.1's outline.
 - Release 1.4's clock trim is a fix after routing: routing left FIFO a's read clock 63.5 ps ahead of the median flop at SS (skew 84.1 ps with the SRAMs), and the trim adds 4 delay buffers planned from the extracted offsets and a buffer delay measured in run lp5. The clock stage's planned offset does not hold through routing on that pin, and the fix comes after routing rather than in the clock stage.
 - Release 1.4 keeps the 26 ps hold margin at the SRAM pins, and the margin was not derived again from `make hold-loss` on this database. No routed sizing stage was built, since sizing by slack saved about nothing at placement, so the refusal test of such a stage does not exist.
 - `lowpower/cts.tcl` and `lowpower/stitch.tcl` start as copies of release 1.1's scripts, because those scripts' keys are recorded for releases 1.1 to 1.3.
