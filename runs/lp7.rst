@@ -122,6 +122,12 @@ bench figures not yet recorded. The project's own macro offset check failed on t
      - 206,256 um
      - 209,187 um
 
+``make lp-own`` passed 17 of its 18 steps and failed ``lp-macro-offset`` on the two budgets above.
+Among the passed: 421 hold buffers (limit 430) with 115 on scan paths (limit 250), standby at
+1.431 mW of standard cells (limit 1.663 mW) with an idle ratio of 7.20%, no SLVT cell, the scan
+shift simulation of the 12 chains, the reset simulation, and the drop-in check on the final
+database.
+
 The cell power rises with the netlist. The repair itself adds 34 cells to the sequencer, but
 synthesis of the repaired copy mapped the untouched skew lanes with about 130 more cells each and
 the trim lanes with about 17 more, so the new netlist holds 82.6 um2 more of cells. A repair that

@@ -188,16 +188,12 @@ A stage runs again only when the content of its inputs changes.
 | `make eco-repair-markers-selftest`, `make eco-marker-classes` | the repair's marker reader on a good and a damaged report, and the classes of the 592 markers in release 1.1's database |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve, and `build/eco/short_reset/src/tb/run.sh` the repaired bench's twelve, of which `reset_core` and `reset_apb` go on into `short_reset` and `short_reset_apb`) |
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `7466fcb` with an empty HOME in
-31 min 7 s (`ci: 10 passed, 0 failed`), beside run lp5's global placement and clock stage on 8
-threads (13 min 42 s at `33fbf86` beside run lp4's routing). On a clean clone of `84b5a65` it
-ended in 27 min 21 s with `ci: 9 passed, 1 failed`, beside run lp6's sign-off steps: the
-`clear_window` proof of the over-range mutant `clear_wins` gave no verdict within its 600 s limit
-(`UNDECIDED`, which counts as a failure), where the previous CI proved it in 299 s. Nothing that
-this proof reads changed between the two commits. Run alone afterwards on the same clone, the
-proof passed in 364 s (`PROVED clear_window`); the whole of CI was not run again before the
-session's end, and the 600 s limit leaves less than a factor of two over that time. For time it builds the
-1,125 MHz grade and release 1.4 only through global placement and stitching, each with its
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `6e443b5` with an empty HOME in
+14 min 39 s (`ci: 11 passed, 0 failed`), beside run lp7's own checks on 8 threads. The previous
+CI, on `fa23d6c`, failed only `ci-lp`, whose utilization check still expected release 1.4's
+48.18%. The over-range proof `clear_window` of mutant `clear_wins`, which failed CI on `84b5a65`
+after 600 s beside a layout run, now has 1500 s and proved in 118 s. For time CI builds the
+1,125 MHz grade and the low-power flow only through global placement and stitching, each with its
 floorplan rules, utilization, drop-in check and `signoff --early`, and leaves their clock trees,
 routing and sign-off to `make release-1.3` and `make release`. The power comparison's self-test
 runs in CI on the committed summary of release 1.2 alone. `make eco-marker-classes-selftest`,
