@@ -72,7 +72,10 @@ Alignment
 Each half-bank writes its FIFO on every adc edge, whether or not the channel runs, with four samples
 and the frame marker in 49 of the 64 bits. The write pointer crosses into ``core_clk`` in Gray code
 through a two-flop synchronizer. The synchronizers sit in R0 to avoid a stale pointer after a long
-idle time, because R0 stays clocked while the channel is stopped.
+idle time, because R0 stays clocked while the channel is stopped. They have no reset, so after
+``rst_n`` the sequencer compares their pointers only from the sixth ``core_clk`` edge after the
+rise, once both stages hold samples taken after each writer's own reset, and a start waits until
+both pointers have been seen to move.
 
 At start both read sides begin reading at once, ``READ_OFFSET`` entries behind the newest entry each
 can see, and advance one entry per cycle from then on. The alignment logic compares the two marker
@@ -360,11 +363,13 @@ R2 and R3 must therefore be placed where the tree meets its common target.
      - ``core_clk``, ``adc_clk_a``, ``adc_clk_b`` through ``tical_reset_sync``, and ``pclk``
        through an asynchronous capture
      - sequencer, alignment, write pointers, loader, capture state, standby, core side of the
-       register port, pending bank (to the identity set)
+       register port with ``COEF_ADDR``, the staged coefficient word, the word that a ``COEF_HI``
+       read returns and ``CAP_ADDR`` (``CONFIG`` keeps its value), pending bank (to the identity
+       set)
    * - ``presetn``
      - ``pclk``, and ``core_clk`` through its own synchronizer
      - ``pclk`` side of the register port, core side of the handshake, ``CONFIG``, ``COEF_ADDR``,
-       the staged coefficient word, ``CAP_ADDR``
+       the staged coefficient word, the word that a ``COEF_HI`` read returns, ``CAP_ADDR``
 
 Data-path registers have no reset. Control registers reset synchronously, because the kit has no
 scan flop with an asynchronous reset. Only the reset synchronizers use asynchronous flops, and they
