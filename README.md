@@ -188,8 +188,9 @@ A stage runs again only when the content of its inputs changes.
 | `make eco-repair-markers-selftest`, `make eco-marker-classes` | the repair's marker reader on a good and a damaged report, and the classes of the 592 markers in release 1.1's database |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve, and `build/eco/short_reset/src/tb/run.sh` the repaired bench's twelve, of which `reset_core` and `reset_apb` go on into `short_reset` and `short_reset_apb`) |
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `6e443b5` with an empty HOME in
-14 min 39 s (`ci: 11 passed, 0 failed`), beside run lp7's own checks on 8 threads. The previous
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `d12bace` with an empty HOME in
+13 min 20 s (`ci: 11 passed, 0 failed`) on an otherwise idle machine, and on `6e443b5` in 14 min
+39 s beside run lp7's own checks on 8 threads. Later commits change documents only. The previous
 CI, on `fa23d6c`, failed only `ci-lp`, whose utilization check still expected release 1.4's
 48.18%. The over-range proof `clear_window` of mutant `clear_wins`, which failed CI on `84b5a65`
 after 600 s beside a layout run, now has 1500 s and proved in 118 s. For time CI builds the
