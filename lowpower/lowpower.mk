@@ -8,7 +8,7 @@
 
 LP_DIR       := build/low_power
 LP_VIEWS     := views/low_power
-LP_VIEWS_RUN ?= lp7
+LP_VIEWS_RUN ?= lp8
 
 ifndef GRADE
 
@@ -51,7 +51,9 @@ lp-own: $(SR_STAMPS)/sr_synth $(STAMPS)/floorplan
 # rules, the utilization's listed miss, the drop-in check and the command's
 # early checks, as for the speed grade
 ci-lp:
+	$(ci_synth)
 	$(MAKE) --no-print-directory $(SR_STAMPS)/sr_synth
+	$(MAKE) --no-print-directory sr-splice-selftest
 	$(LP_MAKE) ci-grade-flow REFERENCE_FLOORPLAN=$(BUILD)/2_floorplan.odb
 
 endif
