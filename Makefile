@@ -177,7 +177,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/tical.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci ci-function ci-function-over-range ci-function-short-reset ci-eco-patch ci-early ci-own docs-check
+.PHONY: ci ci-function ci-function-over-range ci-function-short-reset ci-early ci-own docs-check
 
 ci-function:
 	mkdir -p $(SIGNOFF_OUT)
@@ -191,20 +191,6 @@ ci-function-short-reset: sr-copy
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/tical_low_power.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function-short-reset
 
-# The ECO's netlist comparison on the stitched database: the unchanged
-# netlist must give an empty patch, and a damaged copy its known one. The
-# case with a new register runs in the ECO's sign-off steps, on the routed
-# database, whose outputs have their own buffers.
-ECO_CASES_WORK = $(BUILD)/cases/eco_patch
-
-ci-eco-patch: $(STAMPS)/stitch
-	mkdir -p $(ECO_CASES_WORK)
-	NETLIST_DB=$(BUILD)/5_stitched.odb NETLIST=$(ECO_CASES_WORK)/stitched.v $(OPENROAD) eco/over_range/write_netlist.tcl \
-	  > $(ECO_CASES_WORK)/netlists.log
-	NETLIST_DB=$(BUILD)/1_synth.odb NETLIST=$(ECO_CASES_WORK)/synth.v $(OPENROAD) eco/over_range/write_netlist.tcl \
-	  >> $(ECO_CASES_WORK)/netlists.log
-	tests/cases/eco_patch_cases.sh $(ECO_CASES_WORK)/stitched.v $(ECO_CASES_WORK)/synth.v $(ECO_CASES_WORK) placed
-
 ci-early: $(STAMPS)/stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitched.odb --out $(SIGNOFF_OUT)/ci-early
 
@@ -213,7 +199,6 @@ ci-own: $(STAMPS)/synth
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh gate $(BUILD)/1_synth.v
 	scripts/reset_sim.sh --selftest $(BUILD)/1_synth.v
-	$(MAKE) --no-print-directory eco-repair-markers-selftest
 	$(MAKE) --no-print-directory power-compare-selftest
 
 docs-check:
@@ -237,19 +222,17 @@ ci:
 	    if $(MAKE) --no-print-directory stitch; then \
 	      $(MAKE) --no-print-directory ci-early > $(SIGNOFF_OUT)/ci-early.log 2>&1 & early_job=$$!; \
 	      if $(MAKE) --no-print-directory ci-flow; then count ci-flow 0; else count ci-flow 1; fi; \
-	      if $(MAKE) --no-print-directory ci-eco-patch > $(SIGNOFF_OUT)/ci-eco-patch.log 2>&1; then count ci-eco-patch 0; \
-	      else count ci-eco-patch 1; fi; \
 	      if wait $$early_job; then count ci-early 0; else count ci-early 1; fi; \
-	    else count ci-flow 1; count ci-eco-patch 1; count ci-early 1; fi; \
+	    else count ci-flow 1; count ci-early 1; fi; \
 	    if wait $$own_job; then count ci-own 0; else count ci-own 1; fi; \
-	  else count ci-flow 1; count ci-eco-patch 1; count ci-early 1; count ci-own 1; fi; \
+	  else count ci-flow 1; count ci-early 1; count ci-own 1; fi; \
 	  if wait $$function_job; then count ci-function 0; else count ci-function 1; fi; \
 	  if wait $$proofs_job; then count mutant-proofs 0; else count mutant-proofs 1; fi; \
 	  if wait $$eco_function_job; then count ci-function-over-range 0; else count ci-function-over-range 1; fi; \
 	  if wait $$repair_function_job; then count ci-function-short-reset 0; else count ci-function-short-reset 1; fi; \
 	  if wait $$grade_job; then count ci-grade 0; else count ci-grade 1; fi; \
 	  if wait $$lp_job; then count ci-lp 0; else count ci-lp 1; fi; \
-	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-function-short-reset ci-eco-patch ci-grade ci-lp; do \
+	  for log in ci-own ci-early ci-function ci-proofs ci-function-over-range ci-function-short-reset ci-grade ci-lp; do \
 	    if [ -f $(SIGNOFF_OUT)/$$log.log ]; then echo "== $$log"; cat $(SIGNOFF_OUT)/$$log.log; fi; \
 	  done; \
 	  echo "ci: $$passed passed, $$failed failed"; \
@@ -268,28 +251,27 @@ include lowpower/power.mk
 include lowpower/hold_loss.mk
 
 # Releases
-# Release 1.4 is the 1 GHz block placed and routed anew for power
-# (lowpower/lowpower.mk). Its release builds it and its views, runs its own
+# Release 1.5 is release 1.2's function with the short-reset repair, placed
+# and routed anew for power at 1 GHz (lowpower/lowpower.mk), as release 1.4
+# was without the repair. Its release builds it and its views, runs its own
 # checks beside the command with its release bars on its configuration,
 # compares the standard-cell power of that sign-off run with release 1.2's
-# (at most 90%; run lp6 drew 89.8%), and first checks that the stage keys of releases 1.1, 1.2 and 1.3 are those
-# recorded at their release, so that each still builds as it did. The
-# record that the release bars compare with is made by make lp-signoff and
-# committed.
+# (at most 90%), and first checks that the stage keys of releases 1.1 and
+# 1.3, and of release 1.2's synthesis, are those recorded at their release,
+# so that each still builds as it did. The record that the release bars
+# compare with is made by make lp-signoff and committed.
 #
 # Release 1.3 is the 1,125 MHz speed grade (grade/grade.mk), released the
 # same way on the grade's configuration.
 #
-# Release 1.2 is the over-range ECO on the release 1.1 database. Its release
-# builds both databases and their views, compares the rebuilt release 1.1
-# views with those committed for it, and runs the ECO's own checks beside the
-# command with its release bars on the ECO's configuration. Release 1.1 is
-# built from its commit.
-.PHONY: release release-1.3 release-1.2 release-keys release-keys-check release-keys-selftest
+# Release 1.2 is the over-range ECO on the release 1.1 database. Its stages
+# and its release target are in eco/over_range/stages.mk, outside the
+# build: they run at commit 2cb3e16 (tag v1.4). Releases 1.1 and 1.4 are
+# built from their commits.
+.PHONY: release release-1.3 release-keys release-keys-check release-keys-selftest
 
 RELEASE_KEYS := runs/release_keys.txt
-RELEASE_KEY_NAMES := SYNTH FLOORPLAN SCAN GLOBAL STITCH DETAIL CTS ROUTE ECO ECO_HOLD FINAL VIEWS \
-  ECO_SYNTH ECO_PLAN ECO_INSERT ECO_ROUTE ECO_REPAIR ECO_FINAL ECO_VIEWS
+RELEASE_KEY_NAMES := SYNTH FLOORPLAN SCAN GLOBAL STITCH DETAIL CTS ROUTE ECO ECO_HOLD FINAL VIEWS ECO_SYNTH
 
 release: release-keys-check
 	$(MAKE) --no-print-directory lp-views
@@ -311,21 +293,14 @@ release-1.3: release-keys-check
 	grep 'grade own step' $(GRADE_DIR)/release_own.log; \
 	test $$own_status -eq 0 && grep -q '^SIGNOFF PASS' $(GRADE_DIR)/release.log
 
-release-1.2: $(ECO_STAMPS)/eco_views $(STAMPS)/views
-	signoff run $(SIGNOFF_CONFIG) --only rebuilt --out $(SIGNOFF_OUT)/release_1.1_views | tee $(LOGS)/13_release_1.1_views.log
-	grep -q '^PASS  rebuilt' $(LOGS)/13_release_1.1_views.log
-	$(MAKE) --no-print-directory eco-own > $(ECO_LOGS)/5_release_own.log 2>&1 & own_job=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out $(ECO_SIGNOFF_OUT)_release | tee $(ECO_LOGS)/5_release.log; \
-	own_status=0; wait $$own_job || own_status=$$?; \
-	grep 'eco own step' $(ECO_LOGS)/5_release_own.log; \
-	test $$own_status -eq 0 && grep -q '^SIGNOFF PASS' $(ECO_LOGS)/5_release.log
-
-# Stage keys of releases 1.1, 1.2 and 1.3
-# Generated by make release-keys, those of releases 1.1 and 1.2 from the
-# checkout of release 1.2 and those of the grade from the checkout of
-# release 1.3. The ECO's patched copy is left out: it holds tests/cases,
-# which later checks add to, and its synthesis keys on the RTL alone.
-write_release_keys = { echo "\# Stage keys of releases 1.1, 1.2 and 1.3, written by make release-keys"; \
+# Stage keys of releases 1.1 and 1.3 and of release 1.2's synthesis
+# Generated by make release-keys, those of release 1.1 and release 1.2's
+# synthesis from the checkout of release 1.2 and those of the grade from the
+# checkout of release 1.3. The ECO's patched copy is left out: it holds
+# tests/cases, which later checks add to, and its synthesis keys on the RTL
+# alone. The keys of release 1.2's ECO stages are checked at commit 2cb3e16,
+# where those stages are in the build.
+write_release_keys = { echo "\# Stage keys of releases 1.1 and 1.3 and of release 1.2's synthesis, written by make release-keys"; \
   $(foreach name,$(RELEASE_KEY_NAMES),echo "$(name) $($(name)_KEY)";) \
   $(GRADE_MAKE) -s stage-keys GRADE_KEY_PREFIX=GRADE_1125_; }
 release-keys:
@@ -335,8 +310,8 @@ release-keys-check:
 	mkdir -p $(BUILD)
 	$(write_release_keys) > $(BUILD)/release_keys.txt
 	if diff $(RELEASE_KEYS) $(BUILD)/release_keys.txt; then \
-	  echo "release keys: $$(grep -vc '^#' $(RELEASE_KEYS)) stage keys of releases 1.1, 1.2 and 1.3 as recorded"; \
-	else echo "release keys: a stage of release 1.1, 1.2 or 1.3 has changed"; exit 1; fi
+	  echo "release keys: $$(grep -vc '^#' $(RELEASE_KEYS)) stage keys of releases 1.1, 1.2 (synthesis) and 1.3 as recorded"; \
+	else echo "release keys: a stage of release 1.1, 1.2 (synthesis) or 1.3 has changed"; exit 1; fi
 
 # A key file with one key changed must fail the comparison.
 release-keys-selftest: release-keys-check
@@ -345,7 +320,7 @@ release-keys-selftest: release-keys-check
 	if $(MAKE) --no-print-directory release-keys-check RELEASE_KEYS=$(BUILD)/release_keys_damaged.txt > $(BUILD)/release_keys_damaged.log 2>&1; then \
 	  echo "release keys check passed a changed key"; exit 1; \
 	fi
-	grep 'a stage of release 1.1, 1.2 or 1.3 has changed' $(BUILD)/release_keys_damaged.log
+	grep 'a stage of release 1.1, 1.2 (synthesis) or 1.3 has changed' $(BUILD)/release_keys_damaged.log
 
 # Pin map of the final database, and its check on a copy with a pin moved
 # into the core

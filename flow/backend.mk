@@ -62,7 +62,7 @@ CTS_KEY := $(call key,flow/cts.tcl flow/clock_slew.tcl flow/stage_reports.tcl fl
   $(SIGNAL_LAYERS) $(TREE_LAYERS) $(LAYER_ADJUSTMENT)$(GRADE_CTS_SETTINGS))
 
 ROUTE_KEY := $(call key,flow/route.tcl flow/hold_repair.tcl$(GRADE_ROUTE_FILES),$(CTS_KEY) $(TREE_LAYERS) $(LAYER_ADJUSTMENT)$(GRADE_ROUTE_SETTINGS))
-ECO_KEY   := $(call key,flow/eco.tcl,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_MAX_SLEW))
+ECO_KEY   := $(call key,flow/eco.tcl$(GRADE_ECO_FILES),$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_MAX_SLEW)$(GRADE_ECO_SETTINGS))
 ECO_HOLD_KEY := $(call key,flow/eco_hold.tcl$(GRADE_ECO_HOLD_FILES),$(ECO_KEY) $(ECO_HOLD_MARGIN)$(GRADE_ECO_HOLD_SETTINGS))
 FINAL_KEY := $(call key,flow/final.tcl $(KLAYOUT_TECH) $(STREAM_SCRIPT),$(ECO_HOLD_KEY) $(FILL_CELLS) $(GDS_FILES))
 
@@ -93,13 +93,16 @@ $(STAMPS)/route: | $(STAMPS)/cts
 	echo $(ROUTE_KEY) > $@
 
 # Timing ECO
+ECO_SCRIPT ?= flow/eco.tcl
 $(STAMPS)/eco: | $(STAMPS)/route
-	$(call run,eco) $(OPENROAD) flow/eco.tcl | tee $(LOGS)/9_eco.log
+	$(call run,eco) $(OPENROAD) $(ECO_SCRIPT) | tee $(LOGS)/9_eco.log
+	$(GRADE_ECO_STEP)
 	echo $(ECO_KEY) > $@
 
 # Hold ECO round, rerouting only the nets that it touches
+ECO_HOLD_SCRIPT ?= flow/eco_hold.tcl
 $(STAMPS)/eco_hold: | $(STAMPS)/eco
-	$(call run,eco_hold) $(OPENROAD) flow/eco_hold.tcl | tee $(LOGS)/9_eco_hold.log
+	$(call run,eco_hold) $(OPENROAD) $(ECO_HOLD_SCRIPT) | tee $(LOGS)/9_eco_hold.log
 	$(GRADE_ECO_HOLD_STEP)
 	echo $(ECO_HOLD_KEY) > $@
 

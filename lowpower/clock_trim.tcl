@@ -6,7 +6,10 @@
 # each such SRAM's own clock buffer, so that it lies at most TRIM_OFFSET ps
 # ahead of the median core_clk flop at SS and no later than TRIM_FF_FLOOR ps
 # ahead of it at FF. A later SRAM clock costs hold at its inputs, so hold is
-# repaired again at the ECO margin before the new cells are routed.
+# repaired again at the ECO margin before the new cells are routed. The
+# placed database, with the wires of the nets to route taken off, is written
+# as TRIM_PLACED_DB, and lowpower/stage_route.tcl routes it in a session of
+# its own and checks that every net has its wire.
 #
 # The number of buffers comes from the offsets on the extracted parasitics
 # before any edit and from the delay of one buffer in the chain once routed
@@ -26,6 +29,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
+file delete -force $::env(TRIM_PLACED_DB)
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 source [file dirname [info script]]/../flow/read_constraints.tcl
@@ -250,19 +254,4 @@ foreach net [dict values $touched] {
 }
 puts "Clock trim: [llength $boxes] cells placed anew, [dict size $touched] nets rerouted"
 
-set drc_report $::env(REPORT_DIR)/9_clock_trim_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-write_db $::env(OUT_DB)
-source [file dirname [info script]]/routed_nets.tcl
-check_routed_nets $block "the trimmed database"
-check_route $drc_report
-check_antennas -report_file $::env(REPORT_DIR)/9_clock_trim_antennas.rpt
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_SPEF)
-foreach scene {slow fast} {
-  read_spef -corner $scene $::env(OUT_SPEF)
-}
-timing_report $::env(REPORT_DIR)/9_clock_trim.rpt "After the SRAM clock trim, extracted parasitics"
-clock_report $::env(REPORT_DIR)/9_clock_trim_clock_tree.rpt "Clock tree after the SRAM clock trim, extracted parasitics, slow corner"
+write_db $::env(TRIM_PLACED_DB)

@@ -6,11 +6,11 @@ empty :=
 space := $(empty) $(empty)
 
 # Utilization at the floorplan
-# The repaired netlist holds 6,215.6 um2 of cells, 82.6 um2 more than release
-# 1.2's: the repair adds 34 cells in the sequencer, and synthesis maps the
-# untouched skew and trim lanes with 2 to 3% more cells. On release 1.1's
-# outline the floorplan starts at 48.60%, and the miss is listed.
-GRADE_UTILIZATION_MISS := 48.60
+# Release 1.5's netlist holds 6,136.9 um2 of cells, 4.0 um2 more than
+# release 1.2's: release 1.2's netlist with the repaired controller, whose
+# repair adds 34 cells. On release 1.1's outline the floorplan starts at
+# 48.20%, and the miss is listed.
+GRADE_UTILIZATION_MISS := 48.20
 
 # Placement
 # A denser placement shortens the data nets. At the clock stage of the third
@@ -71,13 +71,48 @@ TRIM_STEP_SS  := 18
 TRIM_STEP_FF  := 11
 TRIM_FF_FLOOR := 0
 
-GRADE_ECO_HOLD_FILES    := $(space)lowpower/clock_trim.tcl lowpower/routed_nets.tcl
-GRADE_ECO_HOLD_SETTINGS := $(space)trim $(TRIM_OFFSET) $(TRIM_STEP_SS) $(TRIM_STEP_FF) $(TRIM_FF_FLOOR)
-GRADE_ECO_HOLD_STEP = mv $(BUILD)/9_eco_hold.odb $(BUILD)/9_eco_hold_before_trim.odb && \
+# Routes of the ECO stages
+# The ECO, hold ECO and clock trim scripts of this flow stop at their placed
+# database, and lowpower/stage_route.tcl routes it. Where the router stops on
+# a pin without an access point (DRT-1231; run lp8's ECO round, on the scan
+# input of a coefficient flop), the pin is listed and the route runs again,
+# with the wires around that pin taken off too, at most STAGE_ROUTE_ATTEMPTS
+# times. Any other failure stops the stage.
+STAGE_ROUTE_ATTEMPTS := 4
+# $(call stage_route,STAGE,PLACED_DB,OUT_DB,OUT_SPEF,TITLE,CLOCK_REPORT,CHECK_NETS)
+stage_route = rm -f $(LOGS)/$(1)_route_*.log && : > $(BUILD)/$(1)_retry_pins.txt && \
+  for attempt in $$(seq 1 $(STAGE_ROUTE_ATTEMPTS)); do \
+    status=0; \
+    /usr/bin/time -f "$(1)_route_$$attempt %e s, %M KB" -a -o $(LOGS)/times.txt env \
+      ROUTE_IN_DB=$(2) ROUTE_OUT_DB=$(3) ROUTE_OUT_SPEF=$(4) ROUTE_STAGE=$(1) ROUTE_TITLE='$(5)' \
+      ROUTE_CLOCK_REPORT=$(6) ROUTE_CHECK_NETS=$(7) ROUTE_RETRY_PINS=$(BUILD)/$(1)_retry_pins.txt \
+      $(OPENROAD) lowpower/stage_route.tcl > $(LOGS)/$(1)_route_$$attempt.log 2>&1 || status=$$?; \
+    grep '^Stage route\|^ROUTED NETS\|^\[ERROR' $(LOGS)/$(1)_route_$$attempt.log || true; \
+    if [ $$status -eq 0 ]; then break; fi; \
+    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/$(1)_route_$$attempt.log); \
+    if [ -z "$$pins" ]; then echo "$(1): route attempt $$attempt failed"; tail -n 20 $(LOGS)/$(1)_route_$$attempt.log; exit 1; fi; \
+    if [ $$attempt -eq $(STAGE_ROUTE_ATTEMPTS) ]; then echo "$(1): $(STAGE_ROUTE_ATTEMPTS) route attempts failed"; exit 1; fi; \
+    echo "$$pins" >> $(BUILD)/$(1)_retry_pins.txt; \
+    echo "$(1): route attempt $$attempt stopped on a pin without an access point: $$pins"; \
+  done
+
+ECO_SCRIPT         := lowpower/eco_place.tcl
+ECO_HOLD_SCRIPT    := lowpower/eco_hold_place.tcl
+GRADE_ECO_FILES    := $(space)lowpower/eco_place.tcl lowpower/stage_route.tcl
+GRADE_ECO_SETTINGS := $(space)route $(STAGE_ROUTE_ATTEMPTS)
+GRADE_ECO_STEP = if [ -f $(BUILD)/9_eco_placed.odb ]; then \
+  $(call stage_route,9_eco,$(BUILD)/9_eco_placed.odb,$(BUILD)/9_eco.odb,$(BUILD)/9_eco.spef,the ECO round,9_clock_tree.rpt,0); fi
+
+GRADE_ECO_HOLD_FILES    := $(space)lowpower/eco_hold_place.tcl lowpower/clock_trim.tcl lowpower/routed_nets.tcl lowpower/stage_route.tcl
+GRADE_ECO_HOLD_SETTINGS := $(space)trim $(TRIM_OFFSET) $(TRIM_STEP_SS) $(TRIM_STEP_FF) $(TRIM_FF_FLOOR) route $(STAGE_ROUTE_ATTEMPTS)
+GRADE_ECO_HOLD_STEP = if [ -f $(BUILD)/9_eco_hold_placed.odb ]; then \
+  $(call stage_route,9_eco_hold,$(BUILD)/9_eco_hold_placed.odb,$(BUILD)/9_eco_hold.odb,$(BUILD)/9_eco_hold.spef,the hold ECO round,9_eco_hold_clock_tree.rpt,0); fi && \
+  mv $(BUILD)/9_eco_hold.odb $(BUILD)/9_eco_hold_before_trim.odb && \
   mv $(BUILD)/9_eco_hold.spef $(BUILD)/9_eco_hold_before_trim.spef && \
   $(call run,clock_trim) IN_DB=$(BUILD)/9_eco_hold_before_trim.odb IN_SPEF=$(BUILD)/9_eco_hold_before_trim.spef \
-  OUT_DB=$(BUILD)/9_eco_hold.odb OUT_SPEF=$(BUILD)/9_eco_hold.spef TRIM_OFFSET=$(TRIM_OFFSET) \
+  TRIM_PLACED_DB=$(BUILD)/9_clock_trim_placed.odb TRIM_OFFSET=$(TRIM_OFFSET) \
   TRIM_STEP_SS=$(TRIM_STEP_SS) TRIM_STEP_FF=$(TRIM_STEP_FF) TRIM_FF_FLOOR=$(TRIM_FF_FLOOR) \
-  $(OPENROAD) lowpower/clock_trim.tcl | tee $(LOGS)/9_clock_trim.log
+  $(OPENROAD) lowpower/clock_trim.tcl | tee $(LOGS)/9_clock_trim.log && \
+  $(call stage_route,9_clock_trim,$(BUILD)/9_clock_trim_placed.odb,$(BUILD)/9_eco_hold.odb,$(BUILD)/9_eco_hold.spef,the SRAM clock trim,9_clock_trim_clock_tree.rpt,1)
 
 endif

@@ -38,7 +38,7 @@ over-range copy, and release 1.4's flow places and routes the result anew.
 | --- | --- | --- | --- |
 | 1.0 | `e5c602d` | the first signed-off build | `make release` at its commit |
 | 1.1 | `a92b8d2` | the frozen RTL of `92ab32b` with a swept netlist, the outline at 48%, chains by clock region and hold of at least +8 ps at FF | `make release` at its commit, or `make views` and `make signoff` in a later checkout |
-| 1.2 | `6c83cd3` | release 1.1's database with register map version 2, made as a functional ECO | `make release` at its commit, or `make release-1.2` in a later checkout, which builds both databases and both sets of views and runs `signoff run signoff/tical_over_range.toml --release` |
+| 1.2 | `6c83cd3` | release 1.1's database with register map version 2, made as a functional ECO | `make release` at its commit, or `make release-1.2` at `2cb3e16` (`v1.4`), which builds both databases and both sets of views and runs `signoff run signoff/tical_over_range.toml --release`; its ECO stages are outside the build at later commits |
 | 1.3 | `7dc440d` | the 1,125 MHz speed grade of release 1.2 | `make release` at its commit, or `make release-1.3` in a later checkout, which builds the grade and its views and runs `signoff run signoff/tical_1125.toml --release` beside the grade's own checks |
 | 1.4 | `2cb3e16` (`v1.4`) | release 1.2's function at 1 GHz, placed and routed anew for power, a drop-in for release 1.2 | `make release` at its commit, which builds it and its views, runs `signoff run signoff/tical_low_power.toml --release` beside its own checks, compares its cell power with release 1.2's, and first checks that the stage keys of releases 1.1 to 1.3 are those recorded in `runs/release_keys.txt` |
 | 1.5 | not made yet | release 1.4's flow on release 1.2's function with the short-reset repair, a drop-in for release 1.2 | `make release`, as for release 1.4, once its layout meets its own clock budgets (see Open items) |
@@ -50,12 +50,16 @@ default, and the flow repeats its results only at a fixed thread count.
     git checkout 2cb3e16        # release 1.4, 7dc440d for 1.3, 6c83cd3 for 1.2, a92b8d2 for 1.1
     make release
 
-Releases 1.1 to 1.3 build from any later checkout as they did, since their stage keys are
-unchanged: `make release-1.2` builds releases 1.1 and 1.2, and `make release-1.3` the grade. In
-run release5 the stages took 61.0 min for release 1.1's database and 58.0 min for the ECO, in
-run release6 74.5 min for the whole of release 1.3, and in run release7 106 min for the whole of
-release 1.4. Release 1.4 builds only at its own commit, because the low-power flow now takes the
-repaired netlist and has a changed clock stage and power recovery.
+Releases 1.1 and 1.3 build from any later checkout as they did, since their stage keys are
+unchanged: `make views` and `make signoff` build release 1.1, and `make release-1.3` the grade.
+Release 1.2's ECO stages on release 1.1's database (`eco/over_range/stages.mk`, with the scripts
+beside it in `eco/over_range/`) are outside the build and CI from release 1.5 on, since no later
+layout needs them; at `2cb3e16` (`v1.4`) they are in the build, and `make release-1.2` there
+builds releases 1.1 and 1.2. Release 1.2's copy and synthesis stay in the build, since releases
+1.3 to 1.5 start from that netlist. In run release5 the stages took 61.0 min for release 1.1's
+database and 58.0 min for the ECO, in run release6 74.5 min for the whole of release 1.3, and in
+run release7 106 min for the whole of release 1.4. Release 1.4 builds only at its own commit,
+because the low-power flow now takes the repaired netlist.
 
 Only release 1.5 carries the short-reset repair. Releases 1.1 to 1.4 keep the fault: after a
 `rst_n` pulse shorter than about 2.5 ns with `acq_run` high, the channel can restart on FIFO
@@ -161,31 +165,25 @@ A stage runs again only when the content of its inputs changes.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks with mutants for three configurations (release 1.1's RTL with coverage, the ECO's patched copy, and the repaired copy of release 1.5), the mutant proofs of both releases with their self-tests, flow through stitching, floorplan and constraint checks, the ECO comparison's cases on the stitched database, `signoff --early`, own checks, and the 1,125 MHz grade and the low-power flow each through stitching with its floorplan rules, utilization, drop-in check and `signoff --early` |
+| `make ci` | the test command: function checks with mutants for three configurations (release 1.1's RTL with coverage, the ECO's patched copy, and the repaired copy of release 1.5), the mutant proofs of both releases with their self-tests, flow through stitching, floorplan and constraint checks, `signoff --early`, own checks, and the 1,125 MHz grade and the low-power flow each through stitching with its floorplan rules, utilization, drop-in check and `signoff --early`, the latter with the netlist splice's cases |
 | `make place`, `make final`, `make views` | release 1.1's database to detailed placement, to GDS, and its hand-off views in `build/views` |
 | `make eco-copy`, `make eco-synth` | the patched RTL and bench in `build/eco/over_range/src`, and its synthesis with the frozen script |
-| `make eco-final`, `make eco-views` | the ECO on release 1.1's database to GDS, and its views in `build/eco/over_range/views` |
-| `make eco-route`, `make eco-repair` | the held-net route to the spliced database, and the repair rounds after it, which resume after the last round kept |
-| `make signoff`, `make eco-signoff` | `signoff run --record` on `signoff/tical.toml` or `signoff/tical_over_range.toml`, then the own checks and the scan and reset simulations |
+| `make signoff` | `signoff run --record` on `signoff/tical.toml`, then the own checks and the scan and reset simulations |
 | `make release` | release 1.5: its build, views, own checks, `signoff run --release` and the power comparison with release 1.2, after the stage keys of releases 1.1 to 1.3 against `runs/release_keys.txt` (release 1.4 at `2cb3e16`) |
-| `make sr-copy`, `make sr-synth` | the repaired RTL and bench in `build/eco/short_reset/src` (the over-range copy with the patches of `eco/short_reset/`), and its synthesis with the frozen script |
+| `make sr-copy`, `make sr-synth`, `make sr-splice-selftest` | the repaired RTL and bench in `build/eco/short_reset/src` (the over-range copy with the patches of `eco/short_reset/`); its synthesis with the frozen script and the repaired controller spliced into release 1.2's netlist; and the splice's cases in `tests/cases/splice` |
 | `make release-1.3` | release 1.3: the grade, its views, its own checks and `signoff run --release` |
-| `make release-1.2` | release 1.2 with release 1.1's rebuilt views compared, and `signoff run --release` |
 | `make grade-NAME` | target NAME of the release 1.1 flow in the grade's own make and folder (`build/grade_1125`), for example `grade-route`, `grade-final`, `grade-slvt-share` |
 | `make grade-views`, `make grade-commit-views`, `make grade-signoff` | the grade's views, their copy into `views/tical_1125/`, and `signoff run --record` on `signoff/tical_1125.toml` with the grade's own checks |
 | `make ci-grade`, `make grade-drop-in-check-selftest`, `make grade-utilization` | the grade through stitching with its floorplan rules, the drop-in check against release 1.1's floorplan (run `make floorplan` first), and the utilization's listed miss |
-| `make release-keys-check`, `make release-keys-selftest` | the stage keys of releases 1.1 to 1.3 against the recorded ones, and the check on a changed key |
+| `make release-keys-check`, `make release-keys-selftest` | the stage keys of releases 1.1 and 1.3 and of release 1.2's synthesis against the recorded ones, and the check on a changed key |
 | `make lp-NAME` | target NAME of the release 1.1 flow in the low-power flow's own make and folder (`build/low_power`), for example `lp-place`, `lp-cts`, `lp-final`, on the repaired netlist |
 | `make lp-views`, `make lp-commit-views`, `make lp-signoff`, `make lp-own` | the low-power flow's views, their copy into `views/low_power/`, `signoff run --record` on `signoff/tical_low_power.toml` with its own checks, and the own checks alone |
 | `make ci-lp`, `make ci-function-short-reset` | the low-power flow through global placement and stitching, with its floorplan rules, utilization, drop-in check and `signoff --early`; and `signoff --only lock,design,bench,mutants` on the repaired copy |
 | `make power-compare`, `make power-compare-listed`, `make power-compare-selftest`, `make power-base` | the cell power of a sign-off run against release 1.2's (`runs/power_release12.json`), the same with a miss of the 90% target listed, the comparison's bad inputs, and the summary's regeneration from release 1.2's sign-off run |
 | `make macro-offset`, `make hold-loss` | the SRAM clocks' offset from their flops at SS and FF, and the hold slack lost from the clock stage to extraction by endpoint class (`-selftest` adds the bad inputs) |
-| `make commit-views`, `make eco-commit-views` | copy the current run's text views into `views/` or `views/over_range/` |
-| `make eco-write-except`, `make eco-frozen-except` | write the frozen check's exceptions from the insertion, or check them against it |
-| `make eco-picture`, `make eco-route-picture` | placement and routing pictures of the ECO |
+| `make commit-views` | copy the current run's text views into `views/` |
 | `make check-views`, `make pin-map`, `make hold-buffer-count`, `make unloaded-cells` | own checks on the current build (`-selftest` adds the bad inputs) |
 | `make mutant-proofs`, `make mutant-proofs-over-range` | proofs behind two surviving mutants of release 1.1 and four of release 1.2 (`-selftest` runs them where they must fail) |
-| `make eco-repair-markers-selftest`, `make eco-marker-classes` | the repair's marker reader on a good and a damaged report, and the classes of the 592 markers in release 1.1's database |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve, and `build/eco/short_reset/src/tb/run.sh` the repaired bench's twelve, of which `reset_core` and `reset_apb` go on into `short_reset` and `short_reset_apb`) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `d12bace` with an empty HOME in
