@@ -39,23 +39,27 @@ tical_1125,timed_endpoints,17804
 tical_1125,wire_length_um,246845
 tical_low_power,bench_busy_end_ns,7101.5
 tical_low_power,bench_busy_start_ns,2092.5
+tical_low_power,bench_core_access_waits,4
+tical_low_power,bench_first_answered_pclk_edge_after_rst_n,4
+tical_low_power,bench_id_access_waits,1
 tical_low_power,bench_idle_end_ns,12163.5
 tical_low_power,bench_idle_start_ns,7164.3
 tical_low_power,bench_latency_cycles,12
+tical_low_power,bench_refused_pclk_edges_after_rst_n,3
 tical_low_power,bench_samples_per_cycle,8
-tical_low_power,cell_area_um2,6083.46
+tical_low_power,cell_area_um2,6093.4
 tical_low_power,core_area_um2,19530.8
 tical_low_power,die_area_um2,20175.8
-tical_low_power,excepted_endpoints,1952
+tical_low_power,excepted_endpoints,1956
 tical_low_power,exceptions,20
-tical_low_power,hold_slack_ns,0.01376
+tical_low_power,hold_slack_ns,0.011479
 tical_low_power,max_delays_ns,3.8
 tical_low_power,period_ns,1
-tical_low_power,power_mw,52.2017
-tical_low_power,setup_slack_ns,0.027371
-tical_low_power,synth_cells,49844
-tical_low_power,timed_endpoints,17804
-tical_low_power,wire_length_um,206256
+tical_low_power,power_mw,52.3013
+tical_low_power,setup_slack_ns,0.027521
+tical_low_power,synth_cells,49878
+tical_low_power,timed_endpoints,17812
+tical_low_power,wire_length_um,205502
 tical_over_range,bench_busy_end_ns,7101.5
 tical_over_range,bench_busy_start_ns,2092.5
 tical_over_range,bench_idle_end_ns,12163.5

@@ -1,5 +1,5 @@
 # tical abstract, occupied layers bloated
-# written by flow/views.tcl (make views) from run lp6, final stage key 8f93993d6b4c
+# written by flow/views.tcl (make views) from run lp8, final stage key 448df8555440
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
