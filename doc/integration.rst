@@ -739,4 +739,45 @@ only in its obstructions. No cell of release 1.4 is SLVT.
    * - ``tical.gds``, ``tical.v``, SPEF
      - built from release 1.4's final database and not committed
 
-``make lp-views`` writes release 1.4's views into ``build/low_power/views``.
+At ``2cb3e16`` ``make lp-views`` writes release 1.4's views into ``build/low_power/views``.
+
+The short-reset repair (release 1.5)
+------------------------------------
+
+Release 1.5 is release 1.4 with the repair of short ``rst_n`` pulses, and it replaces release
+1.4's views in the chip. Its netlist is release 1.2's with the channel controller taken from the
+synthesis of the repaired RTL, and release 1.4's flow placed and routed it anew. Its outline,
+pins, pin order, pin layers and macro placement equal release 1.1's (the project's drop-in
+check). The figures below are from run lp8 in the working build. Its views are committed in
+``views/low_power/`` and name run lp8 in their header, and ``make lp-views`` writes them into
+``build/low_power/views``.
+
+.. list-table:: What release 1.5 changes for the chip against release 1.4
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View or figure
+     - Change
+   * - function
+     - ``rst_n`` has no minimum width. With ``acq_run`` held high, ``STATUS.RUNNING`` reads 1 from
+       the sixth or seventh ``core_clk`` edge after ``rst_n`` rises (specification, section
+       Requests that meet), where releases 1.1 to 1.4 gave the third or fourth, and the first
+       corrected vector follows that much later. Register map, latency and throughput are
+       release 1.4's.
+   * - ``tical_func_*.lib``, ``tical_shift_*.lib``, ``tical_func.sdc``, ``tical_shift.sdc``
+     - written from release 1.5's database with release 1.4's constraints. Use them in place of
+       release 1.4's.
+   * - ``tical_clock_trunk.txt``
+     - the same trunk and six gates, 31.6 to 77.6 ps after the pin at SS. The 3,966 ``core_clk``
+       sinks see the clock 216.9 to 273.7 ps after the pin at SS (56.8 ps of skew) and 127.4 to
+       165.8 ps at FF (38.4 ps). The ``core_clk`` SRAMs lie 20.9 to 37.8 ps ahead of the median
+       flop at SS and 9.4 to 23.4 ps at FF, with the flops spread over 38.3 ps at SS. The FIFO
+       write clocks are 53.2 and 45.0 ps ahead of the ADC flops at SS, and the ADC clocks reach
+       their 58 sinks within 103.6 and 116.9 ps.
+   * - supply
+     - the busy window draws 52.30 mW at TT, of which 19.71 mW is standard cells (90.3% of release
+       1.2's, 0.10 mW more than release 1.4's), with the macros at 32.59 mW. The block's own static
+       drop is 1.60% on VDD and 1.51% on VSS.
+   * - ``tical.gds``, ``tical.v``, SPEF
+     - built from release 1.5's final database and not committed
+
