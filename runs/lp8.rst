@@ -156,8 +156,12 @@ itself costs nothing measurable. The miss is listed, and ``make release`` compar
 Not done
 --------
 
-- Repeaters sized to their load, and R0's root sized down once it drives only repeaters, were not
-  tried; each needs the clock stage and everything after it again (about 100 minutes), and then a
-  release from a clean clone.
+- Run lp9, a trial in a copy of this build that was stopped after its clock stage, started the
+  repeaters and R0's root at BUFx8 in place of BUFx24 and allowed the first branch run twelve
+  passes; the passes then found no slow tree net, and R0 came 4 ps later at global route. On the
+  clock stage's database with placement parasitics and sign-off's activity
+  (``lowpower/power_estimate.tcl``, ``runs/lp9_power_estimate.txt``), the cells drew 19.877 mW against run lp8's 19.903 mW there,
+  26 uW less, about a third of the miss. That change was not committed, and what else in the
+  clock tree costs the remaining 0.08 mW against release 1.4 was not found.
 - The own checks' standby figure rose from 1.356 mW (run lp6) to 1.473 mW, within its limit; its
   classes were not broken down.

@@ -187,18 +187,18 @@ A stage runs again only when the content of its inputs changes.
 | `make mutant-proofs`, `make mutant-proofs-over-range` | proofs behind two surviving mutants of release 1.1 and four of release 1.2 (`-selftest` runs them where they must fail) |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve, and `build/eco/short_reset/src/tb/run.sh` the repaired bench's twelve, of which `reset_core` and `reset_apb` go on into `short_reset` and `short_reset_apb`) |
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `d12bace` with an empty HOME in
-13 min 20 s (`ci: 11 passed, 0 failed`) on an otherwise idle machine, and on `6e443b5` in 14 min
-39 s beside run lp7's own checks on 8 threads. Later commits change documents only. The previous
-CI, on `fa23d6c`, failed only `ci-lp`, whose utilization check still expected release 1.4's
-48.18%. The over-range proof `clear_window` of mutant `clear_wins`, which failed CI on `84b5a65`
-after 600 s beside a layout run, now has 1500 s and proved in 118 s. For time CI builds the
-1,125 MHz grade and the low-power flow only through global placement and stitching, each with its
-floorplan rules, utilization, drop-in check and `signoff --early`, and leaves their clock trees,
-routing and sign-off to `make release-1.3` and `make release`. The power comparison's self-test
-runs in CI on the committed summary of release 1.2 alone. `make eco-marker-classes-selftest`,
-`make macro-offset-selftest` and `make hold-loss-selftest` stay out of CI, because they read
-routed databases (release 1.1's, release 1.2's and a clock stage's) that CI does not build.
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `62fcaa0` with an empty HOME in
+15 min 27 s (`ci: 10 passed, 0 failed`) beside run release8 and run lp9's clock stage, each on 8
+threads, and on `bc3b320` in 19 min 35 s beside run lp8 and a clean-clone release of `bc3b320`
+that was stopped in its ECO stage.
+Later commits change documents only. The CI on `e748688` failed only `ci-lp`, whose utilization
+check still expected run lp7's 48.60%. For time CI builds the 1,125 MHz grade and the low-power
+flow only through global placement and stitching, each with its floorplan rules, utilization,
+drop-in check and `signoff --early`, and leaves their clock trees, routing and sign-off to `make
+release-1.3` and `make release`. The power comparison's self-test runs in CI on the committed
+summary of release 1.2 alone. `make macro-offset-selftest` and `make hold-loss-selftest` stay
+out of CI, because they read routed databases (release 1.2's and a clock stage's) that CI does
+not build; release 1.2's ECO stages and their checks are outside CI since release 1.5.
 
 ## Open items
 
@@ -216,7 +216,7 @@ with every open item of releases 1.1 and 1.2, in `runs/history.rst`.
 - The grade's clock report times the shift mode with release 1.1's shift constraints, which differ only in the crossings' bounds.
 - The grade keeps release 1.2's netlist, which was synthesized against the 1 GHz constraints, and sign-off notes that those are not among the grade's modes.
 - Four of 25 hand-written mutants of release 1.2's new logic survive its bench, which the grade uses unchanged. `make mutant-proofs-over-range` proves three of them equivalent at the ports and the fourth different only where the specification accepts either value.
-- Releases 1.1 to 1.4 carry the short-reset fault; release 1.5 repairs it. Its cells draw 19.710 mW, 90.3% of release 1.2's, against at most 90% (run lp8, `runs/lp8_power.txt`). The clock stage feeds R0's four branches through four BUFx24 repeaters, picked at the largest size whatever their load, and keeps R0's root at BUFx24 behind them; repeaters sized to their load were not tried, since they need the clock stage and every stage after it again.
+- Releases 1.1 to 1.4 carry the short-reset fault; release 1.5 repairs it. Its cells draw 19.710 mW, 90.3% of release 1.2's, against at most 90% (run lp8, `runs/lp8_power.txt`). The clock stage feeds R0's four branches through four BUFx24 repeaters, picked at the largest size whatever their load, and keeps R0's root at BUFx24 behind them. A trial with those five at BUFx8 (run lp9, stopped after its clock stage) drew 26 uW less on the clock stage's database, a third of the miss (`runs/lp8.rst`), and was not adopted.
 - The short-reset repair counts on every clock running at its rate while `rst_n` is asserted and released, as the integration notes require: the pointers are trusted from the sixth `core_clk` edge after the rise because each writer takes its reset value within one period. A half-bank clock that stops across a reset is outside the repair.
 - The register port's synchronizers were checked against short `rst_n` and `presetn` pulses by `short_reset_apb` and by reading the RTL, and left as they are. The `pclk` side takes `core_ready` through a synchronizer that may still hold a sample from before the reset, which is harmless only because the core is ready again before the third `pclk` edge after `rst_n` rises at the rated clocks. For a pulse of a few tens of picoseconds the core side's first sample of the request toggle after the reset could be metastable, which RTL simulation cannot show.
 - Release 1.4's floorplan starts at 48.18% and release 1.5's at 48.20% (`signoff/pending`, row `tical_low_power-utilization`), on release 1.1's outline.
