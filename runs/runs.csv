@@ -32,3 +32,4 @@ lp6,92ab32b + eco/over_range,release 1.4 sign-off (record),+27.4,0,+13.8 (FF),0,
 release7,92ab32b + eco/over_range,release 1.4 (make release; --release),+27.4,0,+13.8 (FF),0,0,6083.5,clean clone of 2cb3e16 from an empty build beside the locked limits with no commit pulled in; 1.1 to 1.3 stage keys as recorded; final database and views equal to lp6; SIGNOFF PASS 30 passed; own checks 17 of 17; cells 19.609 mW (89.8%); tagged v1.4
 lp7,92ab32b + eco/over_range + eco/short_reset,release 1.5 build to GDS and sign-off without record (working build),+46.6,0,+12.6 (FF),0,0,6199.5,make lp-final on 8 threads with the flow of 28bb695; repaired netlist of 50909 cells (49844 in release 1.4); signoff 28 passed (rebuilt and record not met: no views written; record holds lp6's figures); cells 19.902 mW (91.2%) misses 90%; macro offset check: core_clk flop spread 48.5 ps (40) and coefficient SRAM 15.1 ps late at FF; not a release
 lp8,92ab32b + eco/over_range + eco/short_reset,release 1.5 build and sign-off (record; working build),+27.5,0,+11.5 (FF),0,0,6093.4,make lp-final on 8 threads (e748688 to routing; ECO stages of bc3b320); release 1.2 netlist with the repaired controller spliced in (49878 cells); ECO round route stopped on DRT-1231 and routed on its second attempt; core_clk flop spread 38.3 ps; cells 19.710 mW (90.3%) misses 90%; SIGNOFF PASS 29 passed; own checks 17 of 17
+release8,92ab32b + eco/over_range + eco/short_reset,release 1.5 (make release; --release),+27.5,0,+11.5 (FF),0,0,6093.4,clean clone of 62fcaa0 from an empty build beside the locked limits with no commit pulled in; keys as recorded; final database equal to lp8; SIGNOFF PASS 30 passed; own checks 17 of 17; cells 19.710 mW (90.3%) listed miss; tagged v1.5

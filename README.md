@@ -42,13 +42,13 @@ place of the old one, and release 1.4's flow places and routes the result anew.
 | 1.2 | `6c83cd3` | release 1.1's database with register map version 2, made as a functional ECO | `make release` at its commit, or `make release-1.2` at `2cb3e16` (`v1.4`), which builds both databases and both sets of views and runs `signoff run signoff/tical_over_range.toml --release`; its ECO stages are outside the build at later commits |
 | 1.3 | `7dc440d` | the 1,125 MHz speed grade of release 1.2 | `make release` at its commit, or `make release-1.3` in a later checkout, which builds the grade and its views and runs `signoff run signoff/tical_1125.toml --release` beside the grade's own checks |
 | 1.4 | `2cb3e16` (`v1.4`) | release 1.2's function at 1 GHz, placed and routed anew for power, a drop-in for release 1.2 | `make release` at its commit, which builds it and its views, runs `signoff run signoff/tical_low_power.toml --release` beside its own checks, compares its cell power with release 1.2's, and first checks that the stage keys of releases 1.1 to 1.3 are those recorded in `runs/release_keys.txt` |
-| 1.5 | not made yet | release 1.4's flow on release 1.2's function with the short-reset repair, a drop-in for release 1.2 | `make release`, as for release 1.4, once its layout meets its own clock budgets (see Open items) |
+| 1.5 | `62fcaa0` (`v1.5`) | release 1.2's function with the short-reset repair, placed and routed by release 1.4's flow, a drop-in for release 1.2; misses the 90% power target (90.3%, listed) | `make release` at its commit, as for release 1.4 (run release8, `runs/release8.rst`: SIGNOFF PASS, 30 passed with `--release`) |
 
 Check out the release's commit in a clean folder and build on 8 threads. `NUM_CORES` is 8 by
 default, and the flow repeats its results only at a fixed thread count.
 
     git clone <repository> tical && cd tical
-    git checkout 2cb3e16        # release 1.4, 7dc440d for 1.3, 6c83cd3 for 1.2, a92b8d2 for 1.1
+    git checkout 62fcaa0        # release 1.5, 2cb3e16 for 1.4, 7dc440d for 1.3, 6c83cd3 for 1.2, a92b8d2 for 1.1
     make release
 
 Releases 1.1 and 1.3 build from any later checkout as they did, since their stage keys are
@@ -140,7 +140,7 @@ final database and views equal run lp6's.
 | Scan chains | at most 500 flops, each flushed | 12 of 55 to 461 | 12 of up to 460, each flushed in exactly its length | 12 of 55 to 460, each flushed in exactly its length |
 | Outline, pins and macros | release 1.1's | unchanged | equal to release 1.1's (drop-in check) | equal to release 1.1's (drop-in check) |
 | Die and utilization | 20,290 um2, 48% at the floorplan | 20,175.8 um2 | 20,175.8 um2, **48.18%, missed** (as release 1.3) | 20,175.8 um2, **48.20%, missed** |
-| Sign-off | `SIGNOFF PASS` | 30 passed with `--release` (release5) | 29 passed with `--record` (lp6), 30 with `--release` (release7) | 29 passed with `--record` (lp8) |
+| Sign-off | `SIGNOFF PASS` | 30 passed with `--release` (release5) | 29 passed with `--record` (lp6), 30 with `--release` (release7) | 29 passed with `--record` (lp8), 30 with `--release` (release8) |
 
 Release 1.5's figures are from run lp8 (`runs/lp8.rst`) in the working build on 8 threads, with
 synthesis and the stages to routing at `e748688`, the ECO stages to GDS at `bc3b320`, and the
