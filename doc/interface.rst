@@ -191,7 +191,7 @@ Address   Name            Access Fields
 0x010     ``COEF_ADDR``   RW     [7:0] word address in the coefficient macro, reset 0
 0x014     ``COEF_LO``     RW     write: stage bits 31:0; read: read the word at ``COEF_ADDR``, return bits 31:0
 0x018     ``COEF_HI``     RW     write: write the staged word at ``COEF_ADDR``; read: bits 63:32 of the last read; both advance ``COEF_ADDR``
-0x01C     ``CAP_ADDR``    RW     [8:0] vector, [17:16] word (0 to 2; at 3 a ``CAP_DATA`` read returns 0), reset 0
+0x01C     ``CAP_ADDR``    RW     [8:0] vector, [17:16] word (0 to 2; at 3 a ``CAP_DATA`` read returns 0 and moves to word 0 of the next vector), reset 0
 0x020     ``CAP_DATA``    RO     captured word at ``CAP_ADDR``, then ``CAP_ADDR`` advances
 ========= =============== ====== =====================================================================
 
@@ -250,7 +250,8 @@ one does, and ``pclk`` sees it too. The channel stops at once and ``out_valid`` 
 first ``core_clk`` edge in reset. A ``pclk`` access that is waiting for the core when ``rst_n`` is
 asserted ends with ``pslverr`` within three ``pclk`` cycles, and core registers answer with
 ``pslverr`` after one wait state until the core is out of reset and the ``pclk`` side has seen it,
-for at most four ``pclk`` cycles after ``rst_n`` rises. ``COEF_ADDR``, the staged coefficient word,
+for at most four ``pclk`` cycles after ``rst_n`` rises, or after ``presetn`` rises where ``presetn``
+is asserted within those four cycles. ``COEF_ADDR``, the staged coefficient word,
 the word that a ``COEF_HI`` read returns and ``CAP_ADDR`` return to 0, as under ``presetn``, and
 ``CONFIG`` keeps its value. The pending coefficient bank returns to the identity, and the memories
 keep their contents.
@@ -363,7 +364,7 @@ APB read of ``CAP_DATA`` while capture is armed            ``pslverr``, ``CAP_AD
 ``presetn`` during a load, capture or run                  not affected
 ``rst_n`` or ``presetn`` during an APB access              the access ends with ``pslverr`` (``rst_n``) or is dropped (``presetn``); it may or may not have taken effect, and nothing is carried out after the reset
 access in the first ``pclk`` cycle after ``presetn``       served normally
-access in the first ``pclk`` cycle after ``rst_n``         ``pslverr`` until the ``pclk`` side has seen the core out of reset, for at most four ``pclk`` cycles
+access in the first ``pclk`` cycle after ``rst_n``         ``pslverr`` until the ``pclk`` side has seen the core out of reset, for at most four ``pclk`` cycles after ``rst_n`` rises, or after ``presetn`` rises where ``presetn`` is asserted within those four cycles
 ``acq_run`` high in the first cycle after ``rst_n``        ``STATUS.RUNNING`` reads 1 from the sixth or seventh ``core_clk`` edge after ``rst_n`` rises, once both write pointers are seen to move
 ``CONFIG`` write in the cycle in which the channel starts   ``pslverr``, because the start has already copied ``READ_OFFSET``
 ``STANDBY`` written as ``acq_run`` is first sampled high     either ``STANDBY`` ends with ``pslverr`` and the channel starts, or ``STANDBY`` is accepted and the channel does not start
