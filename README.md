@@ -187,7 +187,8 @@ A stage runs again only when the content of its inputs changes.
 | `make mutant-proofs`, `make mutant-proofs-over-range` | proofs behind two surviving mutants of release 1.1 and four of release 1.2 (`-selftest` runs them where they must fail) |
 | `bash tb/run.sh` | the bench's ten runs on release 1.1's RTL (`build/eco/over_range/src/tb/run.sh` runs the patched bench's twelve, and `build/eco/short_reset/src/tb/run.sh` the repaired bench's twelve, of which `reset_core` and `reset_apb` go on into `short_reset` and `short_reset_apb`) |
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `62fcaa0` with an empty HOME in
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of `45810ce` with an empty HOME in
+about 17 min (`ci: 10 passed, 0 failed`) on an otherwise idle machine, on `62fcaa0` in
 15 min 27 s (`ci: 10 passed, 0 failed`) beside run release8 and run lp9's clock stage, each on 8
 threads, and on `bc3b320` in 19 min 35 s beside run lp8 and a clean-clone release of `bc3b320`
 that was stopped in its ECO stage.
